@@ -5,7 +5,7 @@
 package rsq_pkg;
 
   // Sizing
-  localparam int SLICE_CLASSES = 4;
+  localparam int SLICE_CLASSES = 2;
   localparam int SLICE_CONTEXTS = 16 * SLICE_CLASSES;
   localparam int CONTEXT_BITS = $clog2(SLICE_CONTEXTS);
 

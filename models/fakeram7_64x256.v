@@ -1,0 +1,26 @@
+// ============================================================================
+// fakeram7_64x256.v: behavioural model of the slice bank SRAM
+// ============================================================================
+
+module fakeram7_64x256 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [5:0]   addr_in,
+  input  wire [255:0] wd_in,
+  output reg  [255:0] rd_out
+);
+
+  reg [255:0] mem [0:63];
+
+  // Read returns the old word on a write, and holds without ce_in
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
