@@ -296,6 +296,8 @@ module rsq_slice_release
 
   logic [1:0]          d_plane;
   logic [HSEQ-1:0]     d_distance;
+  logic                d_append;
+  logic                d_fire_due;
   logic                d_fire;
   logic                act_release;
   logic                act_mismatch;
@@ -315,7 +317,11 @@ module rsq_slice_release
 
   // Head and E agree in bits 1:0, so the distance is taken on bits 15:2
   assign d_distance = d_seq - d_expected[SEQ_BITS-1:2];
-  assign d_fire = d_resync && ((&d_seen) || d_expired);
+  // A cell of the context linked in the decision cycle would miss the
+  // candidate set, so the fire waits for the next pick
+  assign d_append = append_valid && decide_select[append_context];
+  assign d_fire_due = d_resync && ((&d_seen) || d_expired);
+  assign d_fire = d_fire_due && !d_append;
 
   always_comb begin
     act_release = 1'b0;
@@ -325,7 +331,7 @@ module rsq_slice_release
     act_fire = 1'b0;
     if (d_fire) begin
       act_fire = 1'b1;
-    end else if (!d_synced) begin
+    end else if (!d_synced || d_fire_due) begin
       act_fire = 1'b0;
     end else if (d_valid) begin
       if (d_resync && d_mark) begin
@@ -449,6 +455,7 @@ module rsq_slice_release
   logic                a_in_window;
   logic                a_far;
   logic                a_ahead_now;
+  logic                a_settled;
   logic                a_candidate;
   logic                a_highest_only;
   logic                a_enter;
@@ -477,7 +484,12 @@ module rsq_slice_release
   assign a_ahead_now = (a_ahead != '0) && (a_ahead < SEQ_BITS'(WINDOW));
 
   // Resynchronisation candidates and the highest linked cell
-  assign a_candidate = !a_synced || append_mark || (a_far && !(a_resync && a_pending));
+  // A marked cell within the window ahead of E after the fire belongs to the
+  // run already taken (its plane was slower than the fire), so it is linked
+  // as an ordinary cell
+  assign a_settled = a_synced && !a_resync && (a_distance < SEQ_BITS'(WINDOW));
+  assign a_candidate = !a_synced || (append_mark && !a_settled) ||
+                       (a_far && !(a_resync && a_pending));
   assign a_highest_only = a_resync && a_synced && !append_mark && a_pending;
   assign a_enter = a_candidate && !a_resync;
   assign a_raise = a_synced && !a_resync && !a_candidate && a_in_window &&
@@ -503,7 +515,8 @@ module rsq_slice_release
   // Queue emptied by a pop in this cycle takes the cell as its head
   assign a_empty = !a_valid ||
                    (a_collide && head_pop && (d_plane == append_plane) && pop_empty);
-  assign a_restart = a_enter || (a_empty && (a_expected[1:0] == append_plane));
+  // E is void in RESYNC, so the resync wait restarts only on entering it
+  assign a_restart = a_enter || (!a_resync && a_empty && (a_expected[1:0] == append_plane));
 
   // New head of the queue of plane E mod 4; after a decision the reload wins
   assign a_current = !a_valid && (a_expected[1:0] == append_plane);

@@ -1,0 +1,27 @@
+# ============================================================================
+# cases.mk: directed resynchronisation cases of rsq_top
+# ============================================================================
+
+CASES_DIR     := build/cases
+CASES_THREADS := 2
+CASES_NAMES   := fire_before_drain second_mark old_cell_unsynchronised \
+                 old_cell_unseen_plane resync_full_bank late_strands_slot \
+                 marks_reordered
+CASES_RTL     := rtl/rsq_pkg.sv $(filter-out rtl/rsq_pkg.sv,$(wildcard rtl/*.sv))
+
+.PHONY: cases
+cases:
+	@mkdir -p $(CASES_DIR)
+	@verilator --binary --timing -j $(CASES_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-TIMESCALEMOD --top-module rsq_cases_tb $(CASES_RTL) models/*.v \
+	  tests/cases/rsq_cases_tb.sv -Mdir $(CASES_DIR)/obj -o rsq_cases_tb \
+	  > $(CASES_DIR)/build.log 2>&1 || { grep -m5 -A3 '%Error' $(CASES_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for name in $(CASES_NAMES); do \
+	  $(CASES_DIR)/obj/rsq_cases_tb +case=$$name +period_ns=1.25 > $(CASES_DIR)/$$name.log 2>&1; \
+	  line=$$(grep -m1 '^CASE ' $(CASES_DIR)/$$name.log); \
+	  if [ -n "$$line" ]; then echo "$$line"; else echo "CASE FAIL $$name: no verdict"; fi; \
+	  if ! tail -n 5 $(CASES_DIR)/$$name.log | grep -q 'BENCH PASS'; then failed=$$((failed + 1)); fi; \
+	done; \
+	echo "cases: $$failed of $(words $(CASES_NAMES)) failed"; \
+	test $$failed -eq 0
