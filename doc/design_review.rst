@@ -5,69 +5,69 @@ Haguenau-RSQ Design Review
 The plan was reviewed before design work by engineers who had no part in it.
 They worked concrete cases through it against the requirements, and each
 fault that they could show is listed in Table 1 with its fix. Section numbers
-refer to the Haguenau-RSQ Specification, and the testbench runs and own
-scripts are those of its section 9.
+refer to the Haguenau-RSQ Specification, and the testbench runs, directed
+cases and own scripts are those of its section 9.
 
 .. table:: Table 1. Findings of the plan review
 
    == ============================================ ======== ====================================== =====================================
    ID Failing case                                 Severity Fix                                    Covered by
    == ============================================ ======== ====================================== =====================================
-   O1 A context at full rate whose picks fall on   serious  Fixed four-cycle bank frame, picks of  ``+test=single``,
-      grants of one parity never meets a free read          each plane pair in one frame cycle,    ``+test=workload``,
-      pair of its bank, and it settles at 0.25 to           rows wait at most two cycles (3.4).    ``make model`` (rsq_release)
+   O1 A context at full rate whose picks fall on   serious  Fixed four-cycle bank frame, picks of  ``+test=workload``, ``+test=single``,
+      grants of one parity never meets a free read          each plane pair in one frame cycle,    ``make model`` (rsq_release)
+      pair of its bank, and it settles at 0.25 to           rows wait at most two cycles (3.4).
       0.44 cells per cycle.
    O2 One slice is backlogged and three get one    serious  Request pulses per phase counted at    ``+test=uneven``
       cell every 16 cycles. Held requests win               the merge less grants, spare slot to
       slots that then leave empty, and egress               the slice served last (3.9).
       carries 0.375 cells per cycle.
-   O3 Cell E + 1 is appended to the next plane in  moderate Eligibility recomputed every cycle     ``+test=reorder``,
-      the decision cycle of E. The append is                from the stored state and the          ``make model`` (rsq_release)
+   O3 Cell E + 1 is appended to the next plane in  moderate Eligibility recomputed every cycle     ``+test=reorder``, ``make model``
+      the decision cycle of E. The append is                from the stored state and the          (rsq_release)
       tested against the old E, and the context             in-flight mark (3.5).
       stays ineligible until another cell arrives.
    O4 The transmit store macros stand in plane     minor    Macros in pair order (4.1).            ``scripts/check_top_floorplan.tcl``
-      order, although every plane reads all four
+      order, although every plane reads all four                                                   (store macros in pair order)
       pairs in turn.
-   L1 A duplicate of cell 7 reaches an idle flow   serious  Highest linked sequence number M, loss ``+test=idle_dup``
+   L1 A duplicate of cell 7 reaches an idle flow   serious  Highest linked sequence number M, loss ``+test=idle``
       with E = 8. The timer skips 8, 9 and 10,              wait only while 0 < M - E < W (3.8).
       which were never sent, and they drop as late
       when the flow resumes.
-   L2 ``egress_ready`` stays low longer than       serious  TIMEOUT counts only while the bank has ``+test=stall``
+   L2 ``egress_ready`` stays low longer than       serious  TIMEOUT counts only while the bank has ``+test=idle``
       TIMEOUT and every bank fills. A context               a free slot, WAIT_LIMIT breaks a wait
       skips a cell held in the fabric by the                across full banks (3.8).
       block's own credits and later drops it as
       late.
-   L3 A sender restarts at 0 against E = 300, so   serious  Restart mark after a sprayer reset or  ``+test=resync``,
-      diff = 65,236 and cells 0 to 299 drop as              parity error, resynchronisation on a   ``+test=reset``,
-      late. A receiver reset and a parity error             marked head, contexts unsynchronised   ``make model`` (rsq_messages)
+   L3 A sender restarts at 0 against E = 300, so   serious  Restart mark after a sprayer reset or  ``+test=resync``, ``make model``
+      diff = 65,236 and cells 0 to 299 drop as              parity error, resynchronisation on a   (rsq_messages)
+      late. A receiver reset and a parity error             marked head, contexts unsynchronised
       fail the same way.                                    after reset (3.1, 3.7).
    L4 A cell for card 12 reaches card 9,           serious  The crossbar drops and counts a cell   ``+test=misroute``
       resynchronises a context and leaves on                whose dest differs from CARD_ID and
       egress, and the context's next cell drops as          returns its credit (3.2).
       late.
-   L5 ``tx2_credit`` stops, plane 2 fills its 16   moderate One-cell parking register that         ``+test=credits``,
-      cells and ingress stops, so a read of the             configuration cells pass (3.1).        ``+test=config``
+   L5 ``tx2_credit`` stops, plane 2 fills its 16   moderate One-cell parking register that         ``+test=credits``
+      cells and ingress stops, so a read of the             configuration cells pass (3.1).
       credit counts is never carried out.
    L6 ``rst_n`` is low at edge 1 but               minor    ``ingress_ready`` ANDed with ``rst_n`` ``+test=reset``
-      ``ingress_ready`` clears only at edge 2, so           at the port (3.1).
+      ``ingress_ready`` clears only at edge 2, so           at the port (3.1, 7).
       a beat moves into a skid buffer that the
       same edge resets.
-   B1 R1 of plane 3 to the SW plane 3 pins is 427  moderate Table 11 corrected, the stations still Placed timing of the stations
-      to 473 um (about 240 ps), not the 330 um              close (8.2).                           (runs/)
+   B1 R1 of plane 3 to the SW plane 3 pins is 427  moderate Table 11 corrected, the stations still Placed timing of the stations (runs
+      to 473 um (about 240 ps), not the 330 um              close (8.2).                           002 and 003)
       budgeted at mid-height.
-   B2 About 10,800 scan flops and 11,200 other     moderate Partition of about 110 by 194 um, die  First synthesis cell counts
-      cells at 64 contexts fill 55.4 to 56.5% of            about 310 um wide, outline fixed at    (runs/),
-      105 by 194 um, over 54%.                              RTL freeze (4.2).                      ``scripts/check_slice_floorplan.tcl``
-   B3 About 640,000 um of top trunk wire needs     moderate 4,000 repeaters, clock and hold        First synthesis cell counts
-      3,200 to 5,100 repeaters, which the top               buffers within the top's 16,000 cells  (runs/). The count after
-      estimate left out.                                    (Table 1).                             placement does not exist yet.
+   B2 About 10,800 scan flops and 11,200 other     moderate Partition of 136 by 194 um at 32       First synthesis and placement (runs
+      cells at 64 contexts fill 55.4 to 56.5% of            contexts, die 362 um wide, outline     001 and 002),
+      105 by 194 um, over 54%.                              fixed at RTL freeze (1, 4.2).          ``scripts/check_slice_floorplan.tcl``
+   B3 About 640,000 um of top trunk wire needs     moderate 4,000 repeaters, clock and hold        Top cell counts (run 003). The count
+      3,200 to 5,100 repeaters, which the top               buffers in the top estimate (Table 1). after placement does not exist yet.
+      estimate left out.
    B4 The lengths 360, 150 and 202 um give 456 ps  minor    Layers and driver class stated (5.2).  First clock tree, not run yet.
       only on M6 and M7 with large LVT drivers. A
       ``BUFx4`` tree on M5 reaches about 670 ps.
-   B5 The station time left out the skew           minor    1,000 ps per station, second beat from Latency measurement per slice,
-      allowance, and 5 receive cycles held only             R2, receive latency 4 to 6 cycles with not built yet. Placed timing
-      with the second beat of each row taken from           no spare (3.2, 8.1).                   of the stations (runs/).
-      R2.
+   B5 The station time left out the skew           minor    1,000 ps per station, second beat from Latency per slice. The workload run
+      allowance, and 5 receive cycles held only             R2, receive latency 4 to 6 cycles with prints the receive-to-egress latency,
+      with the second beat of each row taken from           no spare (3.2, 8.1).                   and the measurement of each bound per
+      R2.                                                                                          slice is not built yet.
    == ============================================ ======== ====================================== =====================================
 
 A second review of the plan's resequencing, timer and credit rules found the
@@ -75,33 +75,79 @@ cases of Table 2.
 
 .. table:: Table 2. Findings of the second review
 
-   == ======================================== ======== ==================================== ==================== ==============
-   ID Failing case                             Severity Fix                                  Covered by           Status
-   == ======================================== ======== ==================================== ==================== ==============
-   R1 A context waits most of TIMEOUT while    serious  Two counts, T_free held at zero      ``+test=stall``      Specified, not
-      its bank is full. When a slot frees, the          while the bank is full against                            yet tested
-      one count is compared with TIMEOUT and            TIMEOUT and T_wait against
+   == ======================================== ======== ====================================== ================== ==============================
+   ID Failing case                             Severity Fix                                    Covered by         Status
+   == ======================================== ======== ====================================== ================== ==============================
+   R1 A context waits most of TIMEOUT while    serious  Two counts from timestamps, T_free     ``+test=idle``     Fixed (two counts, timestamps)
+      its bank is full. When a slot frees, the          held at zero while the bank is full
+      one count is compared with TIMEOUT and            against TIMEOUT and T_wait against
       expires at once, skipping a cell that is          WAIT_LIMIT (3.8).
       still on its way.
-   R2 Restart marks arrive on all four planes  serious  One resynchronisation per restart,   ``+test=resync``,    Specified, not
-      and each one resynchronises the flow              collecting candidates in R, X and    ``make model``       yet tested
-      again, so cells of the new run leave out          the planes seen, then stale cells    (rsq_messages)
-      of order.                                         dropped (3.7).
-   R3 After reset every flow starts on plane   serious  Initial sequence number (dest +      ``+test=workload``   Specified, not
-      0. Flows served in turn then load one             class) mod 4 (3.1).                  (round-robin phase), yet tested
-      plane at a time, and the stream runs at                                                ``+test=single``
+   R2 Restart marks arrive on all four planes  serious  One resynchronisation per restart,     ``+test=resync``   Fixed (candidate set, fire
+      and each one resynchronises the flow              collecting candidates in R, X and the                     once)
+      again, so cells of the new run leave out          planes seen, then stale cells dropped
+      of order.                                         (3.7).
+   R3 After reset every flow starts on plane   serious  Initial sequence number (dest + class) ``+test=single``   Fixed (initial seq)
+      0. Flows served in turn then load one             mod 4 (3.1).
+      plane at a time, and the stream runs at
       about half rate.
-   R4 After a sender restart, first cells that serious  Marked and far-ahead cells are       ``+test=resync``     Specified, not
-      arrive on a plane other than that of the          resynchronisation candidates with                         yet tested
-      expected sequence number wait at the              their own timer (3.7).
+   R4 After a sender restart, first cells that serious  Marked and far-ahead cells are         ``+test=resync``   Fixed (marked cells are
+      arrive on a plane other than that of the          resynchronisation candidates with                         candidates with their own
+      expected sequence number wait at the              their own timer (3.7).                                    timer)
       head of their queue and are never
       delivered.
-   R5 After a reset of the block the transmit  moderate The count starts at zero, and the    ``+test=credits``    Specified, not
-      credit count is undefined, since either           partner returns its credits after                         yet tested
-      reading of the partner's returns can              the first receive credit from the
-      double or lose credits.                           block (Haguenau-RSQ Interface, 8.2).
-   R6 A plane without credits parks one data   moderate TX_STALL_LIMIT discards the cells of ``+test=credits``,   Specified, not
-      cell, and a second data cell for it               a plane that stays without credits   ``+test=config``     yet tested
+   R5 After a reset of the block the transmit  moderate The count starts at zero, and the      ``+test=credits``  Fixed in the specification
+      credit count is undefined, since either           partner returns its credits after the                     (credits from zero, partner
+      reading of the partner's returns can              first receive credit from the block                       re-advertises)
+      double or lose credits.                           (Haguenau-RSQ Interface, 8.2).
+   R6 A plane without credits parks one data   moderate TX_STALL_LIMIT discards the cells of a ``+test=credits``  Fixed (TX_STALL_LIMIT discard)
+      cell, and a second data cell for it               plane that stays without credits
       stops ingress, so configuration stops             (3.1).
       again.
-   == ======================================== ======== ==================================== ==================== ==============
+   == ======================================== ======== ====================================== ================== ==============================
+
+The message model of the specification's section 9.1 found the cases of
+Table 3 in the resynchronisation rules. Each one is a directed case of
+section 9.2, and the open ones are listed with their proposed fixes in
+section 10. M1 stays open for a restart whose mark on the old cell's plane is
+lost, which the drain-first rule of the model would cover.
+
+.. table:: Table 3. Counterexamples of the message model
+
+   == ======================================== ======== ====================================== =========================== ==============
+   ID Failing case                             Severity Fix                                    Case                        Status
+   == ======================================== ======== ====================================== =========================== ==============
+   M1 Fire before drain. An old cell is linked serious  The old cell is dropped as stale in    ``fire_before_drain``       Fixed while
+      at E, a restart mark starts                       front of the restart's mark on its                                 the mark on
+      resynchronisation, and the timer fires            plane (3.7).                                                       that plane
+      before the old cell is decided, so it                                                                                arrives
+      leaves after the new run.
+   M2 Second mark after the fire. A mark of    moderate A mark within the window ahead of E is ``second_mark``             Fixed
+      the same restart arrives after a fire on          an ordinary cell (3.7).
+      the timer and starts a second
+      resynchronisation, and cells of the new
+      run drop as late.
+   M3 Old cell taken by an unsynchronised      serious  Stale at mark (10).                    ``old_cell_unsynchronised`` Open
+      context. After a slice reset an old cell
+      is a candidate, the restart's mark lies
+      behind it, and the old cell leaves among
+      the new run.
+   M4 Old cell on an unseen plane. After a     serious  Await flags per plane (10).            ``old_cell_unseen_plane``   Open
+      fire an old cell arrives within the
+      window on the plane whose mark was lost
+      and leaves among the new run.
+   M5 Resync timeout with a full unseen bank.  moderate Resynchronisation hold on any unseen   ``resync_full_bank``        Open
+      The first cell on one plane is held by            full bank (10).
+      credits while its bank is full, T_free
+      watches bank E mod 4, and the held cell
+      drops as late after the fire.
+   M6 Late cell strands a slot. A late cell on moderate Late on any plane (10).                ``late_strands_slot``       Open
+      plane p of an idle flow is decided only
+      when E mod 4 = p, so it keeps its slot
+      and credit.
+   M7 Marks reordered across planes. The       moderate Restart epoch in a header bit, not yet ``marks_reordered``         Open
+      sender restarts just behind E, a mark             checked (10).
+      within the window arrives first as an
+      ordinary cell, and a later mark behind E
+      drops or reorders the new run.
+   == ======================================== ======== ====================================== =========================== ==============

@@ -27,7 +27,7 @@ receive port of plane p beside its transmit port.
    Port              Direction Width Edge               Budget (func)
    ================= ========= ===== ================== ===================
    ``clk``           in        1     south, west corner clock, 1.25 ns
-   ``rst_n``         in        1     south              400 ps
+   ``rst_n``         in        1     south              200 ps
    ``ingress_valid`` in        1     south              650 ps
    ``ingress_first`` in        1     south              650 ps
    ``ingress_data``  in        256   south              650 ps
@@ -49,10 +49,13 @@ receive port of plane p beside its transmit port.
    ``scan_out``      out       20    south              mode ``shift`` only
    ================= ========= ===== ================== ===================
 
-``rst_n`` is sampled by a register and also gates ``ingress_ready``
-combinationally (section 5.1). Its budget of 400 ps leaves about 170 ps for
-that gate and the short wire between the two south pins after the 650 ps of
-``ingress_ready`` and the 30 ps of uncertainty.
+``rst_n`` is sampled by a register, and the pin also gates ``ingress_ready``,
+``egress_valid``, every ``tx{p}_valid`` and ``rx{p}_credit`` combinationally,
+so that no transfer takes place at an edge with ``rst_n`` low. The paths to
+the north ports cross the die, so the budget of ``rst_n`` is 200 ps, which
+leaves 520 ps for them after the 500 ps of the plane ports and the 30 ps of
+uncertainty. The chip must therefore launch ``rst_n`` from a register beside
+the clock generator at the southwest corner, on the same clock.
 
 3  Slice ports
 ==============
@@ -101,8 +104,8 @@ registered at the slice edge. The port timing is as follows:
 - the slice frame counter runs one cycle behind the top's, because the slice
   reset is registered once more;
 - ``cfg_valid`` is a one-cycle pulse, and the slice answers every access, a
-  write too, with a one-cycle ``cfg_rvalid`` at most 8 cycles later, before
-  which no other access is sent.
+  write too, with a one-cycle ``cfg_rvalid`` 3 cycles later, before which no
+  other access is sent.
 
 4  Cells and header
 ===================
@@ -206,7 +209,7 @@ cycle are counted at the top and driven as separate pulses, so none is lost.
    cut short (new first beat or missing beat) slice      DROP_SHORT     returned when its slot frees
    no free slot in bank p                     slice      DROP_NO_SLOT   none, the cell came without one
    seq[1:0] differs from p                    slice      DROP_PLANE     returned, no slot taken
-   class not below SLICE_CLASSES              slice      DROP_CLASS     returned
+   class 2 or 3                               slice      DROP_CLASS     returned
    ========================================== ========== ============== ===============================
 
 6  Configuration
@@ -304,9 +307,9 @@ The slice registers are listed in Table 9, one set per slice.
    0x015     DROP_NO_SLOT   RW counter 0     16    cells without a free slot
    0x016     DROP_PLANE     RW counter 0     16    cells on the wrong plane
    0x017     DROP_SHORT     RW counter 0     16    cells cut short
-   0x018     DROP_CLASS     RW counter 0     16    cells with a class out of range
+   0x018     DROP_CLASS     RW counter 0     16    cells of class 2 or 3
    0x020 + p FREE_SLOTS0..3 RO         32    6     free slots of bank p
-   0x100 + c LOSS[c]        RW counter 0     16    losses of context c, c < 16 x SLICE_CLASSES
+   0x100 + c LOSS[c]        RW counter 0     16    losses of context c, c < 32
    ========= ============== ========== ===== ===== ===========================================
 
 The registers behave as follows:
@@ -406,7 +409,11 @@ resource, or states that the order is free.
                                                                           decrements, so no event is lost
    configuration read and hardware update of one register                 the read returns the value before the update
    two configuration accesses                                             never, accesses are carried out one at a time in arrival order
-   write to TIMEOUT, WAIT_LIMIT or TICK_PRESCALE while a wait runs        the new value applies from the next tick, and running counts are kept
+   write to TIMEOUT or WAIT_LIMIT while a wait runs                       the new value applies to a context at its next scan visit, at most 32 cycles later,
+                                                                          and the wait keeps its start time
+   write to TICK_PRESCALE                                                 the new value applies to the tick period under way
+   configuration access to LOSS[c] and a loss of context c                never in one cycle, since the access is made in an odd frame cycle and decisions
+                                                                          count in even ones
    ``tx{p}_credit`` pulse and a cell start on plane p                     both apply, the count gains one and loses one
    crossbar credit return and slice credit pulse for one (p, k)           both are returned, the second in a later cycle
    configuration cell behind a parked data cell                           the configuration cell passes, so its access can be carried out before an earlier

@@ -20,31 +20,39 @@ registers are specified in the Haguenau-RSQ Interface.
 
 The design has two levels. The top level ``rsq_top`` holds the spine logic and
 nine SRAMs. The reorder slice ``rsq_slice`` is a hardened partition with four
-SRAMs, placed four times from one layout. The units and their estimated
-placed cells are listed in Table 1.
+SRAMs, placed four times from one layout. The units are listed in Table 1
+with their estimated placed cells and the cell counts of the first synthesis.
 
 .. table:: Table 1. Units
 
-   ======================================= ================ ========= ============================= ===============
-   Unit                                    Module           Level     Memories                      Estimated cells
-   ======================================= ================ ========= ============================= ===============
+   ======================================= ================ ========= ============================= =============== =================
+   Unit                                    Module           Level     Memories                      Estimated cells Synthesised cells
+   ======================================= ================ ========= ============================= =============== =================
    Sprayer                                 ``rsq_sprayer``  top       1 ``fakeram7_256x32``,                  5,500
                                                                       8 ``fakeregfile_64x64``
-   Arrival crossbar                        ``rsq_crossbar`` top                                             2,500
-   Egress merge                            ``rsq_merge``    top                                             3,500
-   Configuration                           ``rsq_config``   top                                             1,000
-   Trunk repeaters, clock and hold buffers                  top                                             4,000
-   Reorder slice (4 instances)             ``rsq_slice``    partition 4 ``fakeram7_64x256``         22,000 each
-   ======================================= ================ ========= ============================= ===============
+   Arrival crossbar                        ``rsq_crossbar`` top                                               2,500
+   Egress merge                            ``rsq_merge``    top                                               3,500
+   Configuration                           ``rsq_config``   top                                               1,000
+   Trunk repeaters, clock and hold buffers                  top                                               4,000 in placement
+   Top level, all of the above             ``rsq_top``      top       9 SRAMs                                16,500 28,604 (run 003)
+   Reorder slice (4 instances)             ``rsq_slice``    partition 4 ``fakeram7_64x256``             22,000 each 47,513 each
+                                                                                                                    (run 001)
+   ======================================= ================ ========= ============================= =============== =================
 
-The total is about 104,000 placed cells and 25 macros. The synthesized top
-netlist is about 12,000 cells, because the top trunks, about 640,000 um of
-signal wire, receive their repeaters in placement.
+The estimate totals about 104,000 placed cells and 25 macros. Synthesis gives
+47,513 cells per slice and 28,604 at the top, about 219,000 in all, before
+placement adds taps, repair buffers, the clock tree and the repeaters of the
+top trunks, which carry about 640,000 um of signal wire. The slice estimate
+assumed about one logic cell per flip-flop, and the slice has about three,
+because its context state is held in flip-flops with two read ports, one for
+the decision and one for the append.
 
-The number of classes per source in a slice (``rsq_pkg::SLICE_CLASSES``, 2 to
-4, planned 4) sets the contexts per slice to 16 times that value, 32 to 64. It
-is fixed after the first synthesis at the value whose cell count comes nearest
-22,000 per slice. The figures in this specification are given for 64 contexts.
+The number of classes per source in a slice (``rsq_pkg::SLICE_CLASSES``)
+sets the contexts per slice to 16 times that value. The first synthesis gave
+69,873, 59,512 and 47,513 cells per slice at 4, 3 and 2 classes (run 001), and
+2 comes nearest the planned 22,000. ``SLICE_CLASSES`` is therefore 2, and a
+slice holds 32 contexts (16 sources by 2 classes). The figures in this
+specification are given for 32 contexts.
 
 2  Cells, flows and contexts
 ============================
@@ -58,8 +66,9 @@ A flow is the pair {dest, class}, so the sprayer keeps 256 sequence numbers.
 Configuration cells form a separate flow, selected by the configuration flag,
 and never reach a plane. A context is the pair {source, class}. Slice k owns
 the sources with source[5:4] = k, and the context index inside the slice is
-source[3:0] times SLICE_CLASSES plus class. A cell whose class is not below
-SLICE_CLASSES is dropped at the slice.
+source[3:0] x 2 + class. The sprayer numbers the flows of all four classes,
+but a cell of class 2 or 3 is dropped at the receiving slice, counted in
+DROP_CLASS, and its credit is returned.
 
 Each plane keeps order per source, and a flow's cells on plane p carry
 sequence numbers congruent to p mod 4. The receive queue of one context on one
@@ -77,9 +86,11 @@ because ``ingress_ready`` is driven from a register. The sprayer stamps a data
 cell only when both of its beats have arrived, so a cut cell uses no sequence
 number.
 
-The header stage reads the flow's word of the 256x32 sequence SRAM on a
-complete data cell and writes the updated word back in the next cycle. The
-word layout is given in Table 2.
+The header stage reads the flow's word of the 256x32 sequence SRAM when
+beat 0 of a data cell arrives, and writes the updated word back in the cycle
+in which beat 1 completes the cell. The SRAM is not enabled in between, so
+the word read stays on its output, and a cell cut short writes nothing back.
+The word layout is given in Table 2.
 
 .. table:: Table 2. Sequence word
 
@@ -94,9 +105,9 @@ word layout is given in Table 2.
 
 The cell's plane is seq[1:0] of the word read, and its header restart bit is
 the restart bit of that plane. The write-back stores seq + 1 (65535 wraps to
-0), clears the restart bit of the cell's plane and writes good parity. Cells
-of one flow are at least two cycles apart, so a read always follows the
-write-back of the previous cell of its flow and returns the written value.
+0), clears the restart bit of the cell's plane and writes good parity. A
+cell's read comes with its beat 0, which always follows the write-back of the
+previous cell, so the next cell of the same flow reads the written value.
 
 A parity error is counted, the value read is used, all four restart bits are
 set and the word is rewritten with good parity. The cell itself and the flow's
@@ -110,9 +121,14 @@ The stamped cell travels north at 256 bits through transport stations to the
 transmit store. The eight ``fakeregfile_64x64`` form one store of 64 cells.
 SRAM pair q (SRAMs 2q and 2q+1) holds bits 128q+127:128q of every cell, so
 beat 0 is written into pairs 0 and 1 and beat 1 into pairs 2 and 3, and every
-cell is written at the full ingress rate whatever its plane. A free list hands
-out cell indices, and each plane keeps a queue of at most 16 of them, so one
-plane without credits never takes the whole store.
+cell is written at the full ingress rate whatever its plane.
+
+Plane p owns store cells 16p to 16p+15 and sends them in order. Each plane is
+capped at 16 cells, so a plane without credits never takes the whole store,
+and the four planes together fill the 64 cells, so a shared free list would
+change nothing at the ports. The sprayer counts a cell against its plane's
+cap from the cycle it sends the cell north until the store reports the
+cell's last beat read.
 
 A counter t runs modulo 4 from reset. Plane p reads pair (t + p) mod 4 in cycle
 t and starts a cell only in a cycle where (t + p) mod 4 = 0, so beat b of a
@@ -120,7 +136,8 @@ cell comes from pair b and no two planes read one SRAM in one cycle. A cell
 starts only while the plane's transmit credit count is above zero, and the
 count is decremented at the start.
 
-A data cell whose plane queue is full moves to a one-cell parking register.
+A data cell whose plane has 16 cells counted moves to a one-cell parking
+register.
 Configuration cells pass it, and data cells behind it wait with
 ``ingress_ready`` low. With TX_STALL_LIMIT above zero, a plane that has held
 a zero credit count and a non-empty queue for TX_STALL_LIMIT consecutive
@@ -183,9 +200,16 @@ the write cycles of section 3.4 and are listed in Table 4.
    ======= ================= ===================
 
 An append also updates the context's highest linked sequence number M when
-the cell is within the window ahead of E and ahead of M, and it feeds the
-resynchronisation rules of section 3.7. A popped slot is freed once its row 1
-has been read, and each freed slot returns one receive credit.
+the context is synchronised and not resynchronising and the cell lies within
+the window ahead of E and ahead of M. It feeds the resynchronisation rules of
+section 3.7.
+
+An append and a pop on one queue in one cycle both take effect. The append
+sets the tail, and when the pop takes the queue's only cell, head and tail
+both become the new slot. A popped slot returns to its free list, and its
+receive credit is returned, once its row 1 has been read, two cycles after
+the decision. A head that is dropped is freed at the same time without a
+bank read.
 
 3.4  Bank port frame
 --------------------
@@ -218,9 +242,9 @@ picks, so a bank read never meets a row write.
 Each slice keeps per context the expected sequence number E, the highest
 linked sequence number M, a synchronised flag, the resynchronisation state
 (lowest candidate R, highest candidate X, planes seen), per plane a linked
-queue (head, tail, non-empty, marked cell pending), two timer counts and a
-loss counter. Per slot it keeps the next pointer, seq[15:2] and the restart
-mark of the cell.
+queue (head, tail, non-empty, marked cell queued, mark of the head), the
+wait start time, an expired flag, a parked flag and a loss counter. Per slot
+it keeps the next pointer, seq[15:2] and the restart mark of the cell.
 
 The loop is given in Table 6, counted from the pick in cycle d.
 
@@ -229,7 +253,7 @@ The loop is given in Table 6, counted from the pick in cycle d.
    ====== ==========================================================================
    Cycle  Action
    ====== ==========================================================================
-   d      64-context round-robin pick among eligible contexts of the phase, only
+   d      32-context round-robin pick among eligible contexts of the phase, only
           with a registered ``slot_grant``. The winner is marked in flight, which
           clears its eligibility in the same cycle.
    d+1    Context state read, decision, write-back of E, queue and timers.
@@ -246,37 +270,50 @@ bound of 6. A context can be picked again in d+2, which is the next pick and ser
 other phase, and so the plane of E + 1. A single context therefore sustains
 one cell every two cycles.
 
-A context is eligible when it is not in flight and the queue of plane
-E mod 4 holds a head that can be decided, its timer has expired or its
-resynchronisation fire condition holds. A head that waits for the fire
-(section 3.7) cannot be decided. Eligibility is recomputed every
-cycle from the stored state and the in-flight mark, so a cell appended in the
-decision cycle is seen in the next cycle.
+A context is eligible when it is not in flight and one of the following
+holds:
+
+- it is synchronised and not parked, and the queue of plane E mod 4 holds a
+  head that is not a marked head waiting for the fire;
+- its timer has expired;
+- it is resynchronising and all four planes have shown a candidate.
+
+A decision that finds nothing to do parks the context until its next append,
+timer expiry or fire, so that picks without an action take no egress slots.
+Eligibility is recomputed every cycle from the stored state and the in-flight
+mark, so a cell appended in the decision cycle is seen in the next cycle.
 
 3.6  Release decision
 ---------------------
 
 The decision at d+1 works on the head h of queue (c, q) with q = E mod 4,
-diff = (h - E) mod 2^16 and the window W = 1024. It is given in Table 7.
+diff = (h - E) mod 2^16 and the window W = 1024. It is given in Table 7, where
+the first row that holds applies.
 
 .. table:: Table 7. Release decision
 
    ======================================================= ============================= ========================
    Condition                                               Action                        Counted in
    ======================================================= ============================= ========================
-   head unmarked behind a pending marked cell, not in      drop head, E kept             LATE
-   resynchronisation
+   fire due (section 3.7), no cell of the context linked   E = R, M = X, synchronised,   RESYNC
+   in this cycle                                           no cell
+   fire due, a cell of the context linked in this cycle    none, fire at the next pick
+   context unsynchronised                                  none
+   resynchronising, head marked or                         none, head waits for the fire
+   W <= diff <= 2^16 - W
+   head unmarked, a marked cell queued behind it, not      drop head, E kept             LATE
+   resynchronising
    diff = 0                                                release head, E + 1           RELEASED
    0 < diff < W                                            skip E, E + 1, head kept      LOST_MISMATCH, LOSS[c]
-   W <= diff <= 2^16 - W                                   none (resync candidate)
-   diff > 2^16 - W                                         drop head, E kept             LATE
-   queue empty, timer expired, not in resynchronisation    skip E, E + 1                 LOST_TIMEOUT, LOSS[c]
-   resynchronisation fire                                  E = R, M = X, no cell         RESYNC
+   diff > 2^16 - W, or W <= diff <= 2^16 - W while not     drop head, E kept             LATE
+   resynchronising
+   queue empty, timer expired, not resynchronising         skip E, E + 1                 LOST_TIMEOUT, LOSS[c]
+   queue empty, timer not expired                          none
    ======================================================= ============================= ========================
 
 A skip, drop or fire uses its egress slot without a cell. A marked head clears
-the queue's marked-pending flag when it is popped and is compared with E like
-any other head.
+the queue's marked flag when it is popped and is compared with E like any
+other head.
 
 3.7  Resynchronisation
 ----------------------
@@ -286,69 +323,104 @@ The candidates are these appended cells:
 
 - any cell while the context is unsynchronised, which is the state of every
   context after a slice reset;
-- a cell with the restart mark;
-- an unmarked cell with (h - E) mod 2^16 in [W, 2^16 - W] while the context is
+- a marked cell, except one appended while the context is synchronised, not
+  resynchronising and within the window ahead (0 <= (h - E) mod 2^16 < W),
+  which is an ordinary cell that sets its queue's marked flag and can raise M;
+- an unmarked cell with W <= (h - E) mod 2^16 <= 2^16 - W while the context is
   synchronised.
 
 The first candidate puts the context into resynchronisation with R = X = h
-and the cell's plane as the only plane seen, and restarts the timers. Each
-further candidate takes R down and X up, both compared modulo 2^16 within a
-window W of each other, and adds its plane to the planes seen. An unmarked
-cell appended behind a marked cell of the same queue during
+and the cell's plane as the only plane seen, and starts the resynchronisation
+wait. Each further candidate takes R down and X up, both compared modulo 2^16
+within a window W of each other, and adds its plane to the planes seen. An
+unmarked cell appended behind a marked cell of the same queue during
 resynchronisation updates X only.
 
-During resynchronisation an unmarked head with diff < W or diff > 2^16 - W is
-still decided by Table 7, so cells of the old run drain in order and late
-cells drop. A marked or far-ahead head waits for the fire, and the timers
-count toward the fire, never toward a loss.
+The fire is due when all four planes have shown a candidate or the timer has
+expired, and it takes place at the context's next pick. It sets E = R, M = X
+and the synchronised flag, and leaves resynchronisation. A fire whose context
+has a cell linked in the decision cycle is deferred to the context's next
+pick, because that cell would miss the candidate set, and the slot of the
+deferred pick carries no cell.
 
-The fire takes place when all four planes have been seen or the timer expires.
-It sets E = R, M = X and the synchronised flag, and leaves resynchronisation.
-Unmarked heads that still sit in front of a marked cell are then dropped as
-stale by the first row of Table 7. These rules deliver a restarted flow once
-and in order when restart marks arrive on all four planes, and they also
+An unsynchronised context makes no release decision until its first fire.
+While a synchronised context resynchronises, an unmarked head of queue
+E mod 4 within the window or behind it is decided by Table 7, so cells of the
+old run drain in order and late cells drop. A marked or far-ahead head waits
+for the fire, and the timer counts toward the fire, never toward a loss.
+
+After the fire, unmarked heads that still sit in front of a marked cell of
+their queue are dropped as stale by Table 7. These rules deliver a restarted
+flow once and in order when its marks arrive on all four planes. They also
 deliver the first cells of a restart whose marked cells do not arrive on the
-expected plane, because such a cell is a candidate with its own timer.
+expected plane, because such a cell is a candidate with its own timer. The
+orders of arrival that they do not cover are listed in section 10.
+
+The rules accept these losses:
+
+- a cell behind a restart mark that a plane lost or a slice reset cleared can
+  be dropped as stale;
+- after a slice reset, cells linked before a restart mark still in flight can
+  be dropped, since the old and the new run cannot be told apart;
+- a cell skipped on WAIT_LIMIT can leave once, out of order, after a later
+  slice reset, which forgets E.
 
 3.8  Timers
 -----------
 
-The loss wait runs while the context is synchronised, not in
-resynchronisation, queue E mod 4 is empty and 0 < (M - E) mod 2^16 < W, so
-that only a cell held ahead of E can start it and a stale or duplicate cell
-never does. The resynchronisation wait runs during resynchronisation. Both
-restart from zero when E moves, when queue E mod 4 becomes non-empty and on
-entry into resynchronisation.
+The loss wait runs while the context is synchronised, not resynchronising,
+queue E mod 4 is empty and 0 < (M - E) mod 2^16 < W, so that only a cell held
+ahead of E can start it and a stale or duplicate cell never does. The
+resynchronisation wait runs while the context resynchronises.
 
-A tick occurs every TICK_PRESCALE + 1 cycles. On each tick of a running wait
-the two counts advance as follows:
+A tick occurs every TICK_PRESCALE + 1 cycles, and each slice keeps a 17-bit
+tick time, now. Each context keeps the tick time at which its wait started
+and an expired flag, and each bank keeps the tick time at which it last
+became non-full. A context's start time is taken again in every cycle in
+which no wait runs, when E moves, on entry into resynchronisation, and when
+queue E mod 4 of a context that is not resynchronising becomes non-empty.
+An append never restarts the resynchronisation wait, since E says nothing
+about the new run before the fire.
 
-- T_wait counts every tick and is compared with WAIT_LIMIT;
-- T_free is held at zero while bank (E mod 4) of the slice is full and counts
-  otherwise, and it is compared with TIMEOUT.
+Two elapsed times follow from these:
 
-The timer has expired when T_free >= TIMEOUT or T_wait >= WAIT_LIMIT. Both
-counts saturate at 65535. While a bank is full the missing cell can be held
-in the fabric by the block's own credits, so TIMEOUT only counts while the
-bank has room, and it restarts from zero when a slot frees. WAIT_LIMIT only
-breaks a wait across full shared banks, where cells that wait on one plane
-hold back another plane's credits.
+- T_wait = now - start, compared with WAIT_LIMIT;
+- T_free = 0 while bank E mod 4 of the slice is full, and otherwise now minus
+  the later of the start time and the bank's non-full time, compared with
+  TIMEOUT.
+
+A scanner visits one context per cycle and sets its expired flag when
+T_free >= TIMEOUT or T_wait >= WAIT_LIMIT. An expiry is therefore seen at
+most 32 cycles, one round of the scanner, after its count reaches the limit.
+The flag clears when the wait restarts or stops. Elapsed times stop at 2^16
+ticks, so they never wrap. A write to TIMEOUT or WAIT_LIMIT takes effect at
+the context's next scan visit, and running waits keep their start times.
+
+While a bank is full the missing cell can be held in the fabric by the
+block's own credits, so T_free only counts while the bank has room, and it
+counts from zero again when a slot frees. WAIT_LIMIT only breaks a wait
+across full shared banks, where cells that wait on one plane hold back
+another plane's credits.
 
 3.9  Egress merge
 -----------------
 
 The merge offers one egress slot every two cycles, alternating between the
-two pick phases, and times it so that the registered grant reaches a slice
-one cycle before its pick. A grant at the slice port in cycle t gives a pick
-in t + 1, and beat 0 leaves the slice port in t + 4 and beat 1 in t + 5.
+two pick phases. It decides each slot two cycles before the pick that uses
+it, and registers the grant so that it reaches a slice one cycle before its
+pick. A grant at the slice port in cycle t gives a pick in t + 1, and beat 0
+leaves the slice port in t + 4 and beat 1 in t + 5.
 
 Each slice sends one pulse on ``slot_request[phase]`` for every context that
 becomes eligible in that phase, and queues pulses that coincide. The merge
 keeps a count per slice and phase, less its grants, and grants round robin
 among the slices and the configuration unit whose count for the slot's phase
-is above zero. With no count above zero the slot goes to the slice served
-last, so a single context that becomes eligible again two cycles after its
-pick loses no slot to the loop delay.
+is above zero. A count never goes below zero. With no count above zero the
+slot goes to the slice served last, so a single context that becomes
+eligible again two cycles after its pick loses no slot to the loop delay.
+This spare slot changes no count. The context that it served still sends its
+request, so a later counted grant can find no eligible context and pass
+unused, which costs a slot and never deadlocks.
 
 The merge keeps a four-cell buffer and offers a slot only when the buffer can
 take every cell of the slots in flight even if ``egress_ready`` falls. With
@@ -361,10 +433,16 @@ Configuration cells leave the ingress path in arrival order for the
 configuration unit, which carries out one access at a time. Spine registers
 are accessed directly. Slice registers are reached over each slice's
 configuration bus, registered at both ends, and the slice answers every
-access, a write too, with a one-cycle ``cfg_rvalid`` at most 8 cycles after
+access, a write too, with a one-cycle ``cfg_rvalid`` 3 cycles after
 ``cfg_valid``. The reply cell joins the merge as its fifth requester. The cell
 formats and the register map are given in the Haguenau-RSQ Interface,
 sections 6 and 7.
+
+A write reply returns the register value after the write, including the
+increments of that cycle. Decisions write the LOSS counters in even frame
+cycles, and a LOSS access is made in an odd one, so a decision and a
+configuration write never meet on one counter. An access that arrives in an
+even cycle waits one cycle, and its reply keeps the fixed latency.
 
 4  Floorplan
 ============
@@ -372,8 +450,12 @@ sections 6 and 7.
 4.1  Die and spine
 ------------------
 
-The die is a rectangle of about 310 by 420 um. A vertical spine of about
-80 um runs through its middle. Its width is set by the 1,060 north pins and
+The die is a rectangle of 362 by 420 um. Its width is two partitions of
+136 um, each with a 5 um margin at the outer edge, and the 80 um spine, so
+2 x (5 + 136) + 80 um. Its height is the 8 um south channel, two partitions
+of 194 um, the 10 um middle channel and 14 um at the north edge, so
+8 + 2 x 194 + 10 + 14 um. The spine runs vertically through the middle of
+the die. The spine's width is set by the 1,060 north pins and
 about 1,400 vertical trunk signals (receive broadcast, release outputs of the
 north slices, transmit transport). From north to south the spine holds these
 groups:
@@ -404,14 +486,15 @@ The partitions sit two on each side of the spine. Table 8 gives their places.
    ========= ======== =============== ==================
 
 The east pair mirrors the west pair, so every partition's pins face the spine.
-A partition is about 110 by 194 um. Its height is set by the column of four
-banks (4 x 46.8 um), and its width by the flop inventory of about 10,800 scan
-flops at 64 contexts at 54% utilization. The outline is fixed from the real
-cell count at RTL freeze.
+A partition is 136 by 194 um. Its height is set by the column of four banks
+(4 x 46.8 um), and its width gives 54% utilization at the cell count of the
+first synthesis (47,513 cells, 11,212 flip-flops). The outline is fixed at
+RTL freeze.
 
-The channel between the north and south partitions is 10 um wide (at most
-12 um). A channel of about 8 um along the south edge under the SW partition
-carries the clock trunk from the corner pin to the spine.
+The channel between the north and south partitions is 10 um wide in the
+floorplan and 9.9 um as measured between the placed outlines, against a
+limit of 12 um. A channel of 8 um along the south edge under the SW
+partition carries the clock trunk from the corner pin to the spine.
 
 4.3  Macro columns
 ------------------
@@ -476,15 +559,15 @@ give 0.38 to 0.49 ps/um at SS. The estimate in Table 9 uses 0.5 ps/um.
    ================================== =========== ==============
    Segment                            Length      Delay at SS
    ================================== =========== ==============
-   corner pin to die centre           360 um      180 ps
+   corner pin to die centre           390 um      195 ps
    die centre to partition clock pin  150 um      75 ps
-   partition pin to farthest sink     202 um      101 ps
+   partition pin to farthest sink     235 um      118 ps
    clock gate and leaf buffers                    100 ps
-   total                                          456 ps
+   total                                          488 ps
    ================================== =========== ==============
 
-The total is 456 ps against a limit of 595 ps from the corner pin. A
-``BUFx4`` tree on M5 runs at about 0.8 ps/um and would reach about 670 ps,
+The total is 488 ps against a limit of 595 ps from the corner pin. A
+``BUFx4`` tree on M5 runs at about 0.8 ps/um and would reach about 720 ps,
 over the limit, so the layer and driver class are part of the design. The
 0.5 ps/um figure is an estimate until the first clock tree measures it.
 
@@ -530,10 +613,13 @@ the top's own. Mode ``shift`` holds ``scan_en`` at 1 at 100 MHz, and mode
 
 No flop has an asynchronous reset. ``rst_n`` is registered at the top, and
 each slice registers the top's reset again at its edge, so a slice leaves
-reset one cycle after the spine. The block has one clock and one reset, so a
-reset always takes the whole block. The minimum reset length of 16 cycles
-covers the two reset registers, the four beats of a plane transfer and the
-configuration answer of up to 8 cycles, with margin. The behaviour at the
+reset one cycle after the spine. The pin itself also gates ``ingress_ready``,
+``egress_valid``, every ``tx{p}_valid`` and ``rx{p}_credit``, and the plane
+beats and transmit credits at their port registers, so no transfer takes
+place at an edge with ``rst_n`` low. The block has one clock and one reset,
+so a reset always takes the whole block. The minimum reset length of 16
+cycles covers the two reset registers, the four beats of a plane transfer
+and the 3-cycle slice configuration answer, with margin. The behaviour at the
 ports during and after reset is given in the Haguenau-RSQ Interface,
 section 8. Scan shift leaves the state undefined, so a reset follows every
 return to mode ``func``.
@@ -545,8 +631,9 @@ return to mode ``func``.
 -------------------
 
 A station has about 1,000 ps for logic and wire. The 1,250 ps period loses
-30 ps of setup uncertainty, about 70 ps for clock-to-output and setup, the
-100 ps skew allowance and about 50 ps for 5% OCV on the separate clock paths.
+30 ps of setup uncertainty, 45 ps of clock-to-output and 25 ps of setup, the
+100 ps skew allowance and 50 ps of clock variation for 5% OCV on the separate
+clock paths.
 Cell area is counted with scan flops, utilization is cells, taps and macros
 over the core, and SLVT cells are at most 32% of all cells.
 
@@ -575,8 +662,8 @@ one cycle of spare latency (section 3.5).
 8.3  Longest logic path
 -----------------------
 
-The 64-context pick is the longest logic path. It forms eligibility AND NOT
-in-flight, runs a two-level round robin in 8 groups of 8, decodes the winner
+The 32-context pick is the longest logic path. It forms eligibility AND NOT
+in-flight, runs a two-level round robin in 4 groups of 8, decodes the winner
 and clears its eligibility, all in one cycle. Nothing else in the loop may be
 added to this cycle, and the state read waits for the registered winner.
 
@@ -585,33 +672,46 @@ added to this cycle, and the state read waits for the registered winner.
 
 The slice is hardened once and placed four times, so each port budget must
 hold in the worst of the four places. Every slice port is registered within
-about 10 um of its pin, and on the top side it connects to one station
-register in the spine. The budget of a slice input is the top's part of that
-station: clock-to-output of the spine register plus the top's wire to the
-pin, counted from the mean clock arrival at the slice registers. The budget
-of a slice output is the top's wire from the pin to the spine register plus
-its setup. The slice keeps the rest of the 1,000 ps station, which covers its
-pin wire and port register.
+about 10 um of its pin, and its other end is one station register in the
+spine, so each port path is one station with about 1,000 ps for logic and
+wire (section 8.1). The slice side of a port is a buffer and 10 um of wire,
+30 ps. The top side is the longest top wire to the pin in any of the four
+places, and the spare time is split evenly between the two sides:
 
-The budgets in Table 12 are derived from the top's stations in this way. The
-wire lengths are estimates from the floorplan, and the budgets are to be set
-from the first placement.
+- spare = 1,000 - top wire - 30;
+- top share = top wire + spare / 2;
+- input delay = 45 (clock-to-output) + 50 (skew) + 50 (clock variation) + top
+  share;
+- output delay = top share + 25 (setup) + 50 (skew) + 50 (clock variation).
+
+Each side takes half of the 100 ps skew allowance. The delays count from the
+mean clock arrival at the slice registers and are rounded to 50 ps. The
+budgets are given in Table 12.
 
 .. table:: Table 12. Slice port budgets
 
-   ========================================================= ======================= =============== ==========================================
-   Ports                                                     Spine station           Top wire (est.) Budget
-   ========================================================= ======================= =============== ==========================================
-   ``rx_valid``, ``rx_first``, ``rx{p}_data``                R1 (crossbar)           475 um (SW, SE) input, to be set from the first placement
-   ``rx_credit``                                             credit merge, north end 335 um (SW, SE) output, to be set from the first placement
-   ``out_valid``, ``out_first``, ``out_data``                merge input             325 um (NW, NE) output, to be set from the first placement
-   ``slot_request``                                          merge                   325 um (NW, NE) output, to be set from the first placement
-   ``slot_grant``                                            merge                   325 um (NW, NE) input, to be set from the first placement
-   ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` configuration           290 um (NW, NE) input, to be set from the first placement
-   ``cfg_rvalid``, ``cfg_rdata``                             configuration           290 um (NW, NE) output, to be set from the first placement
-   ``rst_n``                                                 top reset register      340 um (NW, NE) input, to be set from the first placement
-   ``scan_en``, ``scan_in``, ``scan_out``                    scan chain ends                         mode ``shift`` only
-   ========================================================= ======================= =============== ==========================================
+   ========================================================= ========= ================ ====== ========= ==========================
+   Ports                                                     Direction Top wire         Spare  Top share Budget
+   ========================================================= ========= ================ ====== ========= ==========================
+   ``rx_valid``, ``rx_first``, ``rx{p}_data``                in        475 um, 240 ps   730    605       750 ps
+   ``rx_credit``                                             out       475 um, 240 ps   730    605       750 ps
+   ``out_valid``, ``out_first``, ``out_data``                out       325 um, 165 ps   805    568       700 ps
+   ``slot_request``                                          out       325 um, 165 ps   805    568       700 ps
+   ``slot_grant``                                            in        325 um, 165 ps   805    568       700 ps
+   ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` in        325 um at most   805    568       700 ps
+   ``rst_n``                                                 in        325 um at most   805    568       700 ps
+   ``cfg_rvalid``, ``cfg_rdata``                             out       325 um at most   805    568       700 ps
+   ``scan_in``, ``scan_out``                                 in, out                                     700 ps in ``func``,
+                                                                                                         5,000 ps in ``shift``
+   ``scan_en``                                               in                                          5,000 ps in ``shift``,
+                                                                                                         held at 0 in ``func``
+   ========================================================= ========= ================ ====== ========= ==========================
+
+The minimum (hold) budget of every port is 0 ps. The shortest paths count
+from the mean clock arrival itself, which leaves the launching register's
+fast clock-to-output to the other side as margin. In mode ``shift`` the
+chains between the levels carry no logic, so a chain port gets half of the
+10,000 ps period on each side.
 
 9  Verification
 ===============
@@ -619,70 +719,169 @@ from the first placement.
 9.1  Models
 -----------
 
-The message protocol and the release pipeline are model-checked with Rumur
-before the slice RTL is written, and ``make model`` runs both outside CI. Both
-check ownership of slots, data, order and deadlock at the smallest size at
-which requests collide.
+The message protocol and the release pipeline were model-checked with Rumur
+before the slice RTL was written. ``make model`` runs both outside CI, with
+two threads and a limit of 300 s per model. Each model checks slot
+ownership, data, order and deadlock at the smallest size at which requests
+collide. Their sizes and results are given in Table 13.
+
+.. table:: Table 13. Models
+
+   ============================== ============================================== ========================= ========= =======
+   Model                          Size                                           Result                    States    Time
+   ============================== ============================================== ========================= ========= =======
+   ``model/rsq_release.m``        2 contexts, 4 banks x 2 slots, seq mod 8,      pass                      1,422,520 148 s
+                                  W = 3
+   ``model/rsq_messages.m``       5 cells, one slice reset, seq mod 16, W = 5,   pass                      4,578,783 about
+   without sprayer restarts       2 slots per bank                                                                   95 s
+   ``model/rsq_messages.m``       as above, with one sprayer restart             fails on marks reordered  36,630    1 s
+                                                                                 across planes
+   ============================== ============================================== ========================= ========= =======
+
+``make model`` therefore fails. The message model without sprayer restarts
+is run with ``make model MODEL_SET='s/^  SPRAY_RESETS: 1;/  SPRAY_RESETS: 0;/'``.
 
 ``rsq_messages`` follows one flow from one sprayer to one context over four
-lossy in-order planes, with banks shared with other contexts' cells, egress
-stalls of any length, and one sender and one slice restart. Sequence numbers
-run modulo 16 with W = 5, each bank has 2 slots and TIMEOUT and WAIT_LIMIT are
-1 and 2 ticks. It leaves out the transmit store and transmit credits, the
-crossbar and its drops, cut cells, the pipeline timing of the slice, the
+lossy in-order planes. Each bank has 2 slots, shared with the cells of other
+contexts, which arrive and leave at any time, and egress may stall for any
+number of ticks. TIMEOUT and WAIT_LIMIT are 1 and 2 ticks, and a tick is
+allowed only while the fabric cannot deliver a cell that it holds with a
+credit, which states that TIMEOUT exceeds the fabric delay and the credit
+loop. A message that a state does not expect is an error. The model checks
+that credits are conserved, that no cell reaches a full bank or the wrong
+plane, that each queue holds its plane's cells in order, that released cells
+leave in sequence order, that every dropped cell is one of the losses that
+section 3.7 accepts, and that a quiet state with empty queues stays
+reachable. It holds the rules of section 3.7 with the proposed fixes of
+section 10 added, and a counterexample follows when a fix is taken out. A
+deliberately wrong rule, TIMEOUT counting while the bank is full, is caught
+in 8,238 states.
+
+It leaves out the transmit store and transmit credits, the crossbar and its
+drops, cells cut short, the pipeline timing of the slice, the tick
 prescaler, the counters, the configuration path and the cells of other
-contexts, which are only counted per bank. It takes WAIT_LIMIT as long enough,
-so it does not show that egress stalls shorter than WAIT_LIMIT never reach it.
+contexts, which are only counted per bank. It takes WAIT_LIMIT as long
+enough, so it does not show that egress stalls shorter than WAIT_LIMIT never
+reach it.
 
-``rsq_release`` follows the release pipeline cycle by cycle with the pick,
-the context state, the linked queues and the bank frame of section 3.4, with
-only the stalls and bypasses of section 3. It checks the decision-cycle
-append of section 3.5 and the sustained rate of one context.
+``rsq_release`` follows the release pipeline of one slice cycle by cycle:
+the bank frame, the receive rows and the append cycle per plane, the pick
+with its phase mask, the decision and write-back in d+1, the row reads in
+d+1 and d+2, the free lists, the slot requests, and the merge's counts and
+grants with the spare slot. It checks that a slot is free, in one queue or
+being read and never two of these, that queues are well formed and hold
+their plane's cells, that rows are written before they are read and read
+only in their bank's read cycles, that the slot read still holds the
+released cell and its sequence number is E, that a row waits at most two
+cycles and an append at most three, that no request or count register
+overflows, and that every linked cell is released or dropped. The one-cell
+queue bypass and the slot return of section 3.3 and the merge counting of
+section 3.9 were checked with it. A deliberately wrong rule, a slot freed
+after its row 0 read, is caught in 240 states: the next cell takes the slot
+and row 1 is read before it is written.
 
-9.2  Reference model and testbench
+It leaves out restart marks, resynchronisation and slice reset, which the
+message model covers, the timer counts (an expiry is an input of the
+cycle), the crossbar, short cells and drops at R3, the counters, the
+configuration path and egress back-pressure. A timer expires only while no
+cell of its context is in the receive stations, so late cells are not
+reached. One cell at a time is in the receive stations, only context 0 loses
+cells, and sequence numbers do not wrap.
+
+9.2  Directed cases
+-------------------
+
+Each counterexample of the message model is a directed case in
+``tests/cases/rsq_cases_tb.sv``, run on ``rsq_top`` by ``make cases`` outside
+CI. The cases and their results on the current design are given in
+Table 14.
+
+.. table:: Table 14. Directed cases
+
+   =========================== ============================================================= ======
+   Case                        Sequence                                                      Result
+   =========================== ============================================================= ======
+   ``fire_before_drain``       an old cell is linked at E, a restart mark starts             pass
+                               resynchronisation, and egress is held until the timer has
+                               expired, so the fire comes before the old cell is decided
+   ``second_mark``             marks on two planes are lost and the resynchronisation fires  pass
+                               on the timer, then a later mark of the same restart arrives
+   ``old_cell_unsynchronised`` after a slice reset an old cell is linked as a candidate,     fail
+                               and the restart's first mark lies behind it
+   ``old_cell_unseen_plane``   after a fire on the timer, an old cell arrives within the     fail
+                               window on the plane whose mark was lost
+   ``resync_full_bank``        after a slice reset, the first cell on plane 1 is held in     fail
+                               the fabric because bank 1 is full of another context's
+                               cells, and the fire comes on TIMEOUT
+   ``late_strands_slot``       a late cell on plane 2 reaches an idle flow, and it is only   fail
+                               decided when E mod 4 = 2
+   ``marks_reordered``         the sender restarts just behind E, and a mark within the      fail
+                               window arrives before the mark behind E
+   =========================== ============================================================= ======
+
+The five failures are open weaknesses of the resynchronisation rules, listed
+in section 10 with their proposed fixes.
+
+9.3  Reference model and testbench
 ----------------------------------
 
 A reference model in the testbench (``rsq_ref``) gives the expected egress
 stream, counters and credits for any traffic. The self-checking top-level
 testbench is written from this specification and the Haguenau-RSQ Interface
-by an engineer other than the RTL's author. It has the runs of Table 13,
-each selected by ``+test=NAME``, under 40 seconds together.
+by an engineer other than the RTL's author. It has the runs of Table 15,
+each selected by ``+test=NAME``. Every run checks that ``ingress_ready`` is
+low at each edge with ``rst_n`` low, so that no beat moves then (review
+finding L6).
 
-.. table:: Table 13. Testbench runs
+.. table:: Table 15. Testbench runs
 
    ============ ==================================================================
    Run          Traffic and checks
    ============ ==================================================================
-   workload     sustained random traffic in both directions, throughput figures
-                and activity for power
-   single       one context at full rate on all planes, one cell every two cycles
+   workload     64 contexts, 16 on each slice, fed from the fabric on all four
+                planes at its speedup while ingress runs at full rate, so that
+                egress stays backlogged; throughput, receive-to-egress latency
+                per slice and activity for power
+   single       64 flows served in turn right after reset, one flow at full rate,
+                one slice on all four planes, one plane alone into one slice
    uneven       one heavy slice and three light ones, egress throughput
-   reorder      cells of one context arriving out of plane order, appends in the
-                decision cycle
-   loss         lost cells, skips by mismatch and by timeout, counters
-   idle_dup     a duplicate and a late cell into an idle flow, no loss counted
-   stall        ``egress_ready`` low for several TIMEOUT periods, no loss
-   resync       sender restart, receiver restart and injected parity error
-   misroute     cells for another card and stray beats, credits returned
-   credits      transmit credits withheld on one plane, credit counts read,
-                stall discard
-   config       every register, status codes and access against hardware update
-   reset        reset alone, in mid-traffic, at 16 cycles, access in the first
-                cycle after reset
+   reorder      plane skew in both directions and jitter, then the next cell on
+                the next plane from 6 cycles early to 9 cycles late, which
+                appends in the decision cycle
+   loss         lost cells skipped by mismatch and by timeout, late cells after
+                the skip, duplicates, counters
+   idle         a duplicate and a late cell into idle flows with no loss
+                counted, then ``egress_ready`` low for ten TIMEOUT periods until
+                every bank is full, with no loss
+   resync       sender restarts with marks on four planes, a restart whose first
+                cells miss the expected plane, sequence wrap, an injected parity
+                error and a receiver reset with the senders running
+   misroute     cells for another card, on the wrong plane, cut short or of class
+                2 and 3, stray beats and ingress protocol errors, with credits
+                returned
+   credits      transmit credits withheld on one plane until a cell parks and a
+                read passes it, the TX_STALL_LIMIT discard, every plane withheld
+                in turn under egress back-pressure, full receive banks
+   config       reset values, widths, write replies, status codes, back-to-back
+                accesses and counters written while they count
+   reset        three resets in mixed traffic at random cycles, at 16 and 40
+                cycles, initial credits, and an access in the first cycle after
+                initialisation
    ============ ==================================================================
 
 The workload run prints ``FIGURE ingress_cells_per_kcycle`` and ``FIGURE
 egress_cells_per_kcycle``, 1,000 times the whole cells moved over the cycles
 from the first to the last counted beat. The target of one cell every two
-cycles is 500.
+cycles is 500, and the run measures 500 on ingress and 500 on egress (figures
+from the run named in the README).
 
-9.3  Own scripts
+9.4  Own scripts
 ----------------
 
 The project's own scripts measure what the sign-off command does not:
 
-- latency per slice, from the plane port to the bank write and from the pick
-  to the egress port, in the testbench;
+- latency per slice, from the plane port to the bank write and from the
+  decision to the egress port, in the testbench;
 - a scan shift simulation through every chain;
 - a four-state simulation (Icarus) in which no control output is unknown after
   reset;
@@ -693,19 +892,57 @@ The project's own scripts measure what the sign-off command does not:
   ``scripts/check_top_floorplan.tcl``);
 - the SLVT share of each level.
 
+The workload run prints the latency from the receive port to the egress port
+per slice. The measurement of each bound per slice, with probes into the
+hierarchy, is not built yet.
+
 10  Open points
 ===============
 
+The resynchronisation rules of section 3.7 fail five of the directed cases
+of section 9.2. Table 16 gives the fix proposed for each. The fixes are
+checked in the message model except the last, and none is built.
+
+.. table:: Table 16. Open weaknesses of the resynchronisation rules
+
+   =========================== ==========================================================================
+   Case                        Proposed fix
+   =========================== ==========================================================================
+   ``old_cell_unsynchronised`` Stale at mark. The first restart mark of a resynchronisation makes every
+                               cell linked before it stale, in all queues of the context, and restarts
+                               the candidate set from the mark. While that resynchronisation lasts, an
+                               unmarked cell on a plane that has not shown its mark is stale. A stale
+                               head is dropped (LATE) at any pick, whatever E.
+   ``old_cell_unseen_plane``   Await flags per plane. A fire caused by a mark sets a flag for each plane
+                               not seen, cleared when E leaves a value of that plane or its mark comes.
+                               An unmarked cell on a flagged plane is stale, and a mark on it starts no
+                               resynchronisation.
+   ``resync_full_bank``        Resynchronisation hold. During resynchronisation T_free is held at zero
+                               while the bank of any plane not yet seen is full, since E means nothing
+                               then and bank E mod 4 is the wrong bank to watch.
+   ``late_strands_slot``       Late on any plane. A context is also eligible when the head of any of its
+                               queues is behind E (diff > 2^16 - W), and the pick drops that head
+                               without a bank read, in either phase. Dropping a cell that is behind E
+                               at its append would serve too.
+   ``marks_reordered``         Restart epoch. Any rule that judges a mark by its distance to E fails for
+                               one order of arrival when the restart value lands within W of E or just
+                               behind it. A restart epoch of one or two bits, changed at every sprayer
+                               reset or parity error and carried by every cell in place of the per-plane
+                               mark, tells each cell's run exactly. It needs a header bit. On a plane,
+                               bit 31 is always 0 and could carry it. This fix is not yet checked.
+   =========================== ==========================================================================
+
+``fire_before_drain`` passes because the restart's mark on the old cell's
+plane makes the old cell stale. The model also includes a rule that the fire
+waits while the head of queue E mod 4 can be decided, which covers the same
+case when that mark is lost, and this rule is not built either.
+
 The following items are not built or not yet measured:
 
-- SLICE_CLASSES and the partition outline, fixed after the first synthesis
-  and at RTL freeze;
-- the slice port budgets of Table 12, set from the first placement;
+- the partition outline of 136 by 194 um, fixed at RTL freeze;
 - the first clock tree, which measures the 0.5 ps/um trunk figure and the
   insertion estimate of Table 9;
-- the latency measurement per slice;
-- the sizes of ``rsq_release`` and what it leaves out, recorded with its first
-  result;
+- the latency measurement per slice of section 9.4;
 - the repeater count of the top after placement against the 4,000 of Table 1;
 - static IR drop at both levels against the split of Table 10;
 - flat timing across both levels and hold between the spine and the

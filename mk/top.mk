@@ -1,0 +1,132 @@
+# ============================================================================
+# top.mk: top level synthesis, floorplan and placement
+# ============================================================================
+
+FLOW_HOME       ?= /opt/orfs/flow
+BUILD_ROOT      ?= build
+TOP_BUILD       := $(BUILD_ROOT)/rsq_top
+TOP_ORFS        := $(abspath $(TOP_BUILD)/orfs)
+TOP_CONFIG      := flow/rsq_top/config.mk
+TOP_RESULTS     := $(TOP_ORFS)/results/asap7/rsq_top/base
+TOP_STAGES      := $(TOP_BUILD)/stages
+TOP_STAMPS      := $(TOP_BUILD)/stamps
+TOP_SLICE_VIEWS ?= build/rsq_slice/views
+TOP_SLICE_STUB  := $(TOP_BUILD)/rsq_slice_stub.sv
+
+# Netlist for signoff's early run
+TOP_EARLY_DB := $(TOP_BUILD)/synth.v
+
+# The platform sets DONT_USE_CELLS itself, so it goes on the command line.
+# DFFHQx4 has no scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_RTL := rtl/rsq_pkg.sv \
+           $(filter-out rtl/rsq_pkg.sv rtl/rsq_bank.sv $(wildcard rtl/rsq_slice*.sv),$(sort $(wildcard rtl/*.sv))) \
+           $(TOP_SLICE_STUB)
+TOP_SDC := flow/rsq_top/func.sdc flow/rsq_top/shift.sdc flow/rsq_top/interface.sdc
+TOP_SLICE_FILES := $(addprefix $(TOP_SLICE_VIEWS)/,rsq_slice.lef rsq_slice_slow.lib rsq_slice_fast.lib)
+
+TOP_FLOW = TMPDIR=/tmp BUILD_ROOT=$(BUILD_ROOT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS) NUM_CORES=4 \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+  TOP_RTL='$(abspath $(TOP_RTL))'
+
+# One openroad session on a stage script, in the flow's environment
+top_run = $(TOP_FLOW) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A checkout gives every file a new date, so each stage depends on a stamp
+# that holds the md5 sums of its inputs and is rewritten only when they
+# change.
+define top_stamp
+$(TOP_STAMPS)/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_SLICE_FILES)))
+$(eval $(call top_stamp,1_scan,flow/rsq_top/1_scan.tcl flow/common/session.tcl flow/common/scan.tcl))
+$(eval $(call top_stamp,2_floorplan,flow/rsq_top/2_floorplan.tcl flow/common/session.tcl))
+$(eval $(call top_stamp,3_macros,flow/rsq_top/3_macros.tcl flow/common/session.tcl))
+$(eval $(call top_stamp,4_pins,flow/rsq_top/4_pins.tcl flow/common/session.tcl))
+$(eval $(call top_stamp,5_power,flow/rsq_top/5_power.tcl flow/common/session.tcl flow/common/power.tcl))
+$(eval $(call top_stamp,6_global_place,flow/rsq_top/6_global_place.tcl flow/common/session.tcl flow/common/place.tcl))
+$(eval $(call top_stamp,7_place,flow/rsq_top/7_place.tcl flow/common/session.tcl flow/common/place.tcl flow/common/power.tcl))
+$(eval $(call top_stamp,picture,flow/common/picture.tcl flow/common/picture.py))
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The slice's ports alone, read in place of its RTL
+$(TOP_SLICE_STUB): rtl/rsq_slice.sv
+	@mkdir -p $(@D)
+	@{ sed -n '/^module rsq_slice/,/^);/p' $<; echo endmodule; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The flow's own rules follow file dates, so its synthesis is cleared first
+# whenever the sources' contents change.
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.md5
+	$(TOP_FLOW) clean_synth
+	$(TOP_FLOW) synth
+
+$(TOP_EARLY_DB): $(TOP_RESULTS)/1_synth.odb
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+$(TOP_STAGES)/1_scan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/1_scan.md5
+	$(call top_run,flow/rsq_top/1_scan.tcl)
+
+$(TOP_STAGES)/2_floorplan.odb: $(TOP_STAGES)/1_scan.odb $(TOP_STAMPS)/2_floorplan.md5
+	$(call top_run,flow/rsq_top/2_floorplan.tcl)
+
+$(TOP_STAGES)/3_macros.odb: $(TOP_STAGES)/2_floorplan.odb $(TOP_STAMPS)/3_macros.md5
+	$(call top_run,flow/rsq_top/3_macros.tcl)
+
+$(TOP_STAGES)/4_pins.odb: $(TOP_STAGES)/3_macros.odb $(TOP_STAMPS)/4_pins.md5
+	$(call top_run,flow/rsq_top/4_pins.tcl)
+
+$(TOP_STAGES)/5_power.odb: $(TOP_STAGES)/4_pins.odb $(TOP_STAMPS)/5_power.md5
+	$(call top_run,flow/rsq_top/5_power.tcl)
+
+$(TOP_STAGES)/6_global_place.odb: $(TOP_STAGES)/5_power.odb $(TOP_STAMPS)/6_global_place.md5
+	$(call top_run,flow/rsq_top/6_global_place.tcl)
+
+$(TOP_STAGES)/7_place.odb: $(TOP_STAGES)/6_global_place.odb $(TOP_STAMPS)/7_place.md5
+	$(call top_run,flow/rsq_top/7_place.tcl)
+
+$(TOP_BUILD)/rsq_top_placed.png: $(TOP_STAGES)/7_place.odb $(TOP_STAMPS)/picture.md5
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_LEVEL=rsq_top PICTURE_STAGE=7_place
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: top-synth top-floorplan top-place top-early top-check top-floorplan-check
+top-synth: $(TOP_EARLY_DB) $(TOP_STAGES)/1_scan.odb
+top-floorplan: $(TOP_STAGES)/5_power.odb
+top-place: $(TOP_STAGES)/7_place.odb $(TOP_BUILD)/rsq_top_placed.png
+
+# signoff's constraint checks on the synthesized netlist
+top-early: $(TOP_EARLY_DB)
+	signoff run signoff/rsq_top.toml --early $(TOP_EARLY_DB) --out build/signoff/early-top
+
+# The top against its floorplan: placed, or in CI at the floorplan with the grid
+top-check: $(TOP_STAGES)/7_place.odb
+	$(TOP_FLOW) run RUN_SCRIPT=scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_top_floorplan \
+	  CHECK_DATABASE=$<
+
+top-floorplan-check: $(TOP_STAGES)/5_power.odb
+	$(TOP_FLOW) run RUN_SCRIPT=scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_top_floorplan \
+	  CHECK_DATABASE=$<
