@@ -16,7 +16,7 @@ BENCH := tb/rsq_ref.sv tb/rsq_tb.sv
 
 include $(wildcard mk/*.mk)
 
-.PHONY: help ci function function-top function-slice early early-top early-slice floorplan-check
+.PHONY: help ci ci-flow function function-top function-slice early early-top early-slice floorplan-check
 
 help:
 	@echo "ci                landing checks (the README's test command)"
@@ -53,4 +53,8 @@ early-top: top-synth
 
 floorplan-check: slice-gpl-ci top-floorplan-check
 
-ci: function early floorplan-check
+# The function checks and the flow run side by side: 4 cores each
+ci:
+	$(MAKE) --no-print-directory -j 3 function-top function-slice ci-flow
+
+ci-flow: early floorplan-check
