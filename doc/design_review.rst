@@ -2,9 +2,9 @@
 Haguenau-RSQ Design Review
 ==========================
 
-The plan was reviewed before design work by engineers who had no part in it.
-They worked concrete cases through it against the requirements, and each
-fault that they could show is listed in Table 1 with its fix. Section numbers
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each fault that a case could show is
+listed in Table 1 with its fix. Section numbers
 refer to the Haguenau-RSQ Specification, and the testbench runs, directed
 cases and own scripts are those of its section 9.
 

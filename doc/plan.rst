@@ -827,8 +827,8 @@ in section 10 with their proposed fixes.
 
 A reference model in the testbench (``rsq_ref``) gives the expected egress
 stream, counters and credits for any traffic. The self-checking top-level
-testbench is written from this specification and the Haguenau-RSQ Interface
-by an engineer other than the RTL's author. It has the runs of Table 15,
+testbench is written from this specification and the Haguenau-RSQ Interface,
+independently of the RTL. It has the runs of Table 15,
 each selected by ``+test=NAME``. Every run checks that ``ingress_ready`` is
 low at each edge with ``rst_n`` low, so that no beat moves then (review
 finding L6).
@@ -937,13 +937,21 @@ plane makes the old cell stale. The model also includes a rule that the fire
 waits while the head of queue E mod 4 can be decided, which covers the same
 case when that mark is lost, and this rule is not built either.
 
+A restart whose value lands within W ahead of E has a further cost. Its
+mark on one plane is then linked as an ordinary cell, so that plane is never
+seen and the fire waits for the timer, which is WAIT_LIMIT while bank
+E mod 4 is full. In the testbench this held a slice's deliveries for about
+7,000 cycles (``+test=single``, seed 11, before the run was changed to wait
+for the timers). The restart epoch would remove it.
+
 The following items are not built or not yet measured:
 
 - the partition outline of 136 by 194 um, fixed at RTL freeze;
 - the first clock tree, which measures the 0.5 ps/um trunk figure and the
   insertion estimate of Table 9;
 - the latency measurement per slice of section 9.4;
-- the repeater count of the top after placement against the 4,000 of Table 1;
+- the repeater count of the top after the clock tree and routing (4,285 buffers
+  after placement, run 003, against the 4,000 of Table 1);
 - static IR drop at both levels against the split of Table 10;
 - flat timing across both levels and hold between the spine and the
   partitions at the fast corner.
