@@ -93,3 +93,11 @@ name     = ["scan_en"]
 modes    = ["shift"]
 input_ns = [0.0, 5.0]
 driver   = "BUFx4_ASAP7_75t_R"
+
+# Slice bench, directed at the release loop's resynchronisation, timers and
+# registers from the slice's own ports
+
+[[extra_bench]]
+top      = "rsq_slice_tb"
+files    = ["tb/rsq_slice_tb.sv"]
+plusargs = ["+test=resync_slice", "+test=timers_slice", "+test=config_slice"]

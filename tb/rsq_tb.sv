@@ -311,6 +311,8 @@ module rsq_tb;
     item.data = tm.data_cell(dest, cls);
     item.beats = 2'b11;
     in_q.push_back(item);
+    // A looped flow is a context that no remote sender may take
+    if (loopback) loop_key[dest * 4 + cls] = 1;
   endfunction
 
   // ==========================================================================
@@ -1499,6 +1501,44 @@ module rsq_tb;
     end
     foreach (keys[i]) for (int n = 0; n < 20; n++) void'(remote_send(keys[i], 0, 0));
     check_all("receiver reset", 400);
+
+    // Every context of every slice: the sender starts again and the context
+    // synchronises on four marked cells
+    for (int key = 0; key < 256; key++) begin
+      if (key_kept(key)) begin
+        tm.restart(key);
+        remote_key[key] = 1;
+        for (int n = 0; n < 4; n++) void'(remote_send(key, 0, 0));
+      end
+    end
+    check_point("every context synchronised", 100);
+
+    // Every context: cell E lost on plane source mod 4, three later cells
+    // on the other planes, E skipped on the timeout. Half the contexts at a
+    // time, so that no bank fills and holds the timers.
+    for (int half = 0; half < 2; half++) begin
+      for (int key = 0; key < 256; key++) begin
+        if (key_kept(key) && key / 4 % 8 / 4 == half) begin
+          while (int'(tm.remote_seq[key][1:0]) != key / 4 % 4) void'(remote_send(key, 0, 0));
+          for (int n = 0; n < 4; n++) void'(remote_send(key, 0, n == 0));
+        end
+      end
+      check_point($sformatf("timeout in every context, half %0d", half), 100);
+    end
+    check_all("timeout in every context", 100);
+
+    // Every context: cell E lost again, three old cells queued behind the
+    // wait, then the sender restarts. The old cells are within the window of
+    // the new run, and are dropped as stale once the new marked cells fire.
+    set_timers(8000, 8000, 0);
+    for (int key = 0; key < 256; key++) begin
+      if (key_kept(key)) begin
+        for (int n = 0; n < 4; n++) void'(remote_send(key, 0, n == 0));
+        tm.restart(key);
+        for (int n = 0; n < 4; n++) void'(remote_send(key, 0, 0));
+      end
+    end
+    check_all("stale cells after a restart in every context", 100);
   endtask
 
   // Misrouted, wrong-plane, short and stray cells, ingress protocol errors
@@ -1531,6 +1571,26 @@ module rsq_tb;
       end
     end
     check_all("misrouted cells", 200);
+
+    // Cells cut after two and three beats, on every plane of every slice,
+    // each behind the whole cell of the same sequence number
+    begin
+      int cut_keys [$];
+      for (int k = 0; k < 4; k++) begin
+        int one [$];
+        pick_keys(one, 1, 1 << k);
+        cut_keys.push_back(one[0]);
+      end
+      sync_keys(cut_keys);
+      foreach (cut_keys[i]) begin
+        for (int n = 0; n < 8; n++) begin
+          cell_t cell_data;
+          cell_data = remote_send(cut_keys[i], 0, 0);
+          fabric_enqueue(int'(cell_data[15:14]), cell_data, KIND_SHORT, 2 + n / 4, 0);
+        end
+      end
+      check_all("cells cut after row 0", 200);
+    end
 
     // Ingress protocol errors between good cells
     loopback = 1;
@@ -1590,8 +1650,9 @@ module rsq_tb;
     spr.plane_queue[2].delete();
     check_all("stalled plane", 400);
 
-    // Every plane's credits withheld in turn, with egress backpressure
     allow_tx_discard = 0;
+
+    // Every plane's credits withheld in turn, with egress backpressure
     for (int flow = 0; flow < 64; flow++) for (int n = 0; n < 4; n++) send_data(flow, 1);
     check_point("credits: flows in sequence", 400);
     set_timers(1000, 8000, 0);
@@ -1660,6 +1721,30 @@ module rsq_tb;
       for (int p = 0; p < 4; p++) cfg_expect(slice_reg(k, SREG_FREE_SLOTS + 12'(p)), 32, "FREE_SLOTS");
     end
     check("reset values", 0, CHECK_SLICE | CHECK_SPINE);
+
+    // Every counter written and read back, then cleared
+    begin
+      logic [15:0] counters [$];
+      counters = '{REG_EGRESS_CELLS, REG_INGRESS_ERRORS, REG_PARITY_ERRORS, REG_XBAR_MISROUTED, REG_XBAR_STRAY};
+      for (int p = 0; p < 4; p++) begin
+        counters.push_back(REG_TX_DISCARD + 16'(p));
+        counters.push_back(REG_TX_CELLS + 16'(p));
+      end
+      for (int k = 0; k < 4; k++) begin
+        for (int r = SREG_RELEASED; r <= SREG_DROP_CLASS; r++) counters.push_back(slice_reg(k, 12'(r)));
+        counters.push_back(slice_reg(k, SREG_LOSS + 12'((k * 7 + 5) % (16 * CLASSES))));
+      end
+      foreach (counters[i]) begin
+        write_post(counters[i], 16'(16'h0a51 + i * 16'h0107), "counter");
+        expect_post(counters[i], longint'(16'(16'h0a51 + i * 16'h0107)), "counter after write");
+      end
+      expect_collect();
+      foreach (counters[i]) begin
+        write_post(counters[i], 16'd0, "counter cleared");
+        expect_post(counters[i], 0, "counter after clear");
+      end
+      expect_collect();
+    end
 
     // Widths and write replies
     cfg_access(1, REG_CARD_ID, 32'hffff_ffc5, value, status);

@@ -1,0 +1,1033 @@
+// ============================================================================
+// rsq_slice_tb.sv: directed self-checking bench of the reorder slice
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module rsq_slice_tb;
+
+  // ==========================================================================
+  // Clock, cycle count and watchdog
+  // ==========================================================================
+
+  real period_ns;
+  logic clk;
+  int cyc;
+  int limit_cycles;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.25;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial cyc = 0;
+
+  always @(posedge clk) begin
+    cyc <= cyc + 1;
+  end
+
+  initial limit_cycles = 30000;
+
+  always @(posedge clk) begin
+    if (cyc > limit_cycles) begin
+      $display("watchdog: no end after %0d cycles", cyc);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic         rst_n;
+  logic [3:0]   rx_valid;
+  logic [3:0]   rx_first;
+  logic [127:0] rx_data [4];
+  logic [3:0]   rx_credit;
+  logic         out_valid;
+  logic         out_first;
+  logic [255:0] out_data;
+  logic [1:0]   slot_request;
+  logic         slot_grant;
+  logic         cfg_valid;
+  logic         cfg_write;
+  logic [11:0]  cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic         cfg_rvalid;
+  logic [31:0]  cfg_rdata;
+  logic [3:0]   scan_out;
+
+  rsq_slice dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .rx_valid     (rx_valid),
+    .rx_first     (rx_first),
+    .rx0_data     (rx_data[0]),
+    .rx1_data     (rx_data[1]),
+    .rx2_data     (rx_data[2]),
+    .rx3_data     (rx_data[3]),
+    .rx_credit    (rx_credit),
+    .out_valid    (out_valid),
+    .out_first    (out_first),
+    .out_data     (out_data),
+    .slot_request (slot_request),
+    .slot_grant   (slot_grant),
+    .cfg_valid    (cfg_valid),
+    .cfg_write    (cfg_write),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_rvalid   (cfg_rvalid),
+    .cfg_rdata    (cfg_rdata),
+    .scan_en      (1'b0),
+    .scan_in      (4'd0),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Failure
+  // ==========================================================================
+
+  task automatic fail(input string text);
+    $display("cycle %0d: %s", cyc, text);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Register map (Haguenau-RSQ Interface, section 7)
+  // ==========================================================================
+
+  localparam logic [11:0] R_TIMEOUT = 12'h000;
+  localparam logic [11:0] R_WAIT_LIMIT = 12'h001;
+  localparam logic [11:0] R_TICK_PRESCALE = 12'h002;
+  localparam logic [11:0] R_RELEASED = 12'h010;
+  localparam logic [11:0] R_LOST_MISMATCH = 12'h011;
+  localparam logic [11:0] R_LOST_TIMEOUT = 12'h012;
+  localparam logic [11:0] R_LATE = 12'h013;
+  localparam logic [11:0] R_RESYNC = 12'h014;
+  localparam logic [11:0] R_DROP_NO_SLOT = 12'h015;
+  localparam logic [11:0] R_DROP_PLANE = 12'h016;
+  localparam logic [11:0] R_DROP_SHORT = 12'h017;
+  localparam logic [11:0] R_DROP_CLASS = 12'h018;
+  localparam logic [11:0] R_FREE_SLOTS = 12'h020;
+  localparam logic [11:0] R_LOSS = 12'h100;
+
+  // ==========================================================================
+  // Reset and frame
+  // ==========================================================================
+
+  // First cycle with the slice's reset register high, frame 0
+  int frame_zero;
+
+  function automatic int frame_of(input int n);
+    return (n - frame_zero) & 3;
+  endfunction
+
+  // Grant in every cycle whose next cycle is a pick cycle
+  always @(negedge clk) begin
+    slot_grant <= (frame_zero > 0) && (cyc >= frame_zero) && (frame_of(cyc) % 2 == 0);
+  end
+
+  // ==========================================================================
+  // Cells
+  // ==========================================================================
+
+  function automatic logic [31:0] header(input int ctx, input int seq, input bit mark,
+                                         input int cls_over);
+    logic [31:0] h;
+    h = '0;
+    h[1:0] = (cls_over >= 0) ? 2'(cls_over) : 2'(ctx % 2);
+    h[7:2] = 6'd9;
+    h[13:8] = {2'b00, 4'(ctx / 2)};
+    h[29:14] = 16'(seq);
+    h[30] = mark;
+    return h;
+  endfunction
+
+  function automatic logic [511:0] make_cell(input int ctx, input int seq, input bit mark,
+                                             input int salt, input int cls_over);
+    logic [511:0] c;
+    logic [31:0]  w;
+    w = 32'(ctx * 32'h01000193) ^ 32'(seq * 32'h9E3779B1) ^ 32'(salt * 32'h7FEB352D);
+    for (int i = 1; i < 16; i++) begin
+      w = (w << 5) ^ (w >> 3) ^ 32'(i * 32'h2545F491);
+      c[32*i +: 32] = w;
+    end
+    c[31:0] = header(ctx, seq, mark, cls_over);
+    return c;
+  endfunction
+
+  typedef struct {
+    logic [511:0] data;
+    int           start;
+    bit           exact;
+    bit           force_send;
+    int           beats;
+  } send_t;
+
+  send_t        txq [4][$];
+  int           credits [4];
+  int           beat_index [4];
+  send_t        busy [4];
+  int           last_arrival [4];
+  logic [511:0] sent_cell [32][int];
+  int           salt;
+
+  // Receive credits kept by the link partner
+  always @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (rx_credit[p] === 1'b1) begin
+        credits[p] = credits[p] + 1;
+        if (credits[p] > 32) begin
+          fail($sformatf("plane %0d credit count above 32", p));
+        end
+      end
+    end
+  end
+
+  // Plane beat drivers
+  always @(negedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      rx_valid[p] <= 1'b0;
+      rx_first[p] <= 1'b0;
+      if (beat_index[p] == 0 && txq[p].size() > 0 && txq[p][0].start <= cyc) begin
+        if (txq[p][0].exact && txq[p][0].start != cyc) begin
+          fail($sformatf("plane %0d cell missed its cycle %0d", p, txq[p][0].start));
+        end
+        if (!txq[p][0].force_send && credits[p] == 0) begin
+          if (txq[p][0].exact) begin
+            fail($sformatf("plane %0d has no credit for a timed cell", p));
+          end
+        end else begin
+          busy[p] = txq[p].pop_front();
+          if (!busy[p].force_send) begin
+            credits[p] = credits[p] - 1;
+          end
+          last_arrival[p] = cyc;
+          beat_index[p] = busy[p].beats;
+        end
+      end
+      if (beat_index[p] > 0) begin
+        rx_valid[p] <= 1'b1;
+        rx_first[p] <= (beat_index[p] == busy[p].beats);
+        rx_data[p] <= busy[p].data[128 * (busy[p].beats - beat_index[p]) +: 128];
+        beat_index[p] = beat_index[p] - 1;
+      end
+    end
+  end
+
+  // Queue a cell on its plane; start 0 means as soon as possible
+  task automatic send(input int ctx, input int seq, input bit mark, input int start = 0,
+                      input bit exact = 0);
+    send_t s;
+    s.data = make_cell(ctx, seq, mark, salt, -1);
+    s.start = start;
+    s.exact = exact;
+    s.force_send = 0;
+    s.beats = 4;
+    sent_cell[ctx][seq] = s.data;
+    txq[seq % 4].push_back(s);
+  endtask
+
+  // A cell that the slice drops: wrong plane, class, short or without a slot
+  task automatic send_raw(input int plane, input int ctx, input int seq, input int cls_over,
+                          input int beats, input bit force_send);
+    send_t s;
+    s.data = make_cell(ctx, seq, 1'b0, salt, cls_over);
+    s.start = 0;
+    s.exact = 0;
+    s.force_send = force_send;
+    s.beats = beats;
+    txq[plane].push_back(s);
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_sent();
+    int guard;
+    guard = 0;
+    while (txq[0].size() + txq[1].size() + txq[2].size() + txq[3].size() +
+           beat_index[0] + beat_index[1] + beat_index[2] + beat_index[3] > 0) begin
+      @(posedge clk);
+      guard++;
+      if (guard > 3000) begin
+        fail("plane queues do not drain");
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Expected releases per context
+  // ==========================================================================
+
+  logic [511:0] expq [32][$];
+  int           first_release [32];
+  int           last_release [32];
+  int           released_total;
+  int           expected_total;
+  logic [255:0] beat0;
+  bit           beat0_valid;
+
+  task automatic expect_cell(input int ctx, input int seq);
+    if (!sent_cell[ctx].exists(seq)) begin
+      fail($sformatf("bench expects an unsent cell %0d of context %0d", seq, ctx));
+    end
+    expq[ctx].push_back(sent_cell[ctx][seq]);
+    expected_total++;
+  endtask
+
+  task automatic send_expect(input int ctx, input int seq, input bit mark);
+    send(ctx, seq, mark);
+    expect_cell(ctx, seq);
+  endtask
+
+  // Release port: beat 0 four cycles after a grant, beat 1 in the next cycle
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && frame_zero > 0 && cyc > frame_zero) begin
+      if (beat0_valid) begin
+        logic [511:0] rcell;
+        int           ctx;
+        int           seq;
+        beat0_valid = 0;
+        if (out_valid !== 1'b1 || out_first !== 1'b0) begin
+          fail("release beat 1 missing after beat 0");
+        end
+        rcell = {out_data, beat0};
+        ctx = int'(rcell[11:8]) * 2 + int'(rcell[0]);
+        seq = int'(rcell[29:14]);
+        if (rcell[31] !== 1'b0 || rcell[1] !== 1'b0 || rcell[13:12] !== 2'b00) begin
+          fail($sformatf("released cell with a bad header %h", rcell[31:0]));
+        end
+        if (expq[ctx].size() == 0) begin
+          fail($sformatf("unexpected release of cell %0d of context %0d", seq, ctx));
+        end else if (expq[ctx][0] !== rcell) begin
+          fail($sformatf("context %0d released cell %0d, expected %0d", ctx, seq,
+                         int'(expq[ctx][0][29:14])));
+        end
+        void'(expq[ctx].pop_front());
+        if (first_release[ctx] < 0) begin
+          first_release[ctx] = cyc - 1;
+        end
+        last_release[ctx] = cyc - 1;
+        released_total++;
+      end else if (out_valid === 1'b1) begin
+        if (out_first !== 1'b1) begin
+          fail("release beat 1 without beat 0");
+        end
+        if (frame_of(cyc) % 2 != 0) begin
+          fail("release beat 0 not four cycles after a grant");
+        end
+        beat0 = out_data;
+        beat0_valid = 1;
+      end else if (out_valid !== 1'b0) begin
+        fail("out_valid unknown");
+      end
+    end
+  end
+
+  task automatic clear_release_times();
+    for (int c = 0; c < 32; c++) begin
+      first_release[c] = -1;
+      last_release[c] = -1;
+    end
+  endtask
+
+  task automatic wait_drained(input int max_cycles);
+    int guard;
+    bit empty;
+    guard = 0;
+    forever begin
+      empty = 1;
+      for (int c = 0; c < 32; c++) begin
+        if (expq[c].size() != 0) begin
+          empty = 0;
+        end
+      end
+      if (empty && !beat0_valid) begin
+        break;
+      end
+      @(posedge clk);
+      guard++;
+      if (guard > max_cycles) begin
+        for (int c = 0; c < 32; c++) begin
+          if (expq[c].size() != 0) begin
+            $display("context %0d still waits for cell %0d", c, int'(expq[c][0][29:14]));
+          end
+        end
+        fail("expected releases missing");
+      end
+    end
+  endtask
+
+  task automatic check_window(input string what, input int at, input int low, input int high);
+    if (at < low || at > high) begin
+      fail($sformatf("%s at cycle %0d, outside %0d..%0d", what, at, low, high));
+    end
+    $display("%s at cycle %0d (window %0d..%0d)", what, at, low, high);
+  endtask
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  int          cfg_sent;
+  bit          cfg_wait;
+  logic [31:0] cfg_reply;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && frame_zero > 0 && cyc > frame_zero) begin
+      if (cfg_rvalid === 1'b1) begin
+        if (!cfg_wait || cyc != cfg_sent + 3) begin
+          fail("cfg_rvalid not 3 cycles after cfg_valid");
+        end
+        cfg_reply = cfg_rdata;
+        cfg_wait = 0;
+      end else if (cfg_rvalid !== 1'b0) begin
+        fail("cfg_rvalid unknown");
+      end else if (cfg_wait && cyc > cfg_sent + 3) begin
+        fail("no configuration reply");
+      end
+    end
+  end
+
+  task automatic cfg(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                     output logic [31:0] rdata);
+    @(negedge clk);
+    cfg_valid <= 1'b1;
+    cfg_write <= write;
+    cfg_addr <= addr;
+    cfg_wdata <= wdata;
+    cfg_sent = cyc;
+    cfg_wait = 1;
+    @(negedge clk);
+    cfg_valid <= 1'b0;
+    cfg_write <= 1'bx;
+    cfg_addr <= 'x;
+    cfg_wdata <= 'x;
+    while (cfg_wait) begin
+      @(posedge clk);
+    end
+    rdata = cfg_reply;
+  endtask
+
+  task automatic cfg_write_check(input logic [11:0] addr, input logic [31:0] wdata,
+                                 input logic [31:0] after);
+    logic [31:0] r;
+    cfg(1'b1, addr, wdata, r);
+    if (r !== after) begin
+      fail($sformatf("write of register %03h answers %h, expected %h", addr, r, after));
+    end
+  endtask
+
+  task automatic cfg_read_check(input logic [11:0] addr, input logic [31:0] value);
+    logic [31:0] r;
+    cfg(1'b0, addr, '0, r);
+    if (r !== value) begin
+      fail($sformatf("register %03h reads %h, expected %h", addr, r, value));
+    end
+  endtask
+
+  task automatic set_timers(input int timeout, input int wait_limit, input int prescale);
+    cfg_write_check(R_TIMEOUT, 32'(timeout), 32'(timeout));
+    cfg_write_check(R_WAIT_LIMIT, 32'(wait_limit), 32'(wait_limit));
+    cfg_write_check(R_TICK_PRESCALE, 32'(prescale), 32'(prescale));
+  endtask
+
+  // Expected event counters
+  int exp_resync;
+  int exp_late;
+  int exp_mismatch;
+  int exp_timeout;
+
+  task automatic check_counters();
+    cfg_read_check(R_RELEASED, 32'(released_total));
+    cfg_read_check(R_LOST_MISMATCH, 32'(exp_mismatch));
+    cfg_read_check(R_LOST_TIMEOUT, 32'(exp_timeout));
+    cfg_read_check(R_LATE, 32'(exp_late));
+    cfg_read_check(R_RESYNC, 32'(exp_resync));
+    if (released_total != expected_total) begin
+      fail("release count differs from the expected count");
+    end
+    $display("counters: released %0d, mismatch %0d, timeout %0d, late %0d, resync %0d",
+             released_total, exp_mismatch, exp_timeout, exp_late, exp_resync);
+  endtask
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  task automatic reset_slice();
+    @(negedge clk);
+    rst_n <= 1'b0;
+    frame_zero = 0;
+    for (int p = 0; p < 4; p++) begin
+      txq[p].delete();
+      beat_index[p] = 0;
+      credits[p] = 0;
+    end
+    cfg_wait = 0;
+    beat0_valid = 0;
+    repeat (20) @(negedge clk);
+    rst_n <= 1'b1;
+    frame_zero = cyc + 1;
+    // Initial credits
+    wait_cycles(80);
+    for (int p = 0; p < 4; p++) begin
+      if (credits[p] != 32) begin
+        fail($sformatf("plane %0d has %0d initial credits", p, credits[p]));
+      end
+    end
+    for (int c = 0; c < 32; c++) begin
+      expq[c].delete();
+    end
+    released_total = 0;
+    expected_total = 0;
+    exp_resync = 0;
+    exp_late = 0;
+    exp_mismatch = 0;
+    exp_timeout = 0;
+    clear_release_times();
+  endtask
+
+  // Synchronise an unsynchronised context on marked cells base..base+7
+  task automatic sync_context(input int ctx, input int base);
+    for (int i = 0; i < 4; i++) begin
+      send_expect(ctx, base + i, 1'b1);
+    end
+    for (int i = 4; i < 8; i++) begin
+      send_expect(ctx, base + i, 1'b0);
+    end
+    exp_resync++;
+  endtask
+
+  // First write cycle of the row 1 of a cell, then its append cycle
+  // (Haguenau-RSQ Specification, sections 3.3 and 3.4)
+  function automatic int append_cycle(input int arrival, input int plane);
+    int w;
+    int a;
+    int append_frame;
+    append_frame = (plane == 0) ? 2 : (plane == 1) ? 0 : (plane == 2) ? 3 : 1;
+    w = arrival + 4;
+    while ((frame_of(w) / 2) != (plane % 2)) begin
+      w++;
+    end
+    a = w + 1;
+    while (frame_of(a) != append_frame) begin
+      a++;
+    end
+    return a;
+  endfunction
+
+  // ==========================================================================
+  // Test resync_slice
+  // ==========================================================================
+
+  task automatic test_resync();
+    int a_e;
+    int a_h2;
+    int target;
+    int a18;
+    int a24;
+    int a17;
+    int b [int];
+    int e;
+
+    reset_slice();
+    set_timers(200, 2000, 3);
+
+    // Contexts synchronised on marked cells arriving in plane order
+    b[5] = 100;
+    b[16] = 200;
+    b[8] = 300;
+    b[26] = 400;
+    b[11] = 500;
+    foreach (b[c]) begin
+      sync_context(c, b[c]);
+    end
+    wait_sent();
+    wait_drained(400);
+    $display("five contexts synchronised");
+
+    // Marked cell appended to a queue in the cycle its marked head pops:
+    // the queue keeps its marked flag, so the unmarked cell between them is
+    // dropped as stale
+    e = b[26];
+    send(26, e + 9, 1'b1);
+    send(26, e + 13, 1'b0);
+    send(26, e + 10, 1'b0);
+    send(26, e + 11, 1'b0);
+    wait_sent();
+    wait_cycles(20);
+    a_e = cyc + 4;
+    target = append_cycle(a_e, 0) + 6;
+    a_h2 = -1;
+    for (int a = target - 12; a < target; a++) begin
+      if (append_cycle(a, 1) == target) begin
+        a_h2 = a;
+      end
+    end
+    if (a_h2 < 0 || a_h2 <= cyc + 1) begin
+      fail("no arrival cycle for the marked cell");
+    end
+    send(26, e + 8, 1'b0, a_e, 1'b1);
+    send(26, e + 17, 1'b1, a_h2, 1'b1);
+    send(26, e + 12, 1'b0);
+    for (int s = 8; s <= 12; s++) begin
+      expect_cell(26, e + s);
+    end
+    exp_late++;
+    exp_mismatch++;
+    wait_sent();
+    wait_cycles(40);
+    send(26, e + 14, 1'b0);
+    send(26, e + 15, 1'b0);
+    send(26, e + 16, 1'b0);
+    for (int s = 14; s <= 17; s++) begin
+      expect_cell(26, e + s);
+    end
+    wait_sent();
+    wait_drained(300);
+    $display("marked cell appended at the pop of a marked head");
+
+    // Context 18: marked cells on planes 0 to 2, plane 3 missing, so its
+    // marked head waits for the fire by timer while the others are decided
+    clear_release_times();
+    send(18, 0, 1'b1);
+    send(18, 1, 1'b1);
+    send(18, 2, 1'b1);
+    wait_cycles(2);
+    a18 = last_arrival[0];
+    for (int s = 0; s < 3; s++) begin
+      expect_cell(18, s);
+    end
+    exp_resync++;
+
+    // Context 24: marked cells in reverse plane order, fire when all four seen
+    send(24, 11, 1'b1);
+    wait_cycles(6);
+    send(24, 10, 1'b1);
+    wait_cycles(6);
+    send(24, 9, 1'b1);
+    wait_cycles(6);
+    send(24, 8, 1'b1);
+    wait_cycles(2);
+    a24 = last_arrival[0];
+    for (int s = 8; s < 12; s++) begin
+      expect_cell(24, s);
+    end
+    exp_resync++;
+
+    // Context 17: the lowest marked cell on plane 1 comes last
+    send(17, 6, 1'b1);
+    send(17, 7, 1'b1);
+    send(17, 8, 1'b1);
+
+    // Context 20: synchronised on unmarked cells
+    send(20, 102, 1'b0);
+    send(20, 100, 1'b0);
+    send(20, 103, 1'b0);
+    send(20, 101, 1'b0);
+    for (int s = 100; s < 104; s++) begin
+      expect_cell(20, s);
+    end
+    exp_resync++;
+
+    // Sender restart on contexts 5, 16 and 8: the old run has a gap at E
+    // on plane 1 and old cells queued on planes 0, 2 and 3
+    foreach (b[c]) begin
+      if (c == 5 || c == 16 || c == 8) begin
+        e = b[c];
+        send_expect(c, e + 8, 1'b0);
+        send(c, e + 10, 1'b0);
+        send(c, e + 11, 1'b0);
+        send(c, e + 12, 1'b0);
+      end
+    end
+    // Context 11: marked cells within the window are ordinary
+    e = b[11];
+    send_expect(11, e + 8, 1'b1);
+    send_expect(11, e + 9, 1'b0);
+    send_expect(11, e + 10, 1'b1);
+    send_expect(11, e + 11, 1'b0);
+    wait_sent();
+    wait_cycles(30);
+
+    // New run: marked 0, an old cell appended during the resynchronisation,
+    // then marked 1 to 3 and unmarked 4 to 7
+    foreach (b[c]) begin
+      if (c == 5 || c == 16 || c == 8) begin
+        send(c, 0, 1'b1);
+      end
+    end
+    wait_sent();
+    wait_cycles(16);
+    foreach (b[c]) begin
+      if (c == 5 || c == 16 || c == 8) begin
+        send(c, b[c] + 15, 1'b0);
+      end
+    end
+    wait_sent();
+    wait_cycles(16);
+    foreach (b[c]) begin
+      if (c == 5 || c == 16 || c == 8) begin
+        send(c, 1, 1'b1);
+        send(c, 2, 1'b1);
+        send(c, 3, 1'b1);
+        for (int s = 4; s < 8; s++) begin
+          send(c, s, 1'b0);
+        end
+        for (int s = 0; s < 8; s++) begin
+          expect_cell(c, s);
+        end
+        exp_resync++;
+        exp_late += 4;
+      end
+    end
+
+    // Context 17's plane 1 cell, 100 cycles after the others
+    wait_cycles(100);
+    a17 = cyc;
+    send(17, 5, 1'b1);
+    for (int s = 5; s < 9; s++) begin
+      expect_cell(17, s);
+    end
+    exp_resync++;
+    wait_sent();
+
+    // Context 24 continues with unmarked cells
+    for (int s = 12; s < 16; s++) begin
+      send_expect(24, s, 1'b0);
+    end
+    wait_sent();
+    wait_drained(1200);
+    check_window("context 24 first release", first_release[24], a24, a24 + 60);
+    check_window("context 17 first release", first_release[17], a17, a17 + 60);
+    check_window("context 18 fire by timer", first_release[18], a18 + 800, a18 + 930);
+
+    // Context 18's plane 3 cell after the fire is an ordinary cell
+    send_expect(18, 3, 1'b1);
+    wait_sent();
+    wait_drained(100);
+
+    // No wait may run after the restarts: idle past TIMEOUT, then continue
+    wait_cycles(1000);
+    foreach (b[c]) begin
+      if (c == 5 || c == 16 || c == 8) begin
+        for (int s = 8; s < 12; s++) begin
+          send_expect(c, s, 1'b0);
+        end
+      end
+    end
+    wait_sent();
+    wait_drained(200);
+    check_counters();
+    cfg_read_check(R_LOSS + 12'd26, 32'd1);
+    cfg_read_check(R_LOSS + 12'd5, 32'd0);
+  endtask
+
+  // ==========================================================================
+  // Test timers_slice
+  // ==========================================================================
+
+  // Release cells E..last of a synchronised context, then leave a gap at
+  // seq gap and send gap+1: the skip and the release come after the timer
+  task automatic loss_gap(input int ctx, input int from, input int gap, input int low,
+                          input int high, input string what);
+    int arrival;
+    for (int s = from; s < gap; s++) begin
+      send_expect(ctx, s, 1'b0);
+    end
+    wait_sent();
+    wait_drained(200);
+    clear_release_times();
+    send_expect(ctx, gap + 1, 1'b0);
+    wait_sent();
+    arrival = last_arrival[(gap + 1) % 4];
+    exp_timeout++;
+    wait_drained(high + 100);
+    check_window(what, first_release[ctx] - arrival, low, high);
+  endtask
+
+  task automatic test_timers();
+    int g_arrival;
+    int f_arrival;
+    int g_first;
+
+    reset_slice();
+
+    // Bank 0 full holds T_free: context 0 waits for its gap at plane 0
+    // until WAIT_LIMIT, not TIMEOUT
+    set_timers(300, 500, 0);
+    sync_context(0, 0);
+    wait_sent();
+    wait_drained(300);
+    wait_cycles(40);
+
+    // Context 0: gap at 8 (plane 0), cell 9 ahead
+    clear_release_times();
+    send(0, 9, 1'b0);
+    wait_sent();
+    f_arrival = last_arrival[1];
+    expect_cell(0, 9);
+    exp_timeout++;
+    wait_cycles(40);
+
+    // Contexts 1 to 31 fill bank 0 with unsynchronised cells; context 31
+    // sends two and the seq between them later
+    g_arrival = cyc;
+    for (int c = 1; c < 32; c++) begin
+      send(c, 4 * c, 1'b1);
+      expect_cell(c, 4 * c);
+      exp_resync++;
+    end
+    send(31, 4 * 31 + 4, 1'b0);
+    send(31, 4 * 31 + 1, 1'b1);
+    send(31, 4 * 31 + 2, 1'b1);
+    for (int s = 1; s < 3; s++) begin
+      expect_cell(31, 4 * 31 + s);
+    end
+    wait_sent();
+    wait_cycles(20);
+    cfg_read_check(R_FREE_SLOTS, 32'd0);
+    cfg_read_check(R_FREE_SLOTS + 12'd1, 32'd30);
+
+    // A cell without a slot
+    send_raw(0, 3, 64, -1, 4, 1'b1);
+    wait_sent();
+    wait_cycles(10);
+    cfg_read_check(R_DROP_NO_SLOT, 32'd1);
+
+    wait_drained(1000);
+    g_first = 1000000;
+    for (int c = 1; c < 32; c++) begin
+      if (first_release[c] < g_first) begin
+        g_first = first_release[c];
+      end
+    end
+    check_window("first fire of a full bank", g_first - g_arrival, 500, 700);
+    check_window("context 0 loss with bank 0 full", first_release[0] - f_arrival, 500, 580);
+
+    // Context 31 continues after its fire
+    send_expect(31, 4 * 31 + 3, 1'b0);
+    expect_cell(31, 4 * 31 + 4);
+    wait_sent();
+    wait_drained(100);
+
+    // Loss by TIMEOUT on each plane's gap
+    set_timers(40, 1000, 0);
+    loss_gap(1, 5, 7, 40, 110, "TIMEOUT 40, gap on plane 3");
+    loss_gap(2, 9, 13, 40, 110, "TIMEOUT 40, gap on plane 1");
+    set_timers(20, 1000, 3);
+    loss_gap(3, 13, 18, 80, 160, "TIMEOUT 20, prescale 3, gap on plane 2");
+    set_timers(1000, 50, 0);
+    loss_gap(4, 17, 20, 50, 120, "WAIT_LIMIT 50, gap on plane 0");
+    set_timers(1000, 30, 1);
+    loss_gap(5, 21, 27, 60, 130, "WAIT_LIMIT 30, prescale 1, gap on plane 3");
+
+    check_counters();
+    cfg_read_check(R_LOSS + 12'd0, 32'd1);
+    cfg_read_check(R_LOSS + 12'd1, 32'd1);
+    cfg_read_check(R_LOSS + 12'd5, 32'd1);
+    cfg_read_check(R_LOSS + 12'd6, 32'd0);
+    for (int p = 0; p < 4; p++) begin
+      cfg_read_check(R_FREE_SLOTS + 12'(p), 32'd32);
+    end
+    cfg_read_check(R_DROP_NO_SLOT, 32'd1);
+  endtask
+
+  // ==========================================================================
+  // Test config_slice
+  // ==========================================================================
+
+  task automatic test_config();
+    logic [11:0] addr;
+    logic [31:0] value;
+    logic [11:0] unlisted [8];
+
+    unlisted = '{12'h003, 12'h00F, 12'h019, 12'h024, 12'h0FF, 12'h120, 12'h1FF, 12'hFFF};
+
+    reset_slice();
+
+    // Reset values, accesses at both frame parities
+    cfg_read_check(R_TIMEOUT, 32'd1000);
+    wait_cycles(1);
+    cfg_read_check(R_WAIT_LIMIT, 32'd8000);
+    cfg_read_check(R_TICK_PRESCALE, 32'd0);
+    for (int i = 0; i < 9; i++) begin
+      cfg_read_check(R_RELEASED + 12'(i), 32'd0);
+      wait_cycles(i % 2);
+    end
+    for (int p = 0; p < 4; p++) begin
+      cfg_read_check(R_FREE_SLOTS + 12'(p), 32'd32);
+    end
+    for (int c = 0; c < 32; c++) begin
+      cfg_read_check(R_LOSS + 12'(c), 32'd0);
+      wait_cycles(c % 3);
+    end
+
+    // Settings: 16 bits, higher bits read 0
+    cfg_write_check(R_TIMEOUT, 32'hFFFF_A5C3, 32'h0000_A5C3);
+    cfg_write_check(R_WAIT_LIMIT, 32'h1234_5A3C, 32'h0000_5A3C);
+    cfg_write_check(R_TICK_PRESCALE, 32'hCAFE_0007, 32'h0000_0007);
+    cfg_read_check(R_TIMEOUT, 32'h0000_A5C3);
+    cfg_read_check(R_WAIT_LIMIT, 32'h0000_5A3C);
+    cfg_read_check(R_TICK_PRESCALE, 32'h0000_0007);
+
+    // Wide counters: 32 bits
+    for (int i = 0; i < 5; i++) begin
+      value = 32'h8000_0001 ^ (32'h0101_0101 << i);
+      cfg_write_check(R_RELEASED + 12'(i), value, value);
+    end
+    for (int i = 0; i < 5; i++) begin
+      value = 32'h8000_0001 ^ (32'h0101_0101 << i);
+      cfg_read_check(R_RELEASED + 12'(i), value);
+    end
+
+    // Narrow counters: 16 bits
+    for (int i = 0; i < 4; i++) begin
+      value = 32'hFFFF_0000 | (32'h00A1 << i);
+      cfg_write_check(R_DROP_NO_SLOT + 12'(i), value, value & 32'hFFFF);
+      wait_cycles(i % 2);
+    end
+    for (int i = 0; i < 4; i++) begin
+      value = 32'h00A1 << i;
+      cfg_read_check(R_DROP_NO_SLOT + 12'(i), value);
+    end
+
+    // FREE_SLOTS is read-only
+    for (int p = 0; p < 4; p++) begin
+      cfg_write_check(R_FREE_SLOTS + 12'(p), 32'h0000_0005, 32'd32);
+    end
+
+    // LOSS[c]: 16 bits each, both frame parities
+    for (int c = 0; c < 32; c++) begin
+      value = 32'h7700_0000 | 32'(16'h1111 * (c % 15 + 1) + c);
+      cfg_write_check(R_LOSS + 12'(c), value, value & 32'hFFFF);
+      wait_cycles(c % 2);
+    end
+    for (int c = 0; c < 32; c++) begin
+      value = 32'(16'(16'h1111 * (c % 15 + 1) + c));
+      cfg_read_check(R_LOSS + 12'(c), value);
+      wait_cycles((c + 1) % 2);
+    end
+
+    // Unlisted addresses read 0 and keep nothing
+    for (int i = 0; i < 8; i++) begin
+      addr = unlisted[i];
+      cfg_write_check(addr, 32'hFFFF_FFFF, 32'd0);
+      cfg_read_check(addr, 32'd0);
+    end
+
+    // Counters count on from written values
+    set_timers(1000, 8000, 0);
+    for (int i = 0; i < 9; i++) begin
+      cfg_write_check(R_RELEASED + 12'(i), 32'd0, 32'd0);
+    end
+    cfg_write_check(R_LOSS + 12'd9, 32'h0000_00F0, 32'h0000_00F0);
+    cfg_write_check(R_RELEASED, 32'h0000_FFFF, 32'h0000_FFFF);
+    cfg_write_check(R_DROP_PLANE, 32'h0000_FFFF, 32'h0000_FFFF);
+    cfg_write_check(R_DROP_CLASS, 32'h0000_0010, 32'h0000_0010);
+
+    // Wrong plane and wrong class return their credits at once
+    send_raw(2, 4, 4 * 20 + 1, -1, 4, 1'b0);
+    send_raw(3, 4, 4 * 20 + 3, 2, 4, 1'b0);
+    send_raw(1, 4, 4 * 20 + 1, 3, 4, 1'b0);
+    // Short cells: two beats, then a new first beat; one beat alone
+    send_raw(0, 4, 4 * 20, -1, 2, 1'b0);
+    send_raw(0, 4, 4 * 20 + 4, -1, 1, 1'b0);
+    wait_sent();
+    wait_cycles(30);
+    for (int p = 0; p < 4; p++) begin
+      if (credits[p] != 32) begin
+        fail($sformatf("plane %0d credits not returned after drops", p));
+      end
+    end
+    cfg_read_check(R_DROP_PLANE, 32'h0000_0000);
+    cfg_read_check(R_DROP_CLASS, 32'h0000_0012);
+    cfg_read_check(R_DROP_SHORT, 32'd2);
+    cfg_read_check(R_DROP_NO_SLOT, 32'd0);
+
+    // A mismatch skip counts in LOSS[9]; the slice holds cells of context 9
+    sync_context(9, 40);
+    wait_sent();
+    wait_drained(300);
+    send_expect(9, 49, 1'b0);
+    send(9, 52, 1'b0);
+    wait_sent();
+    wait_drained(100);
+    wait_cycles(10);
+    cfg_read_check(R_FREE_SLOTS, 32'd31);
+    cfg_read_check(R_FREE_SLOTS + 12'd1, 32'd32);
+    exp_mismatch++;
+    cfg_read_check(R_LOSS + 12'd9, 32'h0000_00F1);
+    cfg_read_check(R_LOST_MISMATCH, 32'd1);
+    cfg_read_check(R_RELEASED, 32'h0000_FFFF + 32'(released_total));
+    cfg_read_check(R_RESYNC, 32'd1);
+    send_expect(9, 50, 1'b0);
+    send_expect(9, 51, 1'b0);
+    expect_cell(9, 52);
+    wait_sent();
+    wait_drained(100);
+
+    // A second reset restores every register
+    reset_slice();
+    cfg_read_check(R_TIMEOUT, 32'd1000);
+    cfg_read_check(R_WAIT_LIMIT, 32'd8000);
+    cfg_read_check(R_TICK_PRESCALE, 32'd0);
+    for (int i = 0; i < 9; i++) begin
+      cfg_read_check(R_RELEASED + 12'(i), 32'd0);
+    end
+    cfg_read_check(R_LOSS + 12'd9, 32'd0);
+    for (int p = 0; p < 4; p++) begin
+      cfg_read_check(R_FREE_SLOTS + 12'(p), 32'd32);
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  string test;
+
+  initial begin
+    rst_n = 1'b0;
+    rx_valid = '0;
+    rx_first = '0;
+    for (int p = 0; p < 4; p++) begin
+      rx_data[p] = '0;
+      beat_index[p] = 0;
+      credits[p] = 0;
+    end
+    slot_grant = 1'b0;
+    cfg_valid = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    frame_zero = 0;
+    salt = 1;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "resync_slice";
+    end
+    $display("test %s, period %0.3f ns", test, period_ns);
+    case (test)
+      "resync_slice": test_resync();
+      "timers_slice": test_timers();
+      "config_slice": test_config();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    wait_cycles(10);
+    $display("FIGURE cycles %0d", cyc);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -19,13 +19,38 @@ Integration Notes are in doc/, and the run records in runs/.
 
 ## Status
 
-FIGURES_COMMIT
+The figures below come from commit COMMIT_ID (RTL unchanged since b041684),
+from the runs named in the last column (records in runs/). Placed timing uses
+placement parasitics and ideal clocks.
 
 The block is not signed off. Both levels are synthesised at full size and
 placed on the designed floorplan; no clock tree, routing, GDS or hand-off view
 beyond the slice's placed abstract exists yet.
 
-STATUS_TABLE
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Clock, slice (setup WNS, slow corner, 5% OCV, 30 ps) | 1.25 ns, slack >= 0 | -0.2 ps placed (TNS -1.0 ps) | run 002 |
+| Clock, top (setup WNS, slow corner) | 1.25 ns, slack >= 0 | +32.9 ps placed | run 003 |
+| Hold, fast corner | >= 0 | -9.5 ps slice, -15.9 ps top (not repaired before the clock tree) | runs 002, 003 |
+| Ingress throughput (workload run) | >= 500 cells/kcycle | 500 | `+test=workload` |
+| Egress throughput (workload run) | >= 500 cells/kcycle | 500 | `+test=workload` |
+| Slice size | plan 22,000 cells; sign-off bar 66,000 synthesised | 47,513 synthesised, 48,531 placed | runs 001, 002 |
+| Top size | plan 12,000; sign-off bar 48,000 synthesised | 28,604 synthesised, 31,219 placed | run 003 |
+| Partition utilisation | 54% | 54.3% on 136 x 194 um | run 002 |
+| Channels between partitions | <= 12 um | 9.9 um (middle), 8 um (south) | run 003 |
+| SLVT share | <= 32% | 12.0% slice, 4.0% top | runs 002, 003 |
+| Clock insertion, skew | <= 595 ps, <= 100 ps | not measured (no clock tree) | |
+| Static IR drop | 1% slice, 2% top | not measured | |
+| Latency per slice | <= 6 cycles each way | not measured per slice | |
+| Function checks (lock, design, bench, mutants) | SIGNOFF | FUNCTION_STATUS | CI |
+| Early checks (lock, sdc, constrained, exceptions, taps) | SIGNOFF PARTIAL | pass on both levels | CI |
+
+Open items are listed in signoff/pending: the message model fails on restart
+marks reordered across planes, five of the seven directed resynchronisation
+cases fail (`make cases`), both levels are about twice the plan's cell
+estimate, and the latency measurement per slice is not built. The full
+sign-off (`make signoff`: scan chains, clock trees, routing, GDS, views,
+whole signoff runs, flat timing) is not built yet.
 
 ## Tools
 
