@@ -46,7 +46,7 @@ early: early-slice early-top
 early-slice: slice-gpl-ci
 	signoff run signoff/rsq_slice.toml -j $(THREADS) --early $(SLICE_EARLY_DB) --out build/signoff/early-slice
 
-early-top: top-synth
+early-top: top-synth slice-views
 	signoff run signoff/rsq_top.toml -j $(THREADS) --early $(TOP_EARLY_DB) --out build/signoff/early-top
 
 # Landing checks

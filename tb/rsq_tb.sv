@@ -217,6 +217,9 @@ module rsq_tb;
   bit     partner_armed;
   bit     partner_withhold [4];
   int     partner_hold;
+  int     partner_pace [4];
+  longint partner_next [4];
+  int     partner_paced [4];
   bit     spurious_tx_credit;
   bit     loopback;
   longint tx_last_activity;
@@ -348,6 +351,7 @@ module rsq_tb;
       partner_buffer[p].delete();
       partner_ready[p].delete();
       partner_pending[p] = 0;
+      partner_next[p] = 0;
       fab_clean[p] = 0;
       drop_plane_expected[p] = 0;
       drop_short_expected[p] = 0;
@@ -523,9 +527,15 @@ module rsq_tb;
       // Partner credit returns
       if (in_reset) begin
         drive_tx_credit[p] <= spurious_tx_credit ? 1'($urandom) : 1'b0;
-      end else if (partner_armed && partner_pending[p] > 0 && !partner_withhold[p]) begin
+      end else if (partner_armed && partner_pending[p] > 0 && !partner_withhold[p] && cyc >= partner_next[p]) begin
         drive_tx_credit[p] <= 1'b1;
         partner_pending[p]--;
+
+        // Paced credits: every sixth gap one cycle short, so landings walk through the transmit slots
+        if (partner_pace[p] > 0) begin
+          partner_paced[p]++;
+          partner_next[p] = cyc + partner_pace[p] - (partner_paced[p] % 6 == 0 ? 1 : 0);
+        end
       end else begin
         drive_tx_credit[p] <= 1'b0;
       end
@@ -1572,8 +1582,9 @@ module rsq_tb;
     end
     check_all("misrouted cells", 200);
 
-    // Cells cut after two and three beats, on every plane of every slice,
-    // each behind the whole cell of the same sequence number
+    // Cells cut after two and three beats, on every plane of every slice:
+    // eight behind the whole cell of the same sequence number, then four
+    // with no whole copy, lost, and no later cell until a quiet point
     begin
       int cut_keys [$];
       for (int k = 0; k < 4; k++) begin
@@ -1583,13 +1594,15 @@ module rsq_tb;
       end
       sync_keys(cut_keys);
       foreach (cut_keys[i]) begin
-        for (int n = 0; n < 8; n++) begin
+        for (int n = 0; n < 12; n++) begin
           cell_t cell_data;
-          cell_data = remote_send(cut_keys[i], 0, 0);
-          fabric_enqueue(int'(cell_data[15:14]), cell_data, KIND_SHORT, 2 + n / 4, 0);
+          cell_data = remote_send(cut_keys[i], 0, n >= 8);
+          fabric_enqueue(int'(cell_data[15:14]), cell_data, KIND_SHORT, n < 8 ? 2 + n / 4 : 2 + n % 2, 0);
         end
       end
       check_all("cells cut after row 0", 200);
+      foreach (cut_keys[i]) for (int n = 0; n < 4; n++) void'(remote_send(cut_keys[i], 0, 0));
+      check_point("whole cells after cut cells", 200);
     end
 
     // Ingress protocol errors between good cells
@@ -1694,6 +1707,49 @@ module rsq_tb;
     end
     egress_hold_low = 0;
     check_all("full banks", 200);
+
+    // Plane 2 withheld until its credits are gone and its queue full, then
+    // one credit every eight cycles under a stall limit of eight: never more
+    // than seven cycles without a credit, so plane 2 discards nothing
+    partner_withhold[2] = 1;
+    fork
+      begin
+        logic [15:0] next_seq [256];
+        int sent;
+        for (int flow = 0; flow < 256; flow++) next_seq[flow] = spr.seq[flow];
+        sent = 0;
+        while (sent < 90) begin
+          int best;
+          int start;
+          while (in_q.size() > 4) @(posedge clk);
+          best = -1;
+          start = int'($urandom % 256);
+          for (int i = 0; i < 256; i++) begin
+            int flow;
+            flow = (start + i) % 256;
+            if (best < 0 || 2'(2'd2 - next_seq[flow][1:0]) < 2'(2'd2 - next_seq[best][1:0])) best = flow;
+          end
+          if (next_seq[best][1:0] == 2'd2) sent++;
+          next_seq[best]++;
+          send_data(best / 4, best % 4);
+        end
+      end
+      begin
+        while (dut_tx_credit[2] != 0 || spr.plane_queue[2].size() < 16) @(posedge clk);
+        partner_pace[2] = 8;
+        partner_next[2] = cyc;
+        partner_withhold[2] = 0;
+        cfg_write(REG_TX_STALL_LIMIT, 8);
+      end
+    join
+    begin
+      longint limit;
+      limit = cyc + 2000;
+      while ((in_q.size() > 0 || spr.plane_queue[2].size() > 0) && cyc < limit) @(posedge clk);
+    end
+    partner_pace[2] = 0;
+    cfg_write(REG_TX_STALL_LIMIT, 0);
+    check_all("paced credits under a stall limit", 200);
   endtask
 
   // Registers, status codes, collisions
