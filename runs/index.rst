@@ -14,6 +14,7 @@ parasitics and ideal clocks until a clock tree exists.
    001   rsq_slice  synthesis       n/a       n/a       n/a        n/a      n/a   12,943         SLICE_CLASSES = 2 (counts at 2, 3 and 4)
    002   rsq_slice  placement       -0.2      -1.0      -9.5       0.0994   n/a   25,900 (core)  outline 136 x 194 um at 54.3 %
    003   rsq_top    placement       +32.9     0         -15.9      0.0985   n/a   151,127 (core) die 362 x 420 um, spine 80 um
+   004   both       function checks n/a       n/a       n/a        n/a      n/a   n/a            mutants caught 29/30 top, 30/30 slice
    ===== ========== =============== ========= ========= ========== ======== ===== ============== ==========================================
 
 Area of run 001 is the synthesised cell and macro area. No run has reached

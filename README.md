@@ -19,7 +19,7 @@ Integration Notes are in doc/, and the run records in runs/.
 
 ## Status
 
-The figures below come from commit COMMIT_ID (RTL unchanged since b041684),
+The figures below come from commit 9730af7 (RTL unchanged since b041684),
 from the runs named in the last column (records in runs/). Placed timing uses
 placement parasitics and ideal clocks.
 
@@ -42,15 +42,17 @@ beyond the slice's placed abstract exists yet.
 | Clock insertion, skew | <= 595 ps, <= 100 ps | not measured (no clock tree) | |
 | Static IR drop | 1% slice, 2% top | not measured | |
 | Latency per slice | <= 6 cycles each way | not measured per slice | |
-| Function checks (lock, design, bench, mutants) | SIGNOFF | FUNCTION_STATUS | CI |
-| Early checks (lock, sdc, constrained, exceptions, taps) | SIGNOFF PARTIAL | pass on both levels | CI |
+| Function checks (lock, design, bench, mutants) | SIGNOFF | all pass; mutants caught 29 of 30 (top) and 30 of 30 (slice), control 19 of 20 and 20 of 20 | run 004 |
+| Early checks (lock, sdc, constrained, exceptions, taps) | SIGNOFF PARTIAL | pass on both levels | run 004 |
 
 Open items are listed in signoff/pending: the message model fails on restart
 marks reordered across planes, five of the seven directed resynchronisation
 cases fail (`make cases`), both levels are about twice the plan's cell
 estimate, and the latency measurement per slice is not built. The full
 sign-off (`make signoff`: scan chains, clock trees, routing, GDS, views,
-whole signoff runs, flat timing) is not built yet.
+whole signoff runs, flat timing) is not built yet. At a release only the
+design's own bench counts for the slice's mutants, and it catches 83.3% of
+them (bar 85%); the slice bench's cases must move into the top bench first.
 
 ## Tools
 
@@ -64,7 +66,7 @@ and `gcc`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | landing checks, as run by `.ci/run` (the test command) |
+| `make ci` | landing checks, as run by `.ci/run` (the test command; about 17 minutes on 15 cores) |
 | `make function` | `signoff run --only lock,design,bench,mutants` on both levels |
 | `make slice-place`, `make slice-views` | slice synthesis to placement, and its LEF and Liberty views |
 | `make top-place` | top synthesis to placement, with the slice as a hardened block |
