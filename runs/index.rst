@@ -15,6 +15,7 @@ parasitics and ideal clocks until a clock tree exists.
    002   rsq_slice  placement       -0.2      -1.0      -9.5       0.0994   n/a   25,900 (core)  outline 136 x 194 um at 54.3 %
    003   rsq_top    placement       +32.9     0         -15.9      0.0985   n/a   151,127 (core) die 362 x 420 um, spine 80 um
    004   both       function checks n/a       n/a       n/a        n/a      n/a   n/a            mutants caught 29/30 top, 30/30 slice
+   005   both       own checks      n/a       n/a       n/a        n/a      n/a   n/a            each own check fails on a bad input
    ===== ========== =============== ========= ========= ========== ======== ===== ============== ==========================================
 
 Area of run 001 is the synthesised cell and macro area. No run has reached
