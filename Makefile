@@ -20,16 +20,19 @@ include $(wildcard mk/*.mk)
 
 help:
 	@echo "ci                landing checks (the README's test command)"
-	@echo "function          signoff function checks of both levels (lock, design, bench, mutants)"
+	@echo "function          signoff function checks of both levels (lock, design, bench, coverage, mutants)"
 	@echo "model             Murphi models (outside CI)"
 	@echo "slice-synth slice-floorplan slice-place slice-views"
 	@echo "top-synth top-floorplan top-place"
 	@echo "early             signoff --early on both levels"
+	@echo "layout            both levels to GDS (slice, its views, then the top)"
+	@echo "views             hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "signoff           whole sign-off runs of both levels and the project's own checks"
 	@echo "cases             directed resynchronisation cases (outside CI; listed misses)"
 
 # Function checks
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function: function-top function-slice
 
@@ -46,8 +49,11 @@ early: early-slice early-top
 early-slice: slice-gpl-ci
 	signoff run signoff/rsq_slice.toml -j $(THREADS) --early $(SLICE_EARLY_DB) --out build/signoff/early-slice
 
-early-top: top-synth slice-views
-	signoff run signoff/rsq_top.toml -j $(THREADS) --early $(TOP_EARLY_DB) --out build/signoff/early-top
+# The top's early run takes whichever slice views the top was synthesised
+# with: the placed ones in CI, the final ones otherwise
+early-top: top-synth $(TOP_SLICE_VIEWS)/rsq_slice_typical.lib
+	signoff run signoff/rsq_top.toml -j $(THREADS) --early $(TOP_EARLY_DB) -D slice_views=$(TOP_SLICE_VIEWS) \
+	  --out build/signoff/early-top
 
 # Landing checks
 
@@ -55,6 +61,37 @@ floorplan-check: slice-gpl-ci top-floorplan-check
 
 # The function checks and the flow run side by side: 4 cores each
 ci:
-	$(MAKE) --no-print-directory -j 3 function-top function-slice ci-flow
+	$(MAKE) --no-print-directory -j 3 function-top function-slice ci-flow TOP_SLICE_VIEWS=build/rsq_slice/placed_views
 
 ci-flow: early floorplan-check
+
+# ----------------------------------------------------------------------------
+# Layout, hand-off views and sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: layout views signoff signoff-slice signoff-top own-checks
+
+# Both levels to GDS; the top is built on the slice's final views
+layout: slice-final
+	$(MAKE) --no-print-directory slice-views
+	$(MAKE) --no-print-directory top-final
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+views: layout
+	$(MAKE) --no-print-directory slice-views top-views
+
+# Whole sign-off runs, the slice first, then the project's own checks. Every
+# step runs whatever the one before gave; the target fails if any did.
+SIGNOFF_FLAGS ?= --record
+
+signoff: views
+	rc=0; \
+	signoff run signoff/rsq_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rsq_slice || rc=1; \
+	signoff run signoff/rsq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rsq_top || rc=1; \
+	$(MAKE) --no-print-directory -k own-checks || rc=1; \
+	exit $$rc
+
+# The project's own checks on the frozen RTL and the final layout
+OWN_CHECKS ?= latency fourstate scan-flush checks
+
+own-checks: $(OWN_CHECKS)

@@ -7,6 +7,7 @@ BUILD_ROOT    ?= build
 SLICE_BUILD   := $(BUILD_ROOT)/rsq_slice
 SLICE_ORFS    := $(abspath $(SLICE_BUILD)/orfs)
 SLICE_CONFIG  := flow/rsq_slice/config.mk
+SLICE_BACKEND := flow/rsq_slice/backend.mk
 SLICE_RESULTS := $(SLICE_ORFS)/results/asap7/rsq_slice/base
 SLICE_STAGES  := $(SLICE_BUILD)/stages
 SLICE_STAMPS  := $(SLICE_BUILD)/stamps
@@ -21,7 +22,7 @@ SLICE_EARLY_DB      := $(SLICE_STAGES)/6_global_place.odb
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 SLICE_FLOW = TMPDIR=/tmp BUILD_ROOT=$(BUILD_ROOT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_ORFS) NUM_CORES=4 \
+  DESIGN_CONFIG=$(SLICE_BACKEND) WORK_HOME=$(SLICE_ORFS) NUM_CORES=4 \
   DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
 # One openroad session on a stage script, in the flow's environment
@@ -51,8 +52,8 @@ $(eval $(call slice_stamp,3_macros,flow/rsq_slice/3_macros.tcl flow/common/sessi
 $(eval $(call slice_stamp,4_pins,flow/rsq_slice/4_pins.tcl flow/common/session.tcl))
 $(eval $(call slice_stamp,5_power,flow/rsq_slice/5_power.tcl flow/common/session.tcl flow/common/power.tcl))
 $(eval $(call slice_stamp,6_global_place,flow/rsq_slice/6_global_place.tcl flow/common/session.tcl flow/common/place.tcl flow/common/power.tcl))
-$(eval $(call slice_stamp,7_place,flow/rsq_slice/7_place.tcl flow/common/session.tcl flow/common/place.tcl flow/common/power.tcl))
-$(eval $(call slice_stamp,views,flow/rsq_slice/views.tcl flow/common/session.tcl flow/common/views.tcl))
+$(eval $(call slice_stamp,7_place,flow/rsq_slice/7_place.tcl flow/common/session.tcl flow/common/place.tcl flow/common/power.tcl flow/common/scan.tcl))
+$(eval $(call slice_stamp,views,flow/rsq_slice/views.tcl flow/common/session.tcl flow/common/views.tcl $(SLICE_SDC)))
 $(eval $(call slice_stamp,picture,flow/common/picture.tcl flow/common/picture.py))
 
 .PHONY: FORCE
@@ -101,29 +102,115 @@ $(SLICE_BUILD)/rsq_slice_placed.png: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)
 	  PICTURE_LEVEL=rsq_slice PICTURE_STAGE=7_place
 
 # ----------------------------------------------------------------------------
-# Views for the top
+# Clock tree, routing, finishing and GDS
 # ----------------------------------------------------------------------------
 
-# One corner a session: with both loaded, the fast view gets the slow
-# clock-to-output.
-$(SLICE_VIEWS)/rsq_slice.lef $(SLICE_VIEWS)/rsq_slice_slow.lib &: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)/views.md5 $(SLICE_STAMPS)/synth.md5
-	$(call slice_run,flow/rsq_slice/views.tcl,_slow) VIEW_CORNER=slow
+# The flow's own steps continue from the stitched, placed database. Each
+# step runs only when its stamp or its input database changes.
+SLICE_FINAL := $(SLICE_BUILD)/results
 
-$(SLICE_VIEWS)/rsq_slice_fast.lib: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)/views.md5 $(SLICE_STAMPS)/synth.md5
-	$(call slice_run,flow/rsq_slice/views.tcl,_fast) VIEW_CORNER=fast
+$(eval $(call slice_stamp,cts,flow/common/clock.tcl flow/common/cts_pre.tcl flow/common/cts_post.tcl $(SLICE_BACKEND) $(SLICE_SDC)))
+$(eval $(call slice_stamp,route,$(SLICE_BACKEND)))
+$(eval $(call slice_stamp,finish,$(SLICE_BACKEND)))
 
-$(SLICE_VIEWS)/rsq_slice_typical.lib: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)/views.md5 $(SLICE_STAMPS)/synth.md5
-	$(call slice_run,flow/rsq_slice/views.tcl,_typical) VIEW_CORNER=typical
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)/cts.md5
+	cp $(SLICE_STAGES)/7_place.odb $(SLICE_RESULTS)/3_place.odb
+	cp $(SLICE_SDC) $(SLICE_RESULTS)/3_place.sdc
+	$(SLICE_FLOW) do-4_1_cts do-4_cts
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route.md5
+	$(SLICE_FLOW) do-5_1_grt
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/finish.md5
+	$(SLICE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+	$(SLICE_FLOW) do-gds
+
+# The sign-off configuration reads the final database and GDS here
+$(SLICE_FINAL)/6_final.odb: $(SLICE_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE_FINAL)/6_final.gds: $(SLICE_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: slice-cts slice-grt slice-route slice-final
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-final: $(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# One corner a session: with two loaded, the fast view gets the slow
+# clock-to-output. The hand-off views come from the final layout and its
+# extraction; the placed views, from estimates, serve the early checks.
+SLICE_PLACED_VIEWS := $(SLICE_BUILD)/placed_views
+SLICE_SPEF := $(SLICE_RESULTS)/6_final.spef
+
+slice_view = $(call slice_run,flow/rsq_slice/views.tcl,_$(1)) VIEW_FOLDER=$(abspath $(SLICE_VIEWS)) \
+  VIEW_DATABASE=$(abspath $(SLICE_RESULTS)/6_final.odb) VIEW_SPEF=$(abspath $(SLICE_SPEF))
+slice_placed_view = $(call slice_run,flow/rsq_slice/views.tcl,_placed_$(1)) VIEW_FOLDER=$(abspath $(SLICE_PLACED_VIEWS)) \
+  VIEW_DATABASE=$(abspath $(SLICE_STAGES)/7_place.odb) VIEW_CORNER=$(1)
+
+$(SLICE_VIEWS)/rsq_slice.lef $(SLICE_VIEWS)/rsq_slice_slow.lib $(SLICE_VIEWS)/rsq_slice.v $(SLICE_VIEWS)/rsq_slice_insertion_ps.txt &: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/views.md5 $(SLICE_STAMPS)/synth.md5
+	$(call slice_view,slow) VIEW_CORNER=slow
+
+$(SLICE_VIEWS)/rsq_slice_fast.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/views.md5 $(SLICE_STAMPS)/synth.md5
+	$(call slice_view,fast) VIEW_CORNER=fast
+
+$(SLICE_VIEWS)/rsq_slice_typical.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/views.md5 $(SLICE_STAMPS)/synth.md5
+	$(call slice_view,typical) VIEW_CORNER=typical
+
+$(SLICE_VIEWS)/rsq_slice_%.sdc: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/views.md5 $(SLICE_STAMPS)/synth.md5
+	$(call slice_view,sdc_$*) VIEW_MODE=$* VIEW_SDC=$(abspath $(SLICE_SDC))
+
+$(SLICE_VIEWS)/rsq_slice.spef: $(SLICE_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(SLICE_SPEF) $@
+
+$(SLICE_VIEWS)/rsq_slice.gds: $(SLICE_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Views of the slice with its clock tree, before routing, so that the top
+# can start early
+SLICE_CTS_VIEWS := $(SLICE_BUILD)/cts_views
+slice_cts_view = $(call slice_run,flow/rsq_slice/views.tcl,_cts_$(1)) VIEW_FOLDER=$(abspath $(SLICE_CTS_VIEWS)) \
+  VIEW_DATABASE=$(abspath $(SLICE_RESULTS)/4_cts.odb) VIEW_CORNER=$(1) VIEW_TREE=1
+
+$(SLICE_CTS_VIEWS)/rsq_slice.lef $(SLICE_CTS_VIEWS)/rsq_slice_slow.lib $(SLICE_CTS_VIEWS)/rsq_slice_insertion_ps.txt &: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/views.md5
+	$(call slice_cts_view,slow)
+
+$(SLICE_CTS_VIEWS)/rsq_slice_%.lib: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/views.md5
+	$(call slice_cts_view,$*)
+
+$(SLICE_PLACED_VIEWS)/rsq_slice.lef $(SLICE_PLACED_VIEWS)/rsq_slice_slow.lib &: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)/views.md5 $(SLICE_STAMPS)/synth.md5
+	$(call slice_placed_view,slow)
+
+$(SLICE_PLACED_VIEWS)/rsq_slice_%.lib: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)/views.md5 $(SLICE_STAMPS)/synth.md5
+	$(call slice_placed_view,$*)
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-gpl-ci slice-check
+.PHONY: slice-synth slice-floorplan slice-place slice-views slice-placed-views slice-cts-views slice-gpl-ci slice-check
 slice-synth: $(SLICE_SYNTH_NETLIST) $(SLICE_STAGES)/1_scan.odb
 slice-floorplan: $(SLICE_STAGES)/5_power.odb
 slice-place: $(SLICE_SYNTH_NETLIST) $(SLICE_STAGES)/7_place.odb $(SLICE_BUILD)/rsq_slice_placed.png
-slice-views: $(SLICE_VIEWS)/rsq_slice.lef $(SLICE_VIEWS)/rsq_slice_slow.lib $(SLICE_VIEWS)/rsq_slice_fast.lib $(SLICE_VIEWS)/rsq_slice_typical.lib
+SLICE_HANDOFF := $(addprefix $(SLICE_VIEWS)/,rsq_slice.lef rsq_slice_slow.lib rsq_slice_typical.lib rsq_slice_fast.lib \
+  rsq_slice.v rsq_slice.spef rsq_slice.gds rsq_slice_func.sdc rsq_slice_shift.sdc rsq_slice_insertion_ps.txt)
+slice-views: $(SLICE_HANDOFF)
+slice-placed-views: $(addprefix $(SLICE_PLACED_VIEWS)/,rsq_slice.lef rsq_slice_slow.lib rsq_slice_fast.lib rsq_slice_typical.lib)
+slice-cts-views: $(addprefix $(SLICE_CTS_VIEWS)/,rsq_slice.lef rsq_slice_slow.lib rsq_slice_fast.lib rsq_slice_typical.lib)
 
 # CI: through global placement, then the flow checks and the floorplan check
 slice-gpl-ci: $(SLICE_SYNTH_NETLIST) $(SLICE_STAGES)/6_global_place.odb

@@ -7,6 +7,7 @@ BUILD_ROOT      ?= build
 TOP_BUILD       := $(BUILD_ROOT)/rsq_top
 TOP_ORFS        := $(abspath $(TOP_BUILD)/orfs)
 TOP_CONFIG      := flow/rsq_top/config.mk
+TOP_BACKEND     := flow/rsq_top/backend.mk
 TOP_RESULTS     := $(TOP_ORFS)/results/asap7/rsq_top/base
 TOP_STAGES      := $(TOP_BUILD)/stages
 TOP_STAMPS      := $(TOP_BUILD)/stamps
@@ -27,7 +28,7 @@ TOP_SDC := flow/rsq_top/func.sdc flow/rsq_top/shift.sdc flow/rsq_top/interface.s
 TOP_SLICE_FILES := $(addprefix $(TOP_SLICE_VIEWS)/,rsq_slice.lef rsq_slice_slow.lib rsq_slice_fast.lib)
 
 TOP_FLOW = TMPDIR=/tmp BUILD_ROOT=$(BUILD_ROOT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS) NUM_CORES=4 \
+  DESIGN_CONFIG=$(TOP_BACKEND) WORK_HOME=$(TOP_ORFS) NUM_CORES=4 \
   DONT_USE_CELLS='$(TOP_DONT_USE)' SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
   TOP_RTL='$(abspath $(TOP_RTL))'
 
@@ -108,6 +109,86 @@ $(TOP_STAGES)/7_place.odb: $(TOP_STAGES)/6_global_place.odb $(TOP_STAMPS)/7_plac
 $(TOP_BUILD)/rsq_top_placed.png: $(TOP_STAGES)/7_place.odb $(TOP_STAMPS)/picture.md5
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PICTURE_LEVEL=rsq_top PICTURE_STAGE=7_place
+
+# ----------------------------------------------------------------------------
+# Clock trunk and tree, routing, finishing and GDS
+# ----------------------------------------------------------------------------
+
+TOP_FINAL := $(TOP_BUILD)/results
+TOP_INSERTION := $(TOP_SLICE_VIEWS)/rsq_slice_insertion_ps.txt
+
+$(eval $(call top_stamp,cts,flow/common/clock.tcl flow/common/trunk.tcl flow/common/repair.tcl flow/rsq_top/cts_pre.tcl flow/rsq_top/cts_post.tcl $(TOP_BACKEND) $(TOP_SDC) flow/rsq_top/flow.sdc))
+$(eval $(call top_stamp,route,$(TOP_BACKEND) flow/common/repair.tcl))
+$(eval $(call top_stamp,finish,$(TOP_BACKEND) flow/rsq_top/final_pre.tcl))
+
+# The partition's measured insertion delay, when its final layout exists
+TOP_INSERTION_PS = $(if $(wildcard $(TOP_INSERTION)),RSQ_SLICE_INSERTION_PS=$$(cat $(TOP_INSERTION)))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAGES)/7_place.odb $(TOP_STAMPS)/cts.md5
+	cp $(TOP_STAGES)/7_place.odb $(TOP_RESULTS)/3_place.odb
+	cp flow/rsq_top/flow.sdc $(TOP_RESULTS)/3_place.sdc
+	$(TOP_FLOW) $(TOP_INSERTION_PS) do-4_1_cts do-4_cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.md5
+	$(TOP_FLOW) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish.md5
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(TOP_FLOW) do-gds
+
+$(TOP_FINAL)/6_final.odb: $(TOP_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: top-cts top-grt top-route top-final
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_SPEF  := $(TOP_RESULTS)/6_final.spef
+
+$(eval $(call top_stamp,views,flow/rsq_top/views.tcl flow/common/session.tcl flow/common/views.tcl $(TOP_SDC)))
+
+top_view = $(TOP_FLOW) run RUN_SCRIPT=flow/rsq_top/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+  VIEW_FOLDER=$(abspath $(TOP_VIEWS)) VIEW_DATABASE=$(abspath $(TOP_RESULTS)/6_final.odb) VIEW_SPEF=$(abspath $(TOP_SPEF))
+
+$(TOP_VIEWS)/rsq_top.lef $(TOP_VIEWS)/rsq_top_slow.lib $(TOP_VIEWS)/rsq_top.v $(TOP_VIEWS)/rsq_top_insertion_ps.txt &: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/views.md5
+	$(call top_view,slow) VIEW_CORNER=slow
+
+$(TOP_VIEWS)/rsq_top_fast.lib: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/views.md5
+	$(call top_view,fast) VIEW_CORNER=fast
+
+$(TOP_VIEWS)/rsq_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/views.md5
+	$(call top_view,sdc_$*) VIEW_MODE=$* VIEW_SDC=$(abspath flow/rsq_top/$*.sdc)
+
+$(TOP_VIEWS)/rsq_top.spef: $(TOP_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(TOP_SPEF) $@
+
+$(TOP_VIEWS)/rsq_top.gds: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+TOP_HANDOFF := $(addprefix $(TOP_VIEWS)/,rsq_top.lef rsq_top_slow.lib rsq_top_fast.lib rsq_top.v rsq_top.spef \
+  rsq_top.gds rsq_top_func.sdc rsq_top_shift.sdc)
+
+.PHONY: top-views
+top-views: $(TOP_HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -6,6 +6,10 @@ include  = "signoff/rsq_top.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The slice's hand-off views; the early run in CI takes its placed views
+[vars]
+slice_views = "build/rsq_slice/views"
+
 [files]
 synth = "build/rsq_top/synth.v"
 odb   = "build/rsq_top/results/6_final.odb"
@@ -37,9 +41,9 @@ model = ["models/fakeram7_64x256.v"]
 
 [[macro]]
 name = "rsq_slice"
-lef  = "build/rsq_slice/views/rsq_slice.lef"
+lef  = "$slice_views/rsq_slice.lef"
 gds  = "build/rsq_slice/results/6_final.gds"
-lib  = { slow = "build/rsq_slice/views/rsq_slice_slow.lib", typical = "build/rsq_slice/views/rsq_slice_typical.lib", fast = "build/rsq_slice/views/rsq_slice_fast.lib" }
+lib  = { slow = "$slice_views/rsq_slice_slow.lib", typical = "$slice_views/rsq_slice_typical.lib", fast = "$slice_views/rsq_slice_fast.lib" }
 
 # Scan
 

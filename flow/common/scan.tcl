@@ -61,3 +61,188 @@ proc non_scan_flops {} {
   }
   return $found
 }
+
+# ----------------------------------------------------------------------------
+# Stitching by location
+# ----------------------------------------------------------------------------
+
+# The scan flops in a serpentine over bands of the given height, each band
+# taken left to right or right to left in turn, so that neighbours in a chain
+# are neighbours on the die
+proc scan_flops_in_order {band_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band [expr {round($band_um * $dbu)}]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {![$inst isPlaced]} {
+      error "scan_flops_in_order: [$inst getName] is not placed"
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $row $key $inst]
+  }
+  # lsort is a stable merge sort: by position in the band, then by band
+  set ordered [lsort -integer -index 1 $flops]
+  set ordered [lsort -integer -index 0 $ordered]
+  return [lmap entry $ordered {lindex $entry 2}]
+}
+
+# Net on a pin, created when the pin has none
+proc pin_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Output port on the net of a flop's QN. Where the port already has its
+# buffer, the buffer's input moves to the net instead. The port's old net
+# keeps its driver (the RTL's tie low) and loses its only load, so the tie
+# cell goes.
+proc connect_output_port {bterm net} {
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    set buffer [port_buffer $old]
+    if {$buffer ne ""} {
+      set input [$buffer findITerm A]
+      set old [$input getNet]
+      $input disconnect
+      $input connect $net
+    } else {
+      $bterm disconnect
+      $bterm connect $net
+    }
+    drop_tie_net $old
+  } else {
+    $bterm connect $net
+  }
+}
+
+# The buffer that drives a port's net alone, or nothing
+proc port_buffer {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return ""
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || ![[lindex $iterms 0] isOutputSignal]} {
+    return ""
+  }
+  return $inst
+}
+
+# A net left with a tie cell as its only pin goes with the cell
+proc drop_tie_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {![llength [$net getITerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# The net that a chain's first flop takes from an input port: the port's
+# own buffer output where there is one, else a new buffer beside the pin
+# (none without a master)
+proc input_port_net {bterm master_name} {
+  set net [port_net $bterm]
+  if {$master_name eq ""} {
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
+      return [pin_net [$inst findITerm Y] [$bterm getName]_buffered]
+    }
+  }
+  if {[llength [$net getITerms]]} {
+    return $net
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master [$bterm getName]_buffer]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block [$bterm getName]_buffered]
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+# Chains of nearly equal length through the ordered flops. chain_ports is a
+# list of {scan_in_port scan_out_port}. The SDFH flop has only QN, so each
+# stage inverts. With port_buffer, an input port without a buffer gets one.
+# Returns the chain lengths.
+proc stitch_scan_chains {flops chain_ports {port_buffer ""}} {
+  set block [ord::get_db_block]
+  set count [llength $chain_ports]
+  set total [llength $flops]
+  if {$total < $count} {
+    error "stitch_scan_chains: $total flops for $count chains"
+  }
+  set lengths {}
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set end [expr {($chain + 1) * $total / $count}]
+    lassign [lindex $chain_ports $chain] in_name out_name
+    set in_port [$block findBTerm $in_name]
+    set out_port [$block findBTerm $out_name]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+      error "stitch_scan_chains: no port $in_name or $out_name"
+    }
+    set previous [input_port_net $in_port $port_buffer]
+    for {set index $start} {$index < $end} {incr index} {
+      set inst [lindex $flops $index]
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [pin_net [$inst findITerm QN] [$inst getName]_scan_qn]
+    }
+    connect_output_port $out_port $previous
+    lappend lengths [expr {$end - $start}]
+    set start $end
+  }
+  return $lengths
+}
+
+# A hardened block's chain output joins a top output port
+proc connect_block_chain {inst_name pin_name port_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set port [$block findBTerm $port_name]
+  if {$inst eq "NULL" || $port eq "NULL"} {
+    error "connect_block_chain: no $inst_name or $port_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "connect_block_chain: $inst_name has no pin $pin_name"
+  }
+  set net [pin_net $iterm ${inst_name}_${pin_name}]
+  connect_output_port $port $net
+}

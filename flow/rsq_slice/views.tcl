@@ -1,8 +1,13 @@
 # ============================================================================
-# views.tcl: reorder slice abstract and timing views
+# views.tcl: reorder slice hand-off views
 # ============================================================================
 
 source flow/common/session.tcl
 source flow/common/views.tcl
 
-write_level_views rsq_slice [stage_file rsq_slice 7_place] $::env(VIEW_CORNER)
+set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : ""}]
+if {[info exists ::env(VIEW_MODE)]} {
+  write_level_sdc rsq_slice $::env(VIEW_DATABASE) $spef $::env(VIEW_MODE) $::env(VIEW_FOLDER)
+} else {
+  write_level_views rsq_slice $::env(VIEW_DATABASE) $spef $::env(VIEW_CORNER) $::env(VIEW_FOLDER)
+}

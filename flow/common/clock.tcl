@@ -1,0 +1,209 @@
+# ============================================================================
+# clock.tcl: clock tree hooks for every level
+# ============================================================================
+
+# The tree builder puts SRAMs and hardened blocks on a macro tree of their
+# own, which clocks them well before or after the registers. Their clock pins
+# leave the clock net for the tree's build and join the register tree after.
+proc detach_macro_clocks {masters pin_names} {
+  set ::rsq_macro_clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach pin_name $pin_names {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        error "detach_macro_clocks: [$inst getName] has no clock on $pin_name"
+      }
+      lappend ::rsq_macro_clocks [list [$inst getName] $pin_name [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+  if {![llength $::rsq_macro_clocks]} {
+    error "detach_macro_clocks: no clock pin of $masters found"
+  }
+  return [llength $::rsq_macro_clocks]
+}
+
+# Clock buffers of the built tree that drive other clock buffers: the tree's
+# branches one level or more above its leaves
+proc branch_drivers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set other [$load getInst]
+      if {$other ne $inst && [string match clkbuf* [$other getName]]} {
+        lappend found [list $inst $net]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Each detached macro clock pin gets a buffer of its own beside the pin, fed
+# from the nearest branch of the register tree. The macro is then clocked
+# about one tree level ahead of the registers, which gives its inputs their
+# 50 ps of hold and costs its input setup, which has time to spare; a leaf
+# net's long wire clocked it up to 90 ps late.
+proc attach_macro_clocks {buffer_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_name]
+  if {$master eq "NULL"} {
+    error "attach_macro_clocks: no master $buffer_name"
+  }
+  set branches [branch_drivers]
+  if {![llength $branches]} {
+    error "attach_macro_clocks: the tree has no branches"
+  }
+  set attached 0
+  foreach entry $::rsq_macro_clocks {
+    lassign $entry inst_name pin_name root_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach branch $branches {
+      lassign $branch driver net
+      lassign [$driver getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set name clkbuf_macro_$attached
+    set buffer [odb::dbInst_create $block $master $name]
+    set macro [$inst getBBox]
+    set bx [expr {abs($x - [$macro xMin]) < abs($x - [$macro xMax]) ? $x - 2 * $dbu : $x + $dbu}]
+    $buffer setLocation $bx $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    incr attached
+  }
+  return $attached
+}
+
+# Clock gates
+# A weak gate under its own buffer tree sits about 150 ps ahead of its
+# registers once the tree builder balances them, and that much comes off
+# every enable path. A strong gate drives a small group of registers with no
+# tree of its own.
+proc upsize_clock_gates {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "upsize_clock_gates: no master $master_name"
+  }
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      if {![$inst swapMaster $master]} {
+        error "upsize_clock_gates: [$inst getName] refuses $master_name"
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+# Nets for the tree builder: the clock port's, and those of gates with more
+# registers than a gate drives alone. The builder finds nets by plain names,
+# so those nets take numbered ones.
+proc clock_tree_roots {port_name most_sinks} {
+  set block [ord::get_db_block]
+  set roots [list [[[$block findBTerm $port_name] getNet] getName]]
+  set gate 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] - 1 <= $most_sinks} {
+      continue
+    }
+    $net rename clk_gated_$gate
+    lappend roots clk_gated_$gate
+    incr gate
+  }
+  return $roots
+}
+
+# Gates with more registers than one drives alone are cloned, each clone
+# beside its group, so that every gated register is one strong gate below
+# the tree and all gated groups see the same insertion delay. Groups follow
+# the registers' places, in bands of the given height.
+proc split_clock_gates {most_sinks band_um} {
+  set block [ord::get_db_block]
+  set band [expr {round($band_um * [$block getDbUnitsPerMicron])}]
+  set clones 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set row [expr {$y / $band}]
+      lappend sinks [list $row [expr {$row % 2 ? -$x : $x}] $iterm]
+    }
+    set count [llength $sinks]
+    if {$count <= $most_sinks} {
+      continue
+    }
+    set sinks [lsort -integer -index 0 [lsort -integer -index 1 $sinks]]
+    set groups [expr {($count + $most_sinks - 1) / $most_sinks}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set first [expr {$group * $count / $groups}]
+      set last [expr {($group + 1) * $count / $groups - 1}]
+      set name [$inst getName]_clone$group
+      set clone [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_gclk]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach entry [lrange $sinks $first $last] {
+        set iterm [lindex $entry 2]
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set size [expr {$last - $first + 1}]
+      $clone setLocation [expr {$sum_x / $size}] [expr {$sum_y / $size}]
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+  }
+  return $clones
+}

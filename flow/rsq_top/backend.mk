@@ -1,0 +1,43 @@
+# ============================================================================
+# backend.mk: top level settings from the clock tree on
+# ============================================================================
+
+# The flow reads this file; it takes the synthesis and placement settings
+# from config.mk, whose stamp alone decides when synthesis runs again.
+include $(dir $(DESIGN_CONFIG))config.mk
+
+export RSQ_ROOT = $(TOP_ROOT)
+
+# Port budgets follow the tree: the hook sources the SDC again once the tree
+# is built, and repairs. SDC_FILE is unset by then.
+export RSQ_SDC                = $(TOP_ROOT)/flow/rsq_top/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_ROOT)/flow/rsq_top/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_ROOT)/flow/rsq_top/cts_post.tcl
+export RSQ_TREE_MACROS        = fakeram7_256x32 fakeregfile_64x64
+export RSQ_TREE_MACRO_PIN     = clk rclk wclk
+export RSQ_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export RSQ_TRUNK_BUFFER       = BUFx12_ASAP7_75t_L
+export RSQ_DELAY_BUFFER       = BUFx4_ASAP7_75t_L
+export RSQ_GATE_MASTER        = ICGx5_ASAP7_75t_L
+export RSQ_GATE_SINKS         = 24
+export RSQ_TRUNK_CHANNEL_Y    = 4.0
+export SKIP_REPORT_METRICS    = 1
+export RSQ_MAX_BUFFER_PERCENT = 40
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_ROOT)/flow/common/repair.tcl
+
+export HOLD_SLACK_MARGIN     ?= 10
+
+# The partition's insertion delay from its clock pin, measured on its final
+# layout at the slow corner (build/rsq_slice/views/rsq_slice_insertion_ps.txt)
+export RSQ_SLICE_INSERTION_PS ?= 250
+
+# Clock wires from M4 up
+export MIN_CLK_ROUTING_LAYER = M4
+
+# The kit ships no layout of the fake memories
+export GDS_ALLOW_EMPTY = fake.*
+
+# M8 and M9 carry the power mesh; the platform gives them no resistance
+export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/rsq_top/final_pre.tcl

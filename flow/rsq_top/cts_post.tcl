@@ -1,0 +1,71 @@
+# ============================================================================
+# cts_post.tcl: top level balance, SRAM clocks and repair after the tree
+# ============================================================================
+
+source $::env(RSQ_ROOT)/flow/common/clock.tcl
+source $::env(RSQ_ROOT)/flow/common/trunk.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(RSQ_SDC)
+set_propagated_clock [all_clocks]
+
+set attached [attach_macro_clocks $::env(RSQ_MACRO_CLOCK_BUFFER)]
+puts "cts_post: $attached macro clock pins on the register tree"
+estimate_parasitics -placement
+
+# Balance: the partitions' registers are clocked at their pin's arrival plus
+# the partition's own insertion delay, measured on its final layout. A delay
+# chain after the spine's tap, or after the H's root, brings the spine's
+# registers to the same mean arrival.
+proc balance_pins {} {
+  set slices [get_pins {u_slice*/clk}]
+  set registers {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set master [[[$pin instance] cell] name]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend registers $pin
+    }
+  }
+  if {[llength $slices] != 4 || ![llength $registers]} {
+    error "cts_post: [llength $slices] partition clock pins, [llength $registers] registers"
+  }
+  return [list $slices $registers]
+}
+
+set insertion $::env(RSQ_SLICE_INSERTION_PS)
+set per_buffer 25.0
+for {set round 0} {$round < 6} {incr round} {
+  lassign [balance_pins] slices registers
+  set partitions [expr {[mean_arrival_ps $slices] + $insertion}]
+  set spine [mean_arrival_ps $registers]
+  set difference [expr {$partitions - $spine}]
+  puts [format "cts_post: round %d, partitions %.1f ps, spine %.1f ps, difference %.1f ps" \
+    $round $partitions $spine $difference]
+  if {abs($difference) < 10.0} {
+    break
+  }
+  # Four fifths of the estimate a round, since the estimate overshot
+  set count [expr {min(12, max(1, int(0.8 * abs($difference) / $per_buffer)))}]
+  if {$difference > 0} {
+    insert_delay_chain clk_tap Y clk_tap_delay $::env(RSQ_DELAY_BUFFER) $count
+  } else {
+    insert_delay_chain clk_h_root Y clk_h_delay $::env(RSQ_DELAY_BUFFER) $count
+  }
+  estimate_parasitics -placement
+  lassign [balance_pins] slices registers
+  set after [expr {[mean_arrival_ps $slices] + $insertion - [mean_arrival_ps $registers]}]
+  set per_buffer [expr {max(5.0, abs($difference - $after) / $count)}]
+}
+
+detailed_placement
+estimate_parasitics -placement
+# Repair may add more hold buffers than the tool's default fifth of the
+# instance count
+source $::env(RSQ_ROOT)/flow/common/repair.tcl
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
