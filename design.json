@@ -49,6 +49,7 @@
       "+test=loss",
       "+test=idle",
       "+test=resync",
+      "+test=timers",
       "+test=misroute",
       "+test=credits",
       "+test=config",

@@ -489,7 +489,20 @@ The east pair mirrors the west pair, so every partition's pins face the spine.
 A partition is 136 by 194 um. Its height is set by the column of four banks
 (4 x 46.8 um), and its width gives 54% utilization at the cell count of the
 first synthesis (47,513 cells, 11,212 flip-flops). The outline is fixed at
-RTL freeze.
+RTL freeze from the placed utilization of the frozen RTL, 54.6% (run 010).
+Table 8a gives the outlines of both levels; the core of each lies 0.54 um
+(two rows' rails) inside its die.
+
+.. table:: Table 8a. Die and core outlines at RTL freeze
+
+   ========== ================= ==================== =====================
+   Level      Die (um)          Core (um)            Core corners (um)
+   ========== ================= ==================== =====================
+   rsq_slice  136.0 x 194.0     134.352 x 192.780    (0.54, 0.54) to
+                                                     (134.892, 193.320)
+   rsq_top    362.0 x 420.0     360.882 x 418.770    (0.54, 0.54) to
+                                                     (361.422, 419.310)
+   ========== ================= ==================== =====================
 
 The channel between the north and south partitions is 10 um wide in the
 floorplan and 9.9 um as measured between the placed outlines, against a
@@ -544,6 +557,26 @@ four partition clock pins and the spine's taps. SRAM clock pins hang on the
 register tree. The top tree is balanced to each partition's own measured
 insertion delay, so both levels meet at the partition registers with one skew
 budget.
+
+As built, the top's trunk is a chain of ``BUFx12`` buffers placed every
+60 um at most, from the corner pin to the centre of the four partition
+clock pins. There one buffer feeds the spine's tap, below which the tree
+builder makes the spine's tree, and one feeds the H: a bar up and down the
+spine's middle and a leaf buffer 4 um in front of each partition's pin. A
+chain of delay buffers after the tap, or after the H's root, brings the
+spine's registers to the partitions' mean arrival, which is the arrival at
+the partition pin plus the partition's insertion delay from its final
+layout (``rsq_slice_insertion_ps.txt`` of its views).
+
+Clock gates are ``ICGx5`` after the tree's first build step, and a gate with
+more than 24 registers is cloned beside each group of 24, so that every
+gated register sits one strong gate below the tree and gated groups see
+one insertion delay. A weak gate under a tree of its own stood about 150 ps
+ahead of its registers, and that came off every enable path (run 010).
+Each SRAM's clock pin gets a ``BUFx12`` of its own, fed from the nearest
+branch one level above the register leaves, so the SRAM is clocked about one
+tree level ahead of the registers, which gives its inputs their 50 ps of
+hold.
 
 5.2  Insertion estimate
 -----------------------
@@ -608,7 +641,12 @@ Scan is full, with ``SDFH`` flops, which have only a QN output, so the chains
 invert. Clock gates are ``ICGx*`` cells behind the ``rsq_clock_gate``
 wrapper, with SE tied to ``scan_en``. Each slice has 4 chains and the top 4
 of its own. Top chains 4k to 4k+3 run through slice k and chains 16 to 19 are
-the top's own. Mode ``shift`` holds ``scan_en`` at 1 at 100 MHz, and mode
+the top's own. The flow swaps every flop for its ``SDFH`` twin before the
+floorplan and stitches the chains on the global placement, in a serpentine
+over bands of 5 um, cut into chains of equal length: 4 of 2,803 flops in the
+slice and 4 of 1,889 in the top, so a top chain through a slice is 2,803
+long. The block has no asynchronous input and so no synchroniser, and no
+chain can end on one. Mode ``shift`` holds ``scan_en`` at 1 at 100 MHz, and mode
 ``func`` holds it at 0.
 
 No flop has an asynchronous reset. ``rst_n`` is registered at the top, and
@@ -855,7 +893,9 @@ finding L6).
                 every bank is full, with no loss
    resync       sender restarts with marks on four planes, a restart whose first
                 cells miss the expected plane, sequence wrap, an injected parity
-                error and a receiver reset with the senders running
+                error and a receiver reset with the senders running, a far-ahead
+                unmarked cell, and old cells held back during a
+                resynchronisation
    misroute     cells for another card, on the wrong plane, cut short or of class
                 2 and 3, stray beats and ingress protocol errors, with credits
                 returned
@@ -863,10 +903,14 @@ finding L6).
                 read passes it, the TX_STALL_LIMIT discard, every plane withheld
                 in turn under egress back-pressure, full receive banks
    config       reset values, widths, write replies, status codes, back-to-back
-                accesses and counters written while they count
+                accesses and counters written while they count, TX_CREDIT
+                writes, and LOSS accesses in both frame parities
    reset        three resets in mixed traffic at random cycles, at 16 and 40
                 cycles, initial credits, and an access in the first cycle after
                 initialisation
+   timers       no fire without a timer, losses and a fire timed on every plane
+                with prescaled ticks, a full bank held to WAIT_LIMIT, and a cell
+                sent without a credit
    ============ ==================================================================
 
 The workload run prints ``FIGURE ingress_cells_per_kcycle`` and ``FIGURE
@@ -892,9 +936,26 @@ The project's own scripts measure what the sign-off command does not:
   ``scripts/check_top_floorplan.tcl``);
 - the SLVT share of each level.
 
-The workload run prints the latency from the receive port to the egress port
-per slice. The measurement of each bound per slice, with probes into the
-hierarchy, is not built yet.
+Each is a make target that ``make signoff`` runs after the sign-off runs,
+and each was seen to fail once on a bad input (runs 006, 008, 009):
+
+- ``make latency``: a separate simulation of the RTL with probes into the four
+  slices gives, per slice, the cycles from a row's first beat at the plane
+  port to its bank write, and from the pick to beat 0 at the egress port;
+  it fails over 6 cycles or where the slices differ;
+- ``make fourstate``: Icarus with every register and SRAM word unknown at the
+  start; it fails where a control output is unknown from the reset on;
+- ``make scan-flush``: the final netlists of both levels, cells built from
+  the kit's Liberty, every chain traced and flushed with a marker and a
+  random pattern in mode shift;
+- ``make check-flat-timing``, ``make check-clock-tree`` and
+  ``make check-layout-figures``: flat
+  timing across both levels from the sign-off runs' netlists and parasitics,
+  clock insertion from the corner pin and skew across both levels, and the
+  utilization, channel and SLVT figures of the final layouts.
+
+The Specification sets no ``set_max_transition -clock_path``, so there is no
+clock slew check of the project's own beyond the sign-off's ``clocks``.
 
 10  Open points
 ===============

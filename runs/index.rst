@@ -16,6 +16,9 @@ parasitics and ideal clocks until a clock tree exists.
    003   rsq_top    placement       +32.9     0         -15.9      0.0985   n/a   151,127 (core) die 362 x 420 um, spine 80 um
    004   both       function checks n/a       n/a       n/a        n/a      n/a   n/a            mutants caught 29/30 top, 30/30 slice
    005   both       own checks      n/a       n/a       n/a        n/a      n/a   n/a            each own check fails on a bad input
+   006   rsq_top    own checks      n/a       n/a       n/a        n/a      n/a   n/a            latency 4 to 6 and 5 cycles in every slice, no unknown control output after reset
+   007   both       function checks n/a       n/a       n/a        n/a      n/a   n/a            coverage above 99% on both levels, slice mutants 29/30 by the top bench alone
+   009   both       own checks      n/a       n/a       n/a        n/a      n/a   n/a            every placed chain flushes (slice 4 x 2,803, top 16 x 2,803 and 4 x 1,889)
    ===== ========== =============== ========= ========= ========== ======== ===== ============== ==========================================
 
 Area of run 001 is the synthesised cell and macro area. No run has reached

@@ -229,6 +229,7 @@ module rsq_tb;
   localparam int KIND_MISROUTE = 1;
   localparam int KIND_PLANE    = 2;
   localparam int KIND_SHORT    = 3;
+  localparam int KIND_NO_SLOT  = 4;
 
   typedef fabric_item_t fab_item_t;
 
@@ -248,6 +249,7 @@ module rsq_tb;
   longint    stray_expected;
   longint    drop_plane_expected [4];
   longint    drop_short_expected [4];
+  longint    drop_no_slot_expected [4];
   longint    arrival_cycle [longint];
   longint    latency_min [4];
   longint    latency_max [4];
@@ -265,6 +267,10 @@ module rsq_tb;
   longint egress_data_cells;
   bit     lazy_expire;
   longint last_activity;
+
+  // Port-to-egress times of released cells, by serial, while recorded
+  bit     record_latency;
+  longint release_latency [longint];
 
   // Rate windows
   bit     measure;
@@ -355,6 +361,7 @@ module rsq_tb;
       fab_clean[p] = 0;
       drop_plane_expected[p] = 0;
       drop_short_expected[p] = 0;
+      drop_no_slot_expected[p] = 0;
       for (int k = 0; k < 4; k++) begin
         fab_credit[p][k] = 0;
         credit_first[p][k] = -1;
@@ -593,7 +600,9 @@ module rsq_tb;
           for (int i = 0; i < 4; i++) begin
             int k;
             k = (fab_rr[p] + i) % 4;
-            if (tm.voq[p][k].size() > 0 && tm.voq[p][k][0].ready <= cyc && fab_credit[p][k] > 0) begin
+            // A cell sent to a full bank goes without a credit
+            if (tm.voq[p][k].size() > 0 && tm.voq[p][k][0].ready <= cyc &&
+                (fab_credit[p][k] > 0 || tm.voq[p][k][0].kind == KIND_NO_SLOT)) begin
               chosen = k;
               break;
             end
@@ -601,12 +610,13 @@ module rsq_tb;
         end
         if (chosen >= 0) begin
           fab_current[p] = tm.voq[p][chosen].pop_front();
-          fab_credit[p][chosen]--;
+          if (fab_current[p].kind != KIND_NO_SLOT) fab_credit[p][chosen]--;
           fab_rr[p] = (chosen + 1) % 4;
           fab_clean[p] = 1;
           if (fab_current[p].kind == KIND_MISROUTE) misrouted_expected++;
           if (fab_current[p].kind == KIND_PLANE) drop_plane_expected[chosen]++;
           if (fab_current[p].kind == KIND_SHORT) drop_short_expected[chosen]++;
+          if (fab_current[p].kind == KIND_NO_SLOT) drop_no_slot_expected[chosen]++;
           drive_rx_valid[p] <= 1'b1;
           drive_rx_first[p] <= 1'b1;
           drive_rx_data[p] <= fab_current[p].data[127:0];
@@ -660,6 +670,7 @@ module rsq_tb;
       latency = cyc - 1 - arrival_cycle[longint'(cell_data[63:32])];
       if (latency < latency_min[slice]) latency_min[slice] = latency;
       if (latency > latency_max[slice]) latency_max[slice] = latency;
+      if (record_latency) release_latency[longint'(cell_data[63:32])] = latency;
       arrival_cycle.delete(longint'(cell_data[63:32]));
     end
     if (lazy_expire) begin
@@ -973,6 +984,38 @@ module rsq_tb;
     while (rsq.pending_releases() > 0 && cyc < limit) @(posedge clk);
   endtask
 
+  // Every cell sent and every release that needs no timer seen on egress
+  // within a limit
+  task automatic wait_released(string where, int limit);
+      longint start;
+    start = cyc;
+    while (in_q.size() > 0 || tm.voq_cells() > 0 || fab_beat[0] + fab_beat[1] + fab_beat[2] + fab_beat[3] > 0 ||
+           rsq.pending_releases() > 0) begin
+      @(posedge clk);
+      if (cyc - start > limit) begin
+        fail($sformatf("%s: %0d releases and %0d fabric cells still waiting after %0d cycles", where,
+                       rsq.pending_releases(), tm.voq_cells(), limit));
+        break;
+      end
+    end
+    $display("WINDOW %s: released within %0d cycles (limit %0d)", where, cyc - start, limit);
+  endtask
+
+  // Port-to-egress time of a released cell against a window
+  function automatic void expect_latency(string where, cell_t cell_data, longint low, longint high);
+      longint serial;
+    serial = longint'(cell_data[63:32]);
+    if (!release_latency.exists(serial)) begin
+      fail($sformatf("%s: %s not released", where, head_text(cell_data)));
+      return;
+    end
+    $display("WINDOW %s: key %0d %0d cycles (window %0d to %0d)", where, cell_key(cell_data), release_latency[serial], low, high);
+    if (release_latency[serial] < low || release_latency[serial] > high) begin
+      fail($sformatf("%s: %s left %0d cycles after its arrival, outside %0d to %0d", where, head_text(cell_data),
+                     release_latency[serial], low, high));
+    end
+  endfunction
+
   // Everything delivered, credits home, counters as the model says
   task automatic check_quiet(string where);
       int missing;
@@ -1002,7 +1045,7 @@ module rsq_tb;
       expect_post(slice_reg(k, SREG_LOST_TIMEOUT), rsq.lost_timeout[k], $sformatf("%s slice %0d LOST_TIMEOUT", where, k));
       expect_post(slice_reg(k, SREG_LATE), rsq.late[k], $sformatf("%s slice %0d LATE", where, k));
       expect_post(slice_reg(k, SREG_RESYNC), rsq.resyncs[k], $sformatf("%s slice %0d RESYNC", where, k));
-      expect_post(slice_reg(k, SREG_DROP_NO_SLOT), 0, $sformatf("%s slice %0d DROP_NO_SLOT", where, k));
+      expect_post(slice_reg(k, SREG_DROP_NO_SLOT), drop_no_slot_expected[k], $sformatf("%s slice %0d DROP_NO_SLOT", where, k));
       expect_post(slice_reg(k, SREG_DROP_PLANE), drop_plane_expected[k], $sformatf("%s slice %0d DROP_PLANE", where, k));
       expect_post(slice_reg(k, SREG_DROP_SHORT), drop_short_expected[k], $sformatf("%s slice %0d DROP_SHORT", where, k));
       expect_post(slice_reg(k, SREG_DROP_CLASS), rsq.drop_class[k], $sformatf("%s slice %0d DROP_CLASS", where, k));
@@ -1443,6 +1486,157 @@ module rsq_tb;
     fab_delay = '{0, 0, 0, 0};
   endtask
 
+  // Loss by timeout on plane q, one context per slice: the sender skips E,
+  // which is on plane q, and sends E + 1. E + 1 leaves no earlier than the
+  // limit after its arrival, and at most one scanner round of 32 cycles and
+  // 64 cycles of linking, picks and release loop later.
+  task automatic loss_window(int q, int timeout, int wait_limit, int tick_prescale, string where);
+      int keys [$];
+    cell_t next [$];
+    longint limit;
+    for (int k = 0; k < 4; k++) keys.push_back(slice_key(k, rand_range(0, 16 * CLASSES - 1)));
+    foreach (keys[i]) begin
+      while (int'(tm.remote_seq[keys[i]][1:0]) != q) void'(remote_send(keys[i], 0, 0));
+    end
+    wait_released({where, ", alignment"}, 400);
+    set_timers(timeout, wait_limit, tick_prescale);
+    foreach (keys[i]) begin
+      void'(remote_send(keys[i], 0, 1));
+      next.push_back(remote_send(keys[i], 0, 0));
+    end
+    check_point(where, 100);
+    limit = longint'(timeout < wait_limit ? timeout : wait_limit) * longint'(tick_prescale + 1);
+    foreach (next[i]) expect_latency(where, next[i], limit, limit + 96);
+  endtask
+
+  // Resynchronisation that ends on TIMEOUT: one context per slice restarts
+  // far from E with marked cells on planes 0 to 2 only, plane 0 first. The
+  // lowest cell leaves no earlier than TIMEOUT after its arrival, and within
+  // the same bound as a loss.
+  task automatic fire_window(int timeout, int tick_prescale, string where);
+      int keys [$];
+    cell_t first [$];
+    longint limit;
+    for (int k = 0; k < 4; k++) keys.push_back(slice_key(k, rand_range(0, 16 * CLASSES - 1)));
+    set_timers(timeout, 8000, tick_prescale);
+    foreach (keys[i]) begin
+      tm.remote_seq[keys[i]] = (tm.remote_seq[keys[i]] + 16'(rand_range(2, 14) * 4096)) & 16'hfffc;
+      tm.remote_restart[keys[i]] = 4'hf;
+      first.push_back(remote_send(keys[i], 0, 0));
+      for (int n = 1; n < 4; n++) void'(remote_send(keys[i], 16, n == 3));
+    end
+    check_point(where, 100);
+    limit = longint'(timeout) * longint'(tick_prescale + 1);
+    foreach (first[i]) expect_latency(where, first[i], limit, limit + 96);
+  endtask
+
+  // Waits and their limits: fires that must not wait for a timer, loss by
+  // timeout on every plane with prescaled ticks, and a full bank that holds
+  // TIMEOUT, so that only WAIT_LIMIT ends its waits
+  task automatic run_timers();
+    loopback = 0;
+    start_dut(8000, 0);
+    record_latency = 1;
+
+    // Every context index, eight contexts in each slice, resynchronises on
+    // four marked cells, the lowest on plane p and 150 cycles after the
+    // others: the fire is due when the fourth plane is seen, long before
+    // the timers of 8000 ticks. The contexts are unsynchronised in the first
+    // round, then their senders restart far from E. No timer may expire,
+    // so the model takes no expiry on its own.
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < 16 * CLASSES; n++) begin
+        int key;
+        key = slice_key((n + p) % 4, n);
+        remote_key[key] = 1;
+        tm.remote_seq[key] = (tm.remote_seq[key] + 16'(rand_range(2, 14) * 4096)) & 16'hfffc | 16'(p);
+        tm.remote_restart[key] = 4'hf;
+        for (int i = 0; i < 4; i++) void'(remote_send(key, i == 0 ? 150 : 0, 0));
+      end
+      wait_released($sformatf("fire on the fourth plane, plane %0d last", p), 1000);
+    end
+    check_all("fires on four planes", 100);
+    lazy_expire = 1;
+
+    // Loss by TIMEOUT on every plane and by WAIT_LIMIT, and a fire on
+    // TIMEOUT, with and without prescaled ticks
+    loss_window(0, 40, 8000, 0, "TIMEOUT 40, gap on plane 0");
+    loss_window(1, 20, 8000, 1, "TIMEOUT 20, prescale 1, gap on plane 1");
+    loss_window(2, 12, 8000, 3, "TIMEOUT 12, prescale 3, gap on plane 2");
+    loss_window(3, 40, 8000, 0, "TIMEOUT 40, gap on plane 3");
+    loss_window(0, 1000, 50, 0, "WAIT_LIMIT 50, gap on plane 0");
+    loss_window(3, 1000, 30, 1, "WAIT_LIMIT 30, prescale 1, gap on plane 3");
+    fire_window(60, 2, "TIMEOUT 60, prescale 2, fire without plane 3");
+    check_all("loss windows", 100);
+
+    // Bank 0 of slice 0 full. The first context waits for E on plane 0, and
+    // every other context of the slice, unsynchronised after a reset, holds
+    // one marked cell on plane 0. The last context holds a second cell on
+    // plane 0 and two on planes 1 and 2, and its plane 3 cell comes after
+    // the fire. T_free stands still while the bank is full, so every wait
+    // ends on WAIT_LIMIT (500 ticks), not on TIMEOUT (300 ticks).
+    reset_dut(16);
+    wait_init();
+    set_card(int'(card_id));
+    set_timers(300, 500, 0);
+    begin
+      int first_key;
+      int last_key;
+      cell_t gap_next;
+      longint first_fire;
+      cell_t marked [$];
+      first_key = slice_key(0, 0);
+      last_key = slice_key(0, 16 * CLASSES - 1);
+      remote_key[first_key] = 1;
+      for (int n = 0; n < 4 || tm.remote_seq[first_key][1:0] != 2'd0; n++) void'(remote_send(first_key, 0, 0));
+      wait_released("full bank, first context", 400);
+      void'(remote_send(first_key, 0, 1));
+      gap_next = remote_send(first_key, 0, 0);
+      cycles(40);
+      for (int n = 1; n < 16 * CLASSES; n++) begin
+        int key;
+        key = slice_key(0, n);
+        remote_key[key] = 1;
+        tm.remote_seq[key] = 16'(4 * n);
+        tm.remote_restart[key] = 4'hf;
+        if (key != last_key) marked.push_back(remote_send(key, 0, 0));
+        else void'(remote_send(key, 0, 0));
+      end
+      tm.remote_seq[last_key] = 16'(4 * (16 * CLASSES));
+      void'(remote_send(last_key, 0, 0));
+      tm.remote_seq[last_key] = 16'(4 * (16 * CLASSES) - 3);
+      for (int i = 0; i < 2; i++) void'(remote_send(last_key, 0, 0));
+      cycles(200);
+      if (fab_credit[0][0] != 0) fail($sformatf("bank 0 of slice 0 not full (%0d credits)", fab_credit[0][0]));
+
+      // A cell without a credit finds no slot
+      begin
+        cell_t extra;
+        tm.remote_seq[slice_key(0, 1)] = 16'd100;
+        extra = tm.remote_cell(slice_key(0, 1));
+        tm.remote_seq[slice_key(0, 1)] = 16'd5;
+        fabric_enqueue(0, extra, KIND_NO_SLOT, 4, 0);
+      end
+
+      // The last cell between, after the fire and before its loss timeout
+      cycles(450);
+      void'(remote_send(last_key, 0, 0));
+      tm.remote_seq[last_key] = 16'(4 * (16 * CLASSES) + 1);
+      check_point("full bank", 100);
+      expect_latency("first context, loss with bank 0 full", gap_next, 500, 580);
+      first_fire = 1000000;
+      foreach (marked[i]) begin
+        if (release_latency.exists(longint'(marked[i][63:32])) && release_latency[longint'(marked[i][63:32])] < first_fire) begin
+          first_fire = release_latency[longint'(marked[i][63:32])];
+        end
+      end
+      $display("WINDOW first fire of the full bank: %0d cycles (window 500 to 700)", first_fire);
+      if (first_fire < 500 || first_fire > 700) fail($sformatf("first fire of the full bank %0d cycles after arrival", first_fire));
+    end
+    check_all("full bank", 100);
+    record_latency = 0;
+  endtask
+
   // Sender restarts, parity errors, receiver reset and sequence wrap
   task automatic run_resync();
       int keys [$];
@@ -1483,6 +1677,16 @@ module rsq_tb;
       for (int n = 0; n < 40; n++) void'(remote_send(keys[i], 0, 0));
     end
     check_point("sequence wrap", 400);
+
+    // Unmarked cell 2000 ahead on the expected plane: a candidate whose head
+    // waits for the fire by timer, then the flow goes on from it
+    for (int i = 0; i < 4; i++) begin
+      tm.remote_seq[keys[i]] = tm.remote_seq[keys[i]] + 16'd2000;
+      void'(remote_send(keys[i], 0, 0));
+    end
+    check_point("unmarked jump ahead", 400);
+    for (int i = 0; i < 4; i++) for (int n = 0; n < 6; n++) void'(remote_send(keys[i], 0, 0));
+    check_point("after the jump", 200);
 
     // Parity error injected in the sprayer, looped back
     loopback = 1;
@@ -1549,6 +1753,48 @@ module rsq_tb;
       end
     end
     check_all("stale cells after a restart in every context", 100);
+
+    // Every context index and every plane p, eight contexts in each slice:
+    // E lost, E + 1 held back on plane p, and the sender restarts. Once the
+    // context resynchronises on the marked cells of the other planes, the
+    // held cell arrives ahead of the marked cell of plane p. It raises
+    // neither R nor X, so no wait runs after the fire, and it is dropped as
+    // stale. No timer may expire before the fire, so the model takes no
+    // expiry on its own.
+    lazy_expire = 0;
+    for (int p = 0; p < 4; p++) begin
+      int batch [$];
+      cell_t held [$];
+      for (int n = 0; n < 16 * CLASSES; n++) batch.push_back(slice_key((n + p) % 4, n));
+      foreach (batch[i]) begin
+        while (int'(tm.remote_seq[batch[i]][1:0]) != (p + 3) % 4) void'(remote_send(batch[i], 0, 0));
+      end
+      wait_released($sformatf("plane %0d held cell, alignment", p), 1000);
+      foreach (batch[i]) begin
+        cell_t marked;
+        void'(remote_send(batch[i], 0, 1));
+        held.push_back(remote_send(batch[i], 0, 1));
+        tm.restart(batch[i]);
+        for (int n = 0; n < 4; n++) begin
+          bit hold;
+          hold = int'(tm.remote_seq[batch[i]][1:0]) == p;
+          marked = remote_send(batch[i], 0, hold);
+          if (hold) held.push_back(marked);
+        end
+      end
+      wait_released($sformatf("plane %0d held cell, marked cells of the other planes", p), 1000);
+      cycles(16);
+      foreach (held[i]) fabric_enqueue(p, held[i], KIND_NORMAL, 4, 0);
+      wait_released($sformatf("plane %0d held cell, fire", p), 1000);
+    end
+
+    // No wait may run once the new runs have drained: past TIMEOUT, cell E
+    // of every context is still released
+    lazy_expire = 1;
+    set_timers(80, 8000, 0);
+    cycles(400);
+    for (int key = 0; key < 256; key++) if (key_kept(key)) void'(remote_send(key, 0, 0));
+    check_all("held cells during a resynchronisation", 100);
   endtask
 
   // Misrouted, wrong-plane, short and stray cells, ingress protocol errors
@@ -1854,6 +2100,48 @@ module rsq_tb;
     set_timers(100, 8000, 0);
     lazy_expire = 1;
 
+    // LOSS accesses in both frame parities: a one-cycle pause before an
+    // access moves it to the other parity
+    for (int i = 0; i < 8; i++) begin
+      logic [15:0] address;
+      address = slice_reg(i % 4, SREG_LOSS + 12'((i * 5 + 3) % (16 * CLASSES)));
+      cycles(i % 2);
+      cfg_access(1, address, 32'h0005_0100 + 32'(i), value, status);
+      if (status != 0 || value != 32'h0100 + 32'(i)) fail($sformatf("LOSS write at %04h: reply %0h status %0d", address, value, status));
+      cycles((i / 2) % 2);
+      cfg_expect(address, 32'h0100 + 32'(i), "LOSS after write");
+      cycles(1 - i % 2);
+      cfg_access(1, address, 32'd0, value, status);
+      if (status != 0 || value != 0) fail($sformatf("LOSS clear at %04h: reply %0h status %0d", address, value, status));
+    end
+
+    // Transmit credit counts written in quiet, then plane 1 held at zero
+    // with cells queued until a write gives its credits back. The count is
+    // zero when the write lands, so no cell starts in that cycle and the
+    // reply is exact.
+    wait_quiet(50);
+    dut_tx_credit[0] = 7;
+    cfg_access(1, REG_TX_CREDIT, 32'h0000_0107, value, status);
+    if (status != 0 || value != 7) fail($sformatf("TX_CREDIT0 write reply %0h status %0d", value, status));
+    cfg_expect(REG_TX_CREDIT, 7, "TX_CREDIT0 after write");
+    dut_tx_credit[0] = 32;
+    cfg_write(REG_TX_CREDIT, 32);
+    dut_tx_credit[1] = 0;
+    cfg_write(REG_TX_CREDIT + 16'd1, 0);
+    for (int dest = 1; dest < 16; dest += 4) send_data(dest, 0);
+    begin
+      longint started;
+      started = tx_started[1];
+      cycles(200);
+      if (tx_started[1] != started) fail("plane 1 started a cell with its credit count written to zero");
+    end
+    cfg_expect(REG_TX_CREDIT + 16'd1, 0, "TX_CREDIT1 written to zero");
+    dut_tx_credit[1] = 32;
+    cfg_access(1, REG_TX_CREDIT + 16'd1, 32'd32, value, status);
+    if (status != 0 || value != 32) fail($sformatf("TX_CREDIT1 write reply %0d status %0d", value, status));
+    check_point("transmit credits written", 200);
+    if (spr.plane_queue[1].size() != 0) fail("plane 1 cells not sent after its credits were written back");
+
     // Counters written while they count
     fork
       loopback_traffic(400, 63);
@@ -1980,6 +2268,7 @@ module rsq_tb;
     reset_cell_kind = 0;
     allow_tx_discard = 0;
     lazy_expire = 0;
+    record_latency = 0;
     flush_on_reset = 1;
     measure = 0;
     fab_jitter = 0;
@@ -2017,6 +2306,7 @@ module rsq_tb;
       "loss":     run_loss();
       "idle":     run_idle();
       "resync":   run_resync();
+      "timers":   run_timers();
       "misroute": run_misroute();
       "credits":  run_credits();
       "config":   run_config();
