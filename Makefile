@@ -71,10 +71,8 @@ ci-flow: early floorplan-check
 
 .PHONY: layout views signoff signoff-slice signoff-top own-checks
 
-# Both levels to GDS; the top is built on the slice's final views
-layout: slice-final
-	$(MAKE) --no-print-directory slice-views
-	$(MAKE) --no-print-directory top-final
+# Both levels to GDS; the top is built on the slice's clock tree views
+layout: slice-final top-final
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
 views: layout

@@ -11,7 +11,10 @@ TOP_BACKEND     := flow/rsq_top/backend.mk
 TOP_RESULTS     := $(TOP_ORFS)/results/asap7/rsq_top/base
 TOP_STAGES      := $(TOP_BUILD)/stages
 TOP_STAMPS      := $(TOP_BUILD)/stamps
-TOP_SLICE_VIEWS ?= build/rsq_slice/views
+# The top is built on the slice's views with its clock tree, before the
+# slice is routed, so that both levels route side by side. Sign-off times
+# the top with the slice's final views.
+TOP_SLICE_VIEWS ?= build/rsq_slice/cts_views
 TOP_SLICE_STUB  := $(TOP_BUILD)/rsq_slice_stub.sv
 
 # Netlist for signoff's early run
@@ -148,6 +151,20 @@ $(TOP_FINAL)/6_final.odb: $(TOP_RESULTS)/6_final.odb
 $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Pictures of the routed top and of its global route's guide density. The
+# die is 362 x 420 um (flow/rsq_top/2_floorplan.tcl), in database units.
+TOP_DIE_DBU := 0,0,362000,420000
+
+$(TOP_BUILD)/rsq_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/common/layout_picture.py
+	klayout -zz -rd gds=$< -rd target=$@ -rd width=360 -r flow/common/layout_picture.py
+
+$(TOP_BUILD)/rsq_top_congestion.png: $(TOP_RESULTS)/5_1_grt.odb flow/common/congestion.py
+	klayout -zz -rd guides=$(TOP_RESULTS)/route.guide -rd die=$(TOP_DIE_DBU) \
+	  -rd target=$@ -rd width=360 -rd bin=4320 -r flow/common/congestion.py
+
+.PHONY: top-pictures
+top-pictures: $(TOP_BUILD)/rsq_top_routed.png $(TOP_BUILD)/rsq_top_congestion.png
 
 .PHONY: top-cts top-grt top-route top-final
 top-cts: $(TOP_RESULTS)/4_cts.odb

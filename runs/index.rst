@@ -18,6 +18,7 @@ parasitics and ideal clocks until a clock tree exists.
    005   both       own checks      n/a       n/a       n/a        n/a      n/a   n/a            each own check fails on a bad input
    006   rsq_top    own checks      n/a       n/a       n/a        n/a      n/a   n/a            latency 4 to 6 and 5 cycles in every slice, no unknown control output after reset
    007   both       function checks n/a       n/a       n/a        n/a      n/a   n/a            coverage above 99% on both levels, slice mutants 29/30 by the top bench alone
+   008   both       own checks      n/a       n/a       n/a        n/a      n/a   n/a            north strips of 14.03 um fail the 12 um channel limit
    009   both       own checks      n/a       n/a       n/a        n/a      n/a   n/a            every placed chain flushes (slice 4 x 2,803, top 16 x 2,803 and 4 x 1,889)
    ===== ========== =============== ========= ========= ========== ======== ===== ============== ==========================================
 
