@@ -58,16 +58,18 @@ cases and own scripts are those of its section 9.
    B2 About 10,800 scan flops and 11,200 other     moderate Partition of 136 by 194 um at 32       First synthesis and placement (runs
       cells at 64 contexts fill 55.4 to 56.5% of            contexts, die 362 um wide, outline     001 and 002),
       105 by 194 um, over 54%.                              fixed at RTL freeze (1, 4.2).          ``scripts/check_slice_floorplan.tcl``
-   B3 About 640,000 um of top trunk wire needs     moderate 4,000 repeaters, clock and hold        Top cell counts (run 003). The count
-      3,200 to 5,100 repeaters, which the top               buffers in the top estimate (Table 1). after placement does not exist yet.
-      estimate left out.
-   B4 The lengths 360, 150 and 202 um give 456 ps  minor    Layers and driver class stated (5.2).  First clock tree, not run yet.
-      only on M6 and M7 with large LVT drivers. A
-      ``BUFx4`` tree on M5 reaches about 670 ps.
-   B5 The station time left out the skew           minor    1,000 ps per station, second beat from Latency per slice. The workload run
-      allowance, and 5 receive cycles held only             R2, receive latency 4 to 6 cycles with prints the receive-to-egress latency,
-      with the second beat of each row taken from           no spare (3.2, 8.1).                   and the measurement of each bound per
-      R2.                                                                                          slice is not built yet.
+   B3 About 640,000 um of top trunk wire needs     moderate 4,000 repeaters, clock and hold        Top cell counts: 4,324 buffers after
+      3,200 to 5,100 repeaters, which the top               buffers in the top estimate (Table 1). placement (run 003), 10,698 hold
+      estimate left out.                                                                           buffers after the tree (run 011).
+   B4 The lengths 360, 150 and 202 um give 456 ps  minor    Layers and driver class stated (5.2).  First clock trees (runs 010, 011):
+      only on M6 and M7 with large LVT drivers. A                                                  the ``BUFx12`` trunk runs at
+      ``BUFx4`` tree on M5 reaches about 670 ps.                                                   0.67 ps/um and the partition
+                                                                                                   registers are clocked at 711 ps,
+                                                                                                   over the limit (listed).
+   B5 The station time left out the skew           minor    1,000 ps per station, second beat from ``make latency`` (run 006): 4 to 6
+      allowance, and 5 receive cycles held only             R2, receive latency 4 to 6 cycles with cycles to the bank write and 5 from
+      with the second beat of each row taken from           no spare (3.2, 8.1).                   the pick to egress, in every slice.
+      R2.
    == ============================================ ======== ====================================== =====================================
 
 A second review of the plan's resequencing, timer and credit rules found the

@@ -139,13 +139,15 @@ $(SLICE_FINAL)/6_final.gds: $(SLICE_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Pictures of the routed slice and of its global route's guide density
-$(SLICE_BUILD)/rsq_slice_routed.png: $(SLICE_RESULTS)/6_final.gds flow/common/layout_picture.py
-	klayout -zz -rd gds=$< -rd target=$@ -rd width=360 -r flow/common/layout_picture.py
+# Pictures of the routed slice and of its routing congestion, from the flow's
+# final report, scaled down for the run records
+SLICE_REPORTS := $(SLICE_ORFS)/reports/asap7/rsq_slice/base
 
-$(SLICE_BUILD)/rsq_slice_congestion.png: $(SLICE_RESULTS)/5_1_grt.odb flow/common/congestion.py
-	klayout -zz -rd guides=$(SLICE_RESULTS)/route.guide -rd die=0,0,$(SLICE_WIDTH)000,$(SLICE_HEIGHT)000 \
-	  -rd target=$@ -rd width=360 -rd bin=4320 -r flow/common/congestion.py
+$(SLICE_BUILD)/rsq_slice_routed.png: $(SLICE_RESULTS)/6_final.odb
+	convert $(SLICE_REPORTS)/final_routing.webp.png -resize 360x $@
+
+$(SLICE_BUILD)/rsq_slice_congestion.png: $(SLICE_RESULTS)/6_final.odb
+	convert $(SLICE_REPORTS)/final_congestion.webp.png -resize 360x $@
 
 .PHONY: slice-pictures
 slice-pictures: $(SLICE_BUILD)/rsq_slice_routed.png $(SLICE_BUILD)/rsq_slice_congestion.png

@@ -122,7 +122,7 @@ TOP_INSERTION := $(TOP_SLICE_VIEWS)/rsq_slice_insertion_ps.txt
 
 $(eval $(call top_stamp,cts,flow/common/clock.tcl flow/common/trunk.tcl flow/common/repair.tcl flow/rsq_top/cts_pre.tcl flow/rsq_top/cts_post.tcl $(TOP_BACKEND) $(TOP_SDC) flow/rsq_top/flow.sdc))
 $(eval $(call top_stamp,route,$(TOP_BACKEND) flow/common/repair.tcl))
-$(eval $(call top_stamp,finish,$(TOP_BACKEND) flow/rsq_top/final_pre.tcl))
+$(eval $(call top_stamp,finish,$(TOP_BACKEND) flow/rsq_top/final_pre.tcl flow/rsq_top/8_names.tcl flow/common/session.tcl))
 
 # The partition's measured insertion delay, when its final layout exists
 TOP_INSERTION_PS = $(if $(wildcard $(TOP_INSERTION)),RSQ_SLICE_INSERTION_PS=$$(cat $(TOP_INSERTION)))
@@ -140,8 +140,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish.md5
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call top_run,flow/rsq_top/8_names.tcl)
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(SLICE_FINAL)/6_final.gds
 	$(TOP_FLOW) do-gds
 
 $(TOP_FINAL)/6_final.odb: $(TOP_RESULTS)/6_final.odb
@@ -152,16 +153,15 @@ $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Pictures of the routed top and of its global route's guide density. The
-# die is 362 x 420 um (flow/rsq_top/2_floorplan.tcl), in database units.
-TOP_DIE_DBU := 0,0,362000,420000
+# Pictures of the routed top and of its routing congestion, from the flow's
+# final report, scaled down for the run records
+TOP_REPORTS := $(TOP_ORFS)/reports/asap7/rsq_top/base
 
-$(TOP_BUILD)/rsq_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/common/layout_picture.py
-	klayout -zz -rd gds=$< -rd target=$@ -rd width=360 -r flow/common/layout_picture.py
+$(TOP_BUILD)/rsq_top_routed.png: $(TOP_RESULTS)/6_final.odb
+	convert $(TOP_REPORTS)/final_routing.webp.png -resize 360x $@
 
-$(TOP_BUILD)/rsq_top_congestion.png: $(TOP_RESULTS)/5_1_grt.odb flow/common/congestion.py
-	klayout -zz -rd guides=$(TOP_RESULTS)/route.guide -rd die=$(TOP_DIE_DBU) \
-	  -rd target=$@ -rd width=360 -rd bin=4320 -r flow/common/congestion.py
+$(TOP_BUILD)/rsq_top_congestion.png: $(TOP_RESULTS)/6_final.odb
+	convert $(TOP_REPORTS)/final_congestion.webp.png -resize 360x $@
 
 .PHONY: top-pictures
 top-pictures: $(TOP_BUILD)/rsq_top_routed.png $(TOP_BUILD)/rsq_top_congestion.png

@@ -36,8 +36,10 @@ export RSQ_SLICE_INSERTION_PS ?= 250
 # Clock wires from M4 up
 export MIN_CLK_ROUTING_LAYER = M4
 
-# The kit ships no layout of the fake memories
+# The kit ships no layout of the fake memories; the slice's comes from its
+# own final layout
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS  = $(TOP_ROOT)/build/rsq_slice/results/6_final.gds
 
 # M8 and M9 carry the power mesh; the platform gives them no resistance
 export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/rsq_top/final_pre.tcl
