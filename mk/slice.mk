@@ -144,10 +144,10 @@ $(SLICE_FINAL)/6_final.gds: $(SLICE_RESULTS)/6_final.gds
 SLICE_REPORTS := $(SLICE_ORFS)/reports/asap7/rsq_slice/base
 
 $(SLICE_BUILD)/rsq_slice_routed.png: $(SLICE_RESULTS)/6_final.odb
-	convert $(SLICE_REPORTS)/final_routing.webp.png -resize 360x $@
+	convert $(SLICE_REPORTS)/final_routing.webp.png -resize 320x -colors 64 $@
 
 $(SLICE_BUILD)/rsq_slice_congestion.png: $(SLICE_RESULTS)/6_final.odb
-	convert $(SLICE_REPORTS)/final_congestion.webp.png -resize 360x $@
+	convert $(SLICE_REPORTS)/final_congestion.webp.png -resize 320x -colors 64 $@
 
 .PHONY: slice-pictures
 slice-pictures: $(SLICE_BUILD)/rsq_slice_routed.png $(SLICE_BUILD)/rsq_slice_congestion.png

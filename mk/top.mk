@@ -158,10 +158,10 @@ $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.gds
 TOP_REPORTS := $(TOP_ORFS)/reports/asap7/rsq_top/base
 
 $(TOP_BUILD)/rsq_top_routed.png: $(TOP_RESULTS)/6_final.odb
-	convert $(TOP_REPORTS)/final_routing.webp.png -resize 360x $@
+	convert $(TOP_REPORTS)/final_routing.webp.png -resize 320x -colors 64 $@
 
 $(TOP_BUILD)/rsq_top_congestion.png: $(TOP_RESULTS)/6_final.odb
-	convert $(TOP_REPORTS)/final_congestion.webp.png -resize 360x $@
+	convert $(TOP_REPORTS)/final_congestion.webp.png -resize 320x -colors 64 $@
 
 .PHONY: top-pictures
 top-pictures: $(TOP_BUILD)/rsq_top_routed.png $(TOP_BUILD)/rsq_top_congestion.png

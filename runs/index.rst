@@ -20,7 +20,12 @@ parasitics and ideal clocks until a clock tree exists.
    007   both       function checks n/a       n/a       n/a        n/a      n/a   n/a            coverage above 99% on both levels, slice mutants 29/30 by the top bench alone
    008   both       own checks      n/a       n/a       n/a        n/a      n/a   n/a            north strips of 14.03 um fail the 12 um channel limit
    009   both       own checks      n/a       n/a       n/a        n/a      n/a   n/a            every placed chain flushes (slice 4 x 2,803, top 16 x 2,803 and 4 x 1,889)
+   010   rsq_slice  final, GDS      +0.05     0         +10.0      0        0     25,900 (core)  three trees: ICGx5 cloned to 24 flops, SRAM clocks a level early
+   011   rsq_top    final           -68.3     n/a       +10.0      0        0     151,127 (core) trunk and H: 711 ps insertion, over the 595 ps limit
+   012   rsq_top    sign-off        -47.4     n/a       -32.9      n/a      n/a   n/a            partial run: naming fault of the chain input buffers found
+   013   both       sign-off        -25.1     n/a       -5.3       n/a      0     n/a            whole runs: SIGNOFF FAIL on both levels, misses listed
    ===== ========== =============== ========= ========= ========== ======== ===== ============== ==========================================
 
-Area of run 001 is the synthesised cell and macro area. No run has reached
-routing, so there is no DRC count yet.
+Area of run 001 is the synthesised cell and macro area. Runs 010 and 011
+give the flow's figures after global route (setup, hold) and the detailed
+router's markers (DRC); run 012 gives sign-off's.
