@@ -112,6 +112,7 @@ SLICE_FINAL := $(SLICE_BUILD)/results
 $(eval $(call slice_stamp,cts,flow/common/clock.tcl flow/common/cts_pre.tcl flow/common/cts_post.tcl $(SLICE_BACKEND) $(SLICE_SDC)))
 $(eval $(call slice_stamp,route,$(SLICE_BACKEND)))
 $(eval $(call slice_stamp,finish,$(SLICE_BACKEND)))
+$(eval $(call slice_stamp,eco,flow/common/9_eco.tcl flow/common/eco.tcl flow/common/session.tcl flow/common/power.tcl flow/rsq_slice/eco.tcl $(SLICE_SDC)))
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)/cts.md5
 	cp $(SLICE_STAGES)/7_place.odb $(SLICE_RESULTS)/3_place.odb
@@ -124,8 +125,15 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route.m
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
 	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/finish.md5
-	$(SLICE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# The scripted ECO round on the routed database (flow/common/9_eco.tcl)
+# gives the database that the final report takes
+$(SLICE_STAGES)/9_eco.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/eco.md5
+	$(call slice_run,flow/common/9_eco.tcl)
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_STAGES)/9_eco.odb $(SLICE_STAMPS)/finish.md5
+	cp $(SLICE_STAGES)/9_eco.odb $(SLICE_RESULTS)/6_1_fill.odb
+	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_1_fill.sdc
+	$(SLICE_FLOW) do-6_final.sdc do-6_report
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
 	$(SLICE_FLOW) do-gds
@@ -152,10 +160,11 @@ $(SLICE_BUILD)/rsq_slice_congestion.png: $(SLICE_RESULTS)/6_final.odb
 .PHONY: slice-pictures
 slice-pictures: $(SLICE_BUILD)/rsq_slice_routed.png $(SLICE_BUILD)/rsq_slice_congestion.png
 
-.PHONY: slice-cts slice-grt slice-route slice-final
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-final
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
 slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-eco: $(SLICE_STAGES)/9_eco.odb
 slice-final: $(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.gds
 
 # ----------------------------------------------------------------------------

@@ -122,6 +122,7 @@ TOP_INSERTION := $(TOP_SLICE_VIEWS)/rsq_slice_insertion_ps.txt
 
 $(eval $(call top_stamp,cts,flow/common/clock.tcl flow/common/trunk.tcl flow/common/repair.tcl flow/rsq_top/cts_pre.tcl flow/rsq_top/cts_post.tcl $(TOP_BACKEND) $(TOP_SDC) flow/rsq_top/flow.sdc))
 $(eval $(call top_stamp,route,$(TOP_BACKEND) flow/common/repair.tcl))
+$(eval $(call top_stamp,eco,flow/common/9_eco.tcl flow/common/eco.tcl flow/common/session.tcl flow/common/power.tcl flow/rsq_top/eco.tcl flow/rsq_top/eco_power.tcl flow/rsq_top/flow.sdc))
 $(eval $(call top_stamp,finish,$(TOP_BACKEND) flow/rsq_top/final_pre.tcl flow/rsq_top/8_names.tcl flow/common/session.tcl))
 
 # The partition's measured insertion delay, when its final layout exists
@@ -138,8 +139,16 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.md5
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish.md5
-	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# The scripted ECO round on the routed database (flow/common/9_eco.tcl),
+# timed like the rest of the top's flow, gives the database that the final
+# report takes
+$(TOP_STAGES)/9_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.md5
+	$(call top_run,flow/common/9_eco.tcl)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAGES)/9_eco.odb $(TOP_STAMPS)/finish.md5
+	cp $(TOP_STAGES)/9_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	$(TOP_FLOW) do-6_final.sdc do-6_report
 	$(call top_run,flow/rsq_top/8_names.tcl)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(SLICE_FINAL)/6_final.gds
@@ -166,10 +175,11 @@ $(TOP_BUILD)/rsq_top_congestion.png: $(TOP_RESULTS)/6_final.odb
 .PHONY: top-pictures
 top-pictures: $(TOP_BUILD)/rsq_top_routed.png $(TOP_BUILD)/rsq_top_congestion.png
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
+top-eco: $(TOP_STAGES)/9_eco.odb
 top-final: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.gds
 
 # ----------------------------------------------------------------------------
