@@ -568,20 +568,23 @@ spine's registers to the partitions' mean arrival, which is the arrival at
 the partition pin plus the partition's insertion delay from its final
 layout (``rsq_slice_insertion_ps.txt`` of its views).
 
-Clock gates are ``ICGx5`` after the tree's first build step, and a gate with
-more than 24 registers is cloned beside each group of 24, so that every
-gated register sits one strong gate below the tree and gated groups see
-one insertion delay. A weak gate under a tree of its own stood about 150 ps
+Clock gates are ``ICGx5`` after the tree's first build step, and each
+gate's registers are split in halves across the longer side until a group
+has at most 24 registers within 30 um (half perimeter), one gate for each
+group at its centre, so that every gated register sits one strong gate
+below the tree. A weak gate under a tree of its own stood about 150 ps
 ahead of its registers, and that came off every enable path (run 010).
-The tree step takes its groups in bands of rows, so a group could run the
-width of a level behind one gate, with a clock slew of 180 ps against 60
-(run 013). The ECO round on the routed layout (``flow/common/9_eco.tcl``)
-splits every gate family with a group wider than 30 um (half perimeter)
-into compact groups of at most 24 registers, a gate each at the group's
-centre, and puts delay buffers in front of each such gate until its
-registers' mean clock arrival is back within 8 ps of what it was, since a
-compact group is clocked up to 100 ps earlier than the long one it came
-from (run 014).
+Groups first taken in bands of rows could run the width of a level behind
+one gate, with a clock slew of 180 ps against 60 (run 013); the compact
+split brought the slice's worst clock pin slew at the tree stage from 187
+to 54 ps at the slow corner (run 015). The routed layouts of runs 010 to
+013 still have the bands. An ECO round on a routed layout
+(``flow/common/9_eco.tcl``, ``make slice-eco``, ``make top-eco``) can
+regroup the gates there, with delay buffers in front of each regrouped gate
+to keep its registers' mean clock arrival, since a compact group is clocked
+up to 100 ps earlier than the long one it came from; its detailed route did
+not converge with thousands of new cells, so no final layout includes it
+(run 014).
 Each SRAM's clock pin gets a ``BUFx12`` of its own, fed from the nearest
 branch one level above the register leaves, so the SRAM is clocked about one
 tree level ahead of the registers, which gives its inputs their 50 ps of
@@ -629,10 +632,12 @@ The top grid is a mesh on M8 and M9 fed from a flip-chip bump array, with M7
 straps down to the partitions' M6 straps. A partition has M1 and M2 rails
 and M5 and M6 straps, and its M6 straps are its supply pins. The top's M9
 straps are its supply pins. Built at a pitch of 40 um per rail on M9 and
-20 um on M8, the grid dropped 5.4% at the transmit store SRAMs (run 013);
-the ECO round adds four M9 straps in each gap between M9 straps (8 um per
-rail, each a pin) and two M8 straps in each gap between M8 straps (10 um
-per rail), which M8's spacing of 1 um between wide wires allows (run 014).
+20 um on M8, the grid dropped 5.4% at the transmit store SRAMs (run 013).
+The top's ECO round adds four M9 straps in each gap between M9 straps (8 um
+per rail, each a pin) and two M8 straps in each gap between M8 straps
+(10 um per rail), which M8's spacing of 1 um between wide wires allows; the
+flow's own drop analysis read 2.5 times less drop with them (run 014). The
+final layout does not include them yet.
 
 The static drop limit of 3% of 0.63 V per rail is shared between the levels,
 because their drops add. Table 10 gives the split and the macro power taken

@@ -125,15 +125,14 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route.m
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
 	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The scripted ECO round on the routed database (flow/common/9_eco.tcl)
-# gives the database that the final report takes
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/finish.md5
+	$(SLICE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# The scripted ECO round on the routed database (flow/common/9_eco.tcl). Its
+# detailed route does not converge yet (run 014), so the final report does
+# not take its database.
 $(SLICE_STAGES)/9_eco.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/eco.md5
 	$(call slice_run,flow/common/9_eco.tcl)
-
-$(SLICE_RESULTS)/6_final.odb: $(SLICE_STAGES)/9_eco.odb $(SLICE_STAMPS)/finish.md5
-	cp $(SLICE_STAGES)/9_eco.odb $(SLICE_RESULTS)/6_1_fill.odb
-	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_1_fill.sdc
-	$(SLICE_FLOW) do-6_final.sdc do-6_report
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
 	$(SLICE_FLOW) do-gds

@@ -139,17 +139,15 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.md5
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish.md5
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call top_run,flow/rsq_top/8_names.tcl)
+
 # The scripted ECO round on the routed database (flow/common/9_eco.tcl),
-# timed like the rest of the top's flow, gives the database that the final
-# report takes
+# timed like the rest of the top's flow. Its detailed route does not converge
+# yet (run 014), so the final report does not take its database.
 $(TOP_STAGES)/9_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.md5
 	$(call top_run,flow/common/9_eco.tcl)
-
-$(TOP_RESULTS)/6_final.odb: $(TOP_STAGES)/9_eco.odb $(TOP_STAMPS)/finish.md5
-	cp $(TOP_STAGES)/9_eco.odb $(TOP_RESULTS)/6_1_fill.odb
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
-	$(TOP_FLOW) do-6_final.sdc do-6_report
-	$(call top_run,flow/rsq_top/8_names.tcl)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(SLICE_FINAL)/6_final.gds
 	$(TOP_FLOW) do-gds

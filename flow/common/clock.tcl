@@ -147,62 +147,82 @@ proc clock_tree_roots {port_name most_sinks} {
   return $roots
 }
 
-# Gates with more registers than one drives alone are cloned, each clone
-# beside its group, so that every gated register is one strong gate below
-# the tree and all gated groups see the same insertion delay. Groups follow
-# the registers' places, in bands of the given height.
-proc split_clock_gates {most_sinks band_um} {
+# Splits a list of {x y item} in halves across the longer side until each
+# part has at most most points within span (half perimeter, database units)
+proc compact_groups {points most span} {
+  set n [llength $points]
+  set xs [lmap p $points {lindex $p 0}]
+  set ys [lmap p $points {lindex $p 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$n <= 1 || ($n <= $most && $width + $height <= $span)} {
+    return [list $points]
+  }
+  set groups [expr {max(2, ($n + $most - 1) / $most)}]
+  set cut [expr {max(1, min($n - 1, ($n * ($groups / 2) + $groups / 2) / $groups))}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  return [concat [compact_groups [lrange $sorted 0 [expr {$cut - 1}]] $most $span] \
+    [compact_groups [lrange $sorted $cut end] $most $span]]
+}
+
+# Gates whose registers are more than one drives alone, or spread wider than
+# span_um (half perimeter), are cloned, one gate for each compact group and
+# each at its group's centre, so that every gated register is one strong
+# gate below the tree. Groups taken in bands of rows ran the width of a
+# level behind one gate, with a clock slew of 180 ps (run 013).
+proc split_clock_gates {most_sinks span_um} {
   set block [ord::get_db_block]
-  set band [expr {round($band_um * [$block getDbUnitsPerMicron])}]
+  set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
   set clones 0
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match *_clone* [$inst getName]]} {
       continue
     }
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated eq "NULL"} {
       continue
     }
-    set sinks {}
+    set points {}
     foreach iterm [$gated getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $x $y $iterm]
       }
-      lassign [[$iterm getInst] getLocation] x y
-      set row [expr {$y / $band}]
-      lappend sinks [list $row [expr {$row % 2 ? -$x : $x}] $iterm]
     }
-    set count [llength $sinks]
-    if {$count <= $most_sinks} {
+    if {![llength $points]} {
       continue
     }
-    set sinks [lsort -integer -index 0 [lsort -integer -index 1 $sinks]]
-    set groups [expr {($count + $most_sinks - 1) / $most_sinks}]
-    for {set group 1} {$group < $groups} {incr group} {
-      set first [expr {$group * $count / $groups}]
-      set last [expr {($group + 1) * $count / $groups - 1}]
-      set name [$inst getName]_clone$group
-      set clone [odb::dbInst_create $block [$inst getMaster] $name]
-      foreach pin {CLK ENA SE} {
-        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-      }
-      set net [odb::dbNet_create $block ${name}_gclk]
-      $net setSigType CLOCK
-      [$clone findITerm GCLK] connect $net
+    set groups [compact_groups $points $most_sinks $span]
+    set index 0
+    foreach group $groups {
       set sum_x 0
       set sum_y 0
-      foreach entry [lrange $sinks $first $last] {
-        set iterm [lindex $entry 2]
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        $iterm disconnect
-        $iterm connect $net
+      foreach point $group {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
       }
-      set size [expr {$last - $first + 1}]
-      $clone setLocation [expr {$sum_x / $size}] [expr {$sum_y / $size}]
-      $clone setPlacementStatus PLACED
-      incr clones
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      if {$index == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone$index]
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$inst getName]_clone${index}_gclk]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        foreach point $group {
+          set iterm [lindex $point 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr clones
+      }
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      incr index
     }
   }
   return $clones

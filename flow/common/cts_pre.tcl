@@ -13,7 +13,7 @@ puts "cts_pre: $detached macro clock pins leave the tree's build"
 # Strong clock gates, each with a small group of registers and no tree of
 # its own
 set upsized [upsize_clock_gates $::env(RSQ_GATE_MASTER)]
-set clones [split_clock_gates $::env(RSQ_GATE_SINKS) 5.0]
+set clones [split_clock_gates $::env(RSQ_GATE_SINKS) $::env(RSQ_GATE_SPAN_UM)]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets clk]
 puts "cts_pre: $upsized clock gates as $::env(RSQ_GATE_MASTER), $clones clones"

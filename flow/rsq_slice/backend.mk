@@ -30,6 +30,8 @@ export SKIP_REPORT_METRICS    = 1
 # this
 export RSQ_GATE_MASTER        = ICGx5_ASAP7_75t_L
 export RSQ_GATE_SINKS         = 24
+# and spread over no more than this half perimeter (um)
+export RSQ_GATE_SPAN_UM       = 30
 
 # The kit ships no layout of the fake memories
 export GDS_ALLOW_EMPTY = fake.*

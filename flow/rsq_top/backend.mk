@@ -22,6 +22,8 @@ export RSQ_TRUNK_BUFFER       = BUFx12_ASAP7_75t_L
 export RSQ_DELAY_BUFFER       = BUFx4_ASAP7_75t_L
 export RSQ_GATE_MASTER        = ICGx5_ASAP7_75t_L
 export RSQ_GATE_SINKS         = 24
+# and spread over no more than this half perimeter (um)
+export RSQ_GATE_SPAN_UM       = 30
 export RSQ_TRUNK_CHANNEL_Y    = 4.0
 export SKIP_REPORT_METRICS    = 1
 export RSQ_MAX_BUFFER_PERCENT = 40

@@ -90,7 +90,7 @@ puts "cts_pre: [llength $points] trunk buffers, $moved sinks on the spine's tap"
 # Strong clock gates, each with a small group of registers and no tree of
 # its own
 set upsized [upsize_clock_gates $::env(RSQ_GATE_MASTER)]
-set clones [split_clock_gates $::env(RSQ_GATE_SINKS) 5.0]
+set clones [split_clock_gates $::env(RSQ_GATE_SINKS) $::env(RSQ_GATE_SPAN_UM)]
 puts "cts_pre: $upsized clock gates as $::env(RSQ_GATE_MASTER), $clones clones"
 
 # The tree builder works below the tap only. Without that list it would
