@@ -65,7 +65,9 @@ cases and own scripts are those of its section 9.
       only on M6 and M7 with large LVT drivers. A                                                  the ``BUFx12`` trunk runs at
       ``BUFx4`` tree on M5 reaches about 670 ps.                                                   0.67 ps/um and the partition
                                                                                                    registers are clocked at 711 ps,
-                                                                                                   over the limit (listed).
+                                                                                                   over the limit (listed); 791.0 ps
+                                                                                                   at SS across both levels in
+                                                                                                   ``make check-clock-tree`` (run 016).
    B5 The station time left out the skew           minor    1,000 ps per station, second beat from ``make latency`` (run 006): 4 to 6
       allowance, and 5 receive cycles held only             R2, receive latency 4 to 6 cycles with cycles to the bank write and 5 from
       with the second beat of each row taken from           no spare (3.2, 8.1).                   the pick to egress, in every slice.

@@ -24,8 +24,13 @@ parasitics and ideal clocks until a clock tree exists.
    011   rsq_top    final           -68.3     n/a       +10.0      0        0     151,127 (core) trunk and H: 711 ps insertion, over the 595 ps limit
    012   rsq_top    sign-off        -47.4     n/a       -32.9      n/a      n/a   n/a            partial run: naming fault of the chain input buffers found
    013   both       sign-off        -25.1     n/a       -5.3       n/a      0     n/a            whole runs: SIGNOFF FAIL on both levels, misses listed
+   014   both       ECO round       +10.5     0         -0.8       n/a      n/a   n/a            detailed route of thousands of new cells does not converge; kept out of make layout
+   015   rsq_slice  global route    +0.18     0         +10.0      0        n/a   25,900 (core)  compact gate groups: clock slew 187 to 54 ps at the tree stage
+   016   both       sign-off        -25.1     n/a       -5.3       n/a      0     n/a            recorded in runs/signoff.csv; own checks on final data: insertion 791 ps, skew 168 ps, flat setup -40.1 ps
    ===== ========== =============== ========= ========= ========== ======== ===== ============== ==========================================
 
-Area of run 001 is the synthesised cell and macro area. Runs 010 and 011
-give the flow's figures after global route (setup, hold) and the detailed
-router's markers (DRC); run 012 gives sign-off's.
+Area of run 001 is the synthesised cell and macro area. Runs 010, 011 and
+015 give the flow's figures after global route (setup, hold) and the
+detailed router's markers (DRC); runs 012, 013 and 016 give sign-off's
+(the slice's in 013 and 016); run 014 gives the slice's, in the flow with
+extracted parasitics, before its detailed route.

@@ -1,0 +1,31 @@
+name,figure,value
+rsq_slice,bench_cycles,4617
+rsq_slice,bench_egress_cells_per_kcycle,500
+rsq_slice,bench_ingress_cells_per_kcycle,500
+rsq_slice,cell_area_um2,8689.88
+rsq_slice,core_area_um2,25900.4
+rsq_slice,die_area_um2,26384
+rsq_slice,excepted_endpoints,0
+rsq_slice,exceptions,2
+rsq_slice,hold_slack_ns,-0.005345
+rsq_slice,period_ns,1.25
+rsq_slice,power_mw,33.1153
+rsq_slice,setup_slack_ns,-0.025106
+rsq_slice,synth_cells,47208
+rsq_slice,timed_endpoints,49232
+rsq_slice,wire_length_um,475887
+rsq_top,bench_cycles,4617
+rsq_top,bench_egress_cells_per_kcycle,500
+rsq_top,bench_ingress_cells_per_kcycle,500
+rsq_top,cell_area_um2,6198.21
+rsq_top,core_area_um2,151127
+rsq_top,die_area_um2,152040
+rsq_top,excepted_endpoints,0
+rsq_top,exceptions,2
+rsq_top,hold_slack_ns,-0.005375
+rsq_top,period_ns,1.25
+rsq_top,power_mw,202.968
+rsq_top,setup_slack_ns,-0.03822
+rsq_top,synth_cells,28604
+rsq_top,timed_endpoints,37978
+rsq_top,wire_length_um,762139

@@ -21,41 +21,56 @@ Integration Notes are in doc/, and the run records in runs/.
 
 The block is not signed off. The figures below come from the runs named in
 the last column, on the RTL of commit b041684, which is frozen (RTL freeze,
-below); the repository state that made them is commit 7dbb074 and after.
+below). The final layouts that they measure were built by the flow of
+commit d9242e5 (runs 010, 011). From run 015 on, the flow splits clock gates
+into compact groups at the tree stage; that flow has been run to global
+route on the slice only, so `make layout` now builds layouts that differ
+from the measured ones from the clock tree on.
 
 Both levels are routed with no overflow and no DRC marker and reach GDS
-(runs 010, 011), and each has had a whole sign-off run (run 013, not
-recorded): SIGNOFF FAIL on both. The slice passes 23 checks, DRC and LVS
-among them, and fails rtl, slack, clocks, electrical and record; the top
-passes 20 and has ir, slack, clocks, electrical and levels open and record
-failed. `make check-clock-tree` and `make check-flat-timing` have not run on
-the final data.
+(runs 010, 011). `make signoff` has run to its end on them (run 016): the
+whole sign-off run of each level with `--record` (figures in
+`runs/signoff.csv`), then every own check on the final data. Both levels
+are SIGNOFF FAIL. The slice passes 23 checks, DRC and LVS among them, and
+has rtl, slack, clocks and electrical open; the top passes 24 and has ir,
+slack, clocks, electrical and levels open. The own clock tree and flat
+timing checks fail on the final data; latency, four-state reset, scan
+flush and layout figures pass. An ECO round on the routed levels
+(`make slice-eco`, `make top-eco`) repaired timing and clock slew in the
+flow but its detailed route did not converge, so no final layout includes
+it (run 014).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, top (setup WNS, SS, sign-off) | 1.25 ns, slack >= 0 | -38.2 ps (54 gate enables), -24.2 ps (9 `scan_out` ports) | run 013 |
-| Hold, top (FF, sign-off) | >= 0 | -5.4 ps (19 scan links) | run 013 |
-| Clock, slice (sign-off) | slack >= 0 | setup -25.1 ps (544 endpoints), hold -5.3 ps | run 013 |
-| Clock insertion from the corner pin | <= 595 ps | 711 ps at the partition registers (flow), 766 ps at the top's reference register (sign-off) | runs 011, 012 |
-| Skew across both levels | <= 100 ps | not measured on final data (`make check-clock-tree`) | |
-| Ingress and egress throughput | >= 500 cells/kcycle | 500 and 500 | `+test=workload` |
-| Latency per slice | <= 6 cycles each way, equal | 4 to 6 (port to bank write), 5 (pick to egress), equal in all four | run 006 |
-| Four-state reset | no unknown control output | none from 3 cycles after `rst_n` falls | run 006 |
-| Scan chains | every chain flushes | slice 4 x 2,803, top 16 x 2,803 and 4 x 1,889, on the final netlists | runs 009, 013 |
-| Coverage (lines, branches) | 90% | top 99.8%, 99.5%; slice 99.6%, 99.0% | run 007 |
-| Mutants | 85% and 70% | top 29/30 and 19/20; slice 30/30 and 20/20, 29/30 by the top bench alone | runs 004, 007 |
-| Slice size | sign-off bar 66,000 synthesised | 47,513 synthesised, 49,404 placed | runs 001, 010 |
-| Top size | sign-off bar 48,000 synthesised | 28,604 synthesised (sign-off size PASS) | runs 003, 012 |
-| Partition utilisation | 54% | 54.6% placed, 57.9% final on 136 x 194 um | runs 010, 013 |
-| Channels between partitions | <= 12 um | 9.9 um (middle), 8.1 um (south) | run 008 |
-| SLVT share | <= 32% | 10.1% slice, 3.0% top, 8.9% chip (final) | run 013 |
-| Static IR drop | 1% slice, 2% top | slice passes; top 5.43% VDD, 4.98% VSS | run 013 |
+| Clock, top (setup WNS, SS, sign-off) | 1.25 ns, slack >= 0 | -38.2 ps (54 gate enables), -24.2 ps (9 `scan_out` ports) | run 016 |
+| Hold, top (FF, sign-off) | >= 0 | -5.4 ps (19 scan links) | run 016 |
+| Clock, slice (sign-off) | slack >= 0 | setup -25.1 ps (544 endpoints), hold -5.3 ps | run 016 |
+| Flat timing, both levels (`make check-flat-timing`) | slack >= 0 | func SS setup -40.1 ps; FF hold -5.4 ps; shift SS passes | run 016 |
+| Clock insertion from the corner pin (`make check-clock-tree`) | <= 595 ps | 791.0 ps (SS), 542.5 ps (FF) | run 016 |
+| Skew across both levels (`make check-clock-tree`) | <= 100 ps | 168.1 ps (SS), 152.7 ps (FF) | run 016 |
+| Clock slew (sign-off, TT) | <= 60 ps | 182.6 ps slice, 180.5 ps top (final); 53.7 ps slice at the tree stage with compact gate groups (SS) | runs 016, 015 |
+| Ingress and egress throughput | >= 500 cells/kcycle | 500 and 500 | run 016 |
+| Latency per slice | <= 6 cycles each way, equal | 4 to 6 (port to bank write), 5 (pick to egress), equal in all four | run 016 |
+| Four-state reset | no unknown control output | none from 3 cycles after `rst_n` falls | run 016 |
+| Scan chains | every chain flushes | slice 4 x 2,803, top 16 x 2,803 and 4 x 1,889, on the final netlists | run 016 |
+| Coverage (lines, branches) | 90% | top 99.8%, 99.5%; slice 99.6%, 99.0% | run 016 |
+| Mutants | 85% and 70% | top 29/30 and 19/20; slice 30/30 and 20/20, 29/30 by the top bench alone | runs 007, 016 |
+| Slice size | sign-off bar 66,000 synthesised | 47,208 synthesised, 59,101 placed | run 016 |
+| Top size | sign-off bar 48,000 synthesised | 28,604 synthesised (sign-off size PASS) | run 016 |
+| Partition utilisation | 54% | 54.6% placed, 57.9% final on 136 x 194 um | runs 010, 016 |
+| Channels between partitions | <= 12 um | 9.9 um (middle), 8.1 um (south) | run 016 |
+| SLVT share | <= 32% | 10.1% slice, 3.0% top, 8.9% chip (final) | run 016 |
+| Static IR drop | 1% slice, 2% top | slice 0.51%; top 5.43% VDD, 4.98% VSS | run 016 |
+| Power (TT, workload) | | slice 33.1 mW, top 203.0 mW with four slices | run 016 |
 | Function checks (lock, design, bench, coverage, mutants) | SIGNOFF | pass on both levels | CI |
 
 Every miss and every check not yet run is a row in signoff/pending. Beside
 them: the message model fails on restart marks reordered across planes,
 five of the seven directed resynchronisation cases fail (`make cases`), and
-both levels are about twice the plan's cell estimate.
+both levels are about twice the plan's cell estimate. The slice's rtl check
+fails on register names, not on function: synthesis names an unpacked array
+of the release stage in another shape, so the check cannot pair 416
+registers (run 016); equiv and gatesim pass.
 
 ### RTL freeze
 
@@ -88,7 +103,8 @@ and for `make model` the Debian package `rumur` and `gcc`.
 |---|---|
 | `make ci` | landing checks, as run by `.ci/run` (the test command; about 16 minutes on 15 cores) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
-| `make layout` | both levels to GDS: the slice, its clock-tree views, the top on them |
+| `make layout` | both levels to GDS: the slice, its clock-tree views, the top on them (one level's detailed route at a time on a 48 GB machine) |
+| `make slice-eco`, `make top-eco` | the ECO round on a routed level (`flow/common/9_eco.tcl`); not part of `make layout` (run 014) |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty (one corner a session), netlist, SPEF, SDC by mode |
 | `make signoff` | whole `signoff run` of the slice, then the top, then the project's own checks (`make own-checks`); fails if any failed |
 | `make latency`, `make fourstate`, `make scan-flush`, `make checks` | the project's own checks (Specification, section 9.4) |
