@@ -7,12 +7,77 @@ source $::env(RSQ_ROOT)/flow/common/trunk.tcl
 source $::env(RSQ_ROOT)/flow/common/place.tcl
 source $::env(RSQ_ROOT)/flow/common/scan.tcl
 
+# A register that the tree builder clustered with a far leaf goes to the
+# nearest leaf of the same branch (run 023: one register 75 um from its leaf
+# buffer, 91 ps of clock slew at TT against 60). The leaves of one branch
+# share the net name's suffix after clknet_leaf_N_.
+proc rehang_far_sinks {max_um} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> branch]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        dict lappend leaves $branch [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  set moved 0
+  dict for {branch entries} $leaves {
+    foreach entry $entries {
+      lassign $entry net x y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {(abs($px - $x) + abs($py - $y)) / double($unit)}]
+        if {$distance <= $max_um} {
+          continue
+        }
+        set best ""
+        set best_distance $distance
+        foreach other $entries {
+          lassign $other other_net ox oy
+          set other_distance [expr {(abs($px - $ox) + abs($py - $oy)) / double($unit)}]
+          if {$other_distance < $best_distance} {
+            set best $other_net
+            set best_distance $other_distance
+          }
+        }
+        if {$best eq "" || $best_distance > $distance / 2.0} {
+          puts [format "rehang_far_sinks: %s stays %.1f um from its leaf" [[$iterm getInst] getName] $distance]
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+        puts [format "rehang_far_sinks: %s from %s (%.1f um) to %s (%.1f um)" \
+          [[$iterm getInst] getName] [$net getName] $distance [$best getName] $best_distance]
+      }
+    }
+  }
+  return $moved
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(RSQ_SDC)
 set_propagated_clock [all_clocks]
 
 set attached [attach_macro_clocks $::env(RSQ_MACRO_CLOCK_BUFFER)]
 puts "cts_post: $attached macro clock pins on the register tree"
+
+# Leaves reach their own registers within 40 um, so that no clock pin's
+# slew comes from one long leaf wire (60 ps at TT is the limit; run 023's
+# outlier at 75 um read 91 ps, its neighbours at 40 to 60 um passed)
+set rehung [rehang_far_sinks 40.0]
+puts "cts_post: $rehung registers moved to a nearer leaf"
 
 # The spine's own chains follow the tree's leaves, so that scan links see
 # no skew before hold repair
