@@ -206,7 +206,10 @@ $(SLICE_VIEWS)/rsq_slice_typical.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMP
 $(SLICE_VIEWS)/rsq_slice_%.sdc: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/views.md5 $(SLICE_STAMPS)/synth.md5
 	$(call slice_view,sdc_$*) VIEW_MODE=$* VIEW_SDC=$(abspath $(SLICE_SDC))
 
-$(SLICE_VIEWS)/rsq_slice.spef: $(SLICE_RESULTS)/6_final.odb
+# Parasitics by corner. The kit has one set of extraction rules, so the
+# three files hold the same extraction, under the names that a corner's
+# timing run reads.
+$(SLICE_VIEWS)/rsq_slice_slow.spef $(SLICE_VIEWS)/rsq_slice_typical.spef $(SLICE_VIEWS)/rsq_slice_fast.spef: $(SLICE_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(SLICE_SPEF) $@
 
@@ -241,7 +244,7 @@ slice-synth: $(SLICE_SYNTH_NETLIST) $(SLICE_STAGES)/1_scan.odb
 slice-floorplan: $(SLICE_STAGES)/5_power.odb
 slice-place: $(SLICE_SYNTH_NETLIST) $(SLICE_STAGES)/7_place.odb $(SLICE_BUILD)/rsq_slice_placed.png
 SLICE_HANDOFF := $(addprefix $(SLICE_VIEWS)/,rsq_slice.lef rsq_slice_slow.lib rsq_slice_typical.lib rsq_slice_fast.lib \
-  rsq_slice.v rsq_slice.spef rsq_slice.gds rsq_slice_func.sdc rsq_slice_shift.sdc rsq_slice_insertion_ps.txt)
+  rsq_slice.v rsq_slice_slow.spef rsq_slice_typical.spef rsq_slice_fast.spef rsq_slice.gds rsq_slice_func.sdc rsq_slice_shift.sdc rsq_slice_insertion_ps.txt)
 # The sign-off configuration reads the final database and GDS from
 # $(SLICE_FINAL) and the synthesised netlist, so the views bring them too
 slice-views: slice-final $(SLICE_SYNTH_NETLIST) $(SLICE_HANDOFF)

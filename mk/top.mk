@@ -229,7 +229,10 @@ $(TOP_VIEWS)/rsq_top_typical.lib: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/views
 $(TOP_VIEWS)/rsq_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/views.md5
 	$(call top_view,sdc_$*) VIEW_MODE=$* VIEW_SDC=$(abspath flow/rsq_top/$*.sdc)
 
-$(TOP_VIEWS)/rsq_top.spef: $(TOP_RESULTS)/6_final.odb
+# Parasitics by corner. The kit has one set of extraction rules, so the
+# three files hold the same extraction, under the names that a corner's
+# timing run reads.
+$(TOP_VIEWS)/rsq_top_slow.spef $(TOP_VIEWS)/rsq_top_typical.spef $(TOP_VIEWS)/rsq_top_fast.spef: $(TOP_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(TOP_SPEF) $@
 
@@ -238,7 +241,7 @@ $(TOP_VIEWS)/rsq_top.gds: $(TOP_RESULTS)/6_final.gds
 	cp $< $@
 
 TOP_HANDOFF := $(addprefix $(TOP_VIEWS)/,rsq_top.lef rsq_top_slow.lib rsq_top_typical.lib rsq_top_fast.lib rsq_top.v \
-  rsq_top.spef rsq_top.gds rsq_top_func.sdc rsq_top_shift.sdc rsq_top_insertion_ps.txt)
+  rsq_top_slow.spef rsq_top_typical.spef rsq_top_fast.spef rsq_top.gds rsq_top_func.sdc rsq_top_shift.sdc rsq_top_insertion_ps.txt)
 
 .PHONY: top-views
 # The sign-off configuration reads the final database and GDS from
