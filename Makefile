@@ -35,6 +35,7 @@ help:
 	@echo "release           signoff, then signoff run --release on both levels"
 	@echo "cases             directed resynchronisation cases (outside CI; listed misses)"
 	@echo "clock-segments    clock arrival by tree segment at the tree stage, both levels"
+	@echo "latency           latency per slice on the RTL; latency-final on the final netlists of the views"
 
 # Function checks
 
@@ -105,6 +106,6 @@ release: signoff
 	exit $$rc
 
 # The project's own checks on the frozen RTL and the final layout
-OWN_CHECKS ?= latency fourstate scan-flush checks
+OWN_CHECKS ?= latency latency-final fourstate scan-flush checks
 
 own-checks: $(OWN_CHECKS)

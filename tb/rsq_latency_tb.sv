@@ -314,6 +314,22 @@ module rsq_latency_tb;
     end
   endfunction
 
+`ifdef LATENCY_NETLIST
+  // The bank macro keeps its instance name and pins in the netlist. Its
+  // pins are the wrapper's ports one to one, so both probes see the same
+  // nets. The netlist's flops start at one, not at zero as in the RTL, and
+  // the slices act on that state until the reset reaches them, so the
+  // netlist probes start when the reset is released.
+  `define RSQ_WRITE_PROBE(K, P) \
+    always @(negedge clk) begin \
+      if (rst_n && \
+          dut.u_slice``K``.\g_plane[``P``].u_receive.u_bank.u_ram .ce_in && \
+          dut.u_slice``K``.\g_plane[``P``].u_receive.u_bank.u_ram .we_in) begin \
+        bank_write(K, P, dut.u_slice``K``.\g_plane[``P``].u_receive.u_bank.u_ram .addr_in, \
+                   dut.u_slice``K``.\g_plane[``P``].u_receive.u_bank.u_ram .wd_in); \
+      end \
+    end
+`else
   `define RSQ_WRITE_PROBE(K, P) \
     always @(negedge clk) begin \
       if (dut.u_slice``K``.g_plane[P].u_receive.u_bank.enable && \
@@ -322,6 +338,7 @@ module rsq_latency_tb;
                    dut.u_slice``K``.g_plane[P].u_receive.u_bank.write_data); \
       end \
     end
+`endif
 
   `RSQ_WRITE_PROBE(0, 0)
   `RSQ_WRITE_PROBE(0, 1)
@@ -344,24 +361,15 @@ module rsq_latency_tb;
   // Release probes
   // ==========================================================================
 
-  int pick_cycle [4];
-  int pick_context [4];
-  int release_pick [longint];
   int release_events [4];
   int picks [4];
 
   initial begin
     for (int k = 0; k < 4; k++) begin
-      pick_cycle[k] = -1;
-      pick_context[k] = -1;
       release_events[k] = 0;
       picks[k] = 0;
     end
   end
-
-  function automatic longint cell_key(int k, int context_index, int seq);
-    return (longint'(k) << 32) | (longint'(context_index) << 16) | longint'(seq);
-  endfunction
 
   function automatic int one_hot_index(logic [CONTEXTS-1:0] select);
     int index;
@@ -373,6 +381,125 @@ module rsq_latency_tb;
       end
     end
     return index;
+  endfunction
+
+`ifdef LATENCY_NETLIST
+  // The pick and the release action are not registers, so the netlist probe
+  // reads the registers on either side of them. The decision register takes
+  // the pick of cycle d and holds it in d+1, so the pick cycle is one before
+  // the decision. The output load register is high in d+2 after a decision
+  // that releases the head; it also rises on a jump past a gap, which this
+  // traffic never causes and which shows here as a sequence gap on egress.
+  typedef struct {
+    int context_index;
+    int pick;
+  } release_t;
+
+  int       decide_cycle [4];
+  int       decide_context [4];
+  release_t release_queue [4][$];
+  int       egress_next [4][CONTEXTS];
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      decide_cycle[k] = -1;
+      decide_context[k] = -1;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        egress_next[k][c] = 0;
+      end
+    end
+  end
+
+  function automatic void decide(int k, logic decide_valid, logic [CONTEXTS-1:0] select, logic load_first);
+    if (load_first) begin
+      if (decide_cycle[k] != cycle - 1) begin
+        fail($sformatf("slice %0d loaded a cell for egress with no decision in the cycle before", k));
+      end else begin
+        release_events[k]++;
+        release_queue[k].push_back('{decide_context[k], decide_cycle[k] - 1});
+      end
+    end
+    if (decide_valid) begin
+      picks[k]++;
+      decide_cycle[k] = cycle;
+      decide_context[k] = one_hot_index(select);
+      if (decide_context[k] < 0) begin
+        fail($sformatf("slice %0d decision register holds no single context", k));
+      end
+    end
+  endfunction
+
+  // A slice's cells leave in the order of its releases, and each context's
+  // cells in sequence from 0
+  function automatic int release_start(int k, int context_index, int seq);
+    release_t entry;
+    if (release_queue[k].size() == 0) begin
+      fail($sformatf("egress cell of slice %0d context %0d seq %0d with no release decision", k, context_index, seq));
+      return -1;
+    end
+    entry = release_queue[k].pop_front();
+    if (context_index >= CONTEXTS || entry.context_index != context_index ||
+        seq != egress_next[k][context_index]) begin
+      fail($sformatf("egress cell of slice %0d context %0d seq %0d is not the next release (context %0d)",
+                     k, context_index, seq, entry.context_index));
+      return -1;
+    end
+    egress_next[k][context_index]++;
+    return entry.pick;
+  endfunction
+
+  function automatic int pending_releases();
+    int count;
+    count = 0;
+    for (int k = 0; k < 4; k++) begin
+      count += release_queue[k].size();
+    end
+    return count;
+  endfunction
+
+  // A register of the slice netlist by its RTL name. The scan flop stores
+  // its D input and drives the inverse on QN.
+  `define RSQ_REGISTER(K, NAME) (~dut.u_slice``K``.\u_release.``NAME``$_SDFF_PN0_ .QN)
+
+  `define RSQ_DECIDE_SELECT(K) { \
+    `RSQ_REGISTER(K, decide_select[31]), `RSQ_REGISTER(K, decide_select[30]), \
+    `RSQ_REGISTER(K, decide_select[29]), `RSQ_REGISTER(K, decide_select[28]), \
+    `RSQ_REGISTER(K, decide_select[27]), `RSQ_REGISTER(K, decide_select[26]), \
+    `RSQ_REGISTER(K, decide_select[25]), `RSQ_REGISTER(K, decide_select[24]), \
+    `RSQ_REGISTER(K, decide_select[23]), `RSQ_REGISTER(K, decide_select[22]), \
+    `RSQ_REGISTER(K, decide_select[21]), `RSQ_REGISTER(K, decide_select[20]), \
+    `RSQ_REGISTER(K, decide_select[19]), `RSQ_REGISTER(K, decide_select[18]), \
+    `RSQ_REGISTER(K, decide_select[17]), `RSQ_REGISTER(K, decide_select[16]), \
+    `RSQ_REGISTER(K, decide_select[15]), `RSQ_REGISTER(K, decide_select[14]), \
+    `RSQ_REGISTER(K, decide_select[13]), `RSQ_REGISTER(K, decide_select[12]), \
+    `RSQ_REGISTER(K, decide_select[11]), `RSQ_REGISTER(K, decide_select[10]), \
+    `RSQ_REGISTER(K, decide_select[9]),  `RSQ_REGISTER(K, decide_select[8]), \
+    `RSQ_REGISTER(K, decide_select[7]),  `RSQ_REGISTER(K, decide_select[6]), \
+    `RSQ_REGISTER(K, decide_select[5]),  `RSQ_REGISTER(K, decide_select[4]), \
+    `RSQ_REGISTER(K, decide_select[3]),  `RSQ_REGISTER(K, decide_select[2]), \
+    `RSQ_REGISTER(K, decide_select[1]),  `RSQ_REGISTER(K, decide_select[0]) \
+  }
+
+  `define RSQ_RELEASE_PROBE(K) \
+    always @(negedge clk) begin \
+      if (rst_n) begin \
+        decide(K, `RSQ_REGISTER(K, decide_valid), `RSQ_DECIDE_SELECT(K), `RSQ_REGISTER(K, out_load_first)); \
+      end \
+    end
+`else
+  int pick_cycle [4];
+  int pick_context [4];
+  int release_pick [longint];
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      pick_cycle[k] = -1;
+      pick_context[k] = -1;
+    end
+  end
+
+  function automatic longint cell_key(int k, int context_index, int seq);
+    return (longint'(k) << 32) | (longint'(context_index) << 16) | longint'(seq);
   endfunction
 
   // The pick in cycle d, then the decision in d+1 that releases the head
@@ -393,6 +520,23 @@ module rsq_latency_tb;
     release_pick[cell_key(k, context_index, int'(expected))] = pick_cycle[k];
   endfunction
 
+  function automatic int release_start(int k, int context_index, int seq);
+    longint key;
+    int     start;
+    key = cell_key(k, context_index, seq);
+    if (!release_pick.exists(key)) begin
+      fail($sformatf("egress cell of slice %0d context %0d seq %0d with no release decision", k, context_index, seq));
+      return -1;
+    end
+    start = release_pick[key];
+    release_pick.delete(key);
+    return start;
+  endfunction
+
+  function automatic int pending_releases();
+    return release_pick.size();
+  endfunction
+
   `define RSQ_RELEASE_PROBE(K) \
     always @(negedge clk) begin \
       if (dut.u_slice``K``.u_release.decide_valid && dut.u_slice``K``.u_release.act_release) begin \
@@ -402,6 +546,7 @@ module rsq_latency_tb;
         pick(K, dut.u_slice``K``.u_release.winner); \
       end \
     end
+`endif
 
   `RSQ_RELEASE_PROBE(0)
   `RSQ_RELEASE_PROBE(1)
@@ -415,23 +560,22 @@ module rsq_latency_tb;
 
   always @(negedge clk) begin
     if (egress_valid && egress_ready && egress_first) begin
-      int     k;
-      int     context_index;
-      int     seq;
-      longint key;
+      int k;
+      int context_index;
+      int seq;
+      int start;
       k = int'(egress_data[13:12]);
       context_index = int'(egress_data[11:8]) * CLASSES + int'(egress_data[1:0]);
       seq = int'(egress_data[29:14]);
-      key = cell_key(k, context_index, seq);
       egress_cells++;
       if (egress_data[31]) begin
         fail("configuration reply on egress");
-      end else if (!release_pick.exists(key)) begin
-        fail($sformatf("egress cell of slice %0d context %0d seq %0d with no release decision", k, context_index, seq));
       end else begin
-        $display("LATENCY RELEASE slice=%0d context=%0d seq=%0d pick=%0d egress=%0d latency=%0d",
-                 k, context_index, seq, release_pick[key], cycle, cycle - release_pick[key]);
-        release_pick.delete(key);
+        start = release_start(k, context_index, seq);
+        if (start >= 0) begin
+          $display("LATENCY RELEASE slice=%0d context=%0d seq=%0d pick=%0d egress=%0d latency=%0d",
+                   k, context_index, seq, start, cycle, cycle - start);
+        end
       end
     end
   end
@@ -459,8 +603,8 @@ module rsq_latency_tb;
       $display("LATENCY PROBES slice=%0d writes=%0d picks=%0d releases=%0d",
                k, write_events[k], picks[k], release_events[k]);
     end
-    if (release_pick.size() != 0) begin
-      fail($sformatf("%0d released cells never reached egress", release_pick.size()));
+    if (pending_releases() != 0) begin
+      fail($sformatf("%0d released cells never reached egress", pending_releases()));
     end
     $display("LATENCY END cycle=%0d sent=%0d egress=%0d errors=%0d", cycle, sent, egress_cells, errors);
     $finish;
