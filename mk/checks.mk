@@ -42,6 +42,11 @@ CHECKS_MODES       ?= func shift
 CHECKS_CLOCK_MODES ?= $(CHECKS_MODES)
 CHECKS_CORNERS     ?= slow fast
 
+# Orientation of each copy (Integration Notes, section 2.1) and the slice's
+# port budgets, for the per-copy tables of the flat timing check
+CHECKS_SLICE_PLACES ?= u_slice0:R0 u_slice1:MY u_slice2:R0 u_slice3:MY
+CHECKS_SLICE_CONFIG ?= signoff/rsq_slice.toml
+
 # ----------------------------------------------------------------------------
 # Libraries and limits from the flow's own settings
 # ----------------------------------------------------------------------------
@@ -130,7 +135,7 @@ endef
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: checks check-flat-timing check-clock-tree check-layout-figures
+.PHONY: checks check-flat-timing check-flat-timing-bad check-clock-tree check-layout-figures
 
 # Every check runs, and the target fails after them if one failed
 checks:
@@ -140,8 +145,26 @@ checks:
 	done; \
 	test $$failed -eq 0
 
+check-flat-timing: export CHECK_SLICE_PLACES = $(CHECKS_SLICE_PLACES)
+check-flat-timing: export CHECK_SLICE_CONFIG = $(CHECKS_SLICE_CONFIG)
 check-flat-timing:
 	$(call checks_sessions,flat_timing,$(CHECKS_MODES),$(CHECKS_CORNERS))
+
+# The plane receive paths of u_slice1 held to 100 ps, less than a flop's
+# clock-to-output, in one session; the check must fail on that copy and group
+CHECKS_FLAT_BAD_BUILD ?= $(CHECKS_BUILD)/flat-timing-bad
+
+check-flat-timing-bad:
+	@mkdir -p $(CHECKS_FLAT_BAD_BUILD)
+	@$(MAKE) --no-print-directory check-flat-timing CHECKS_BUILD=$(CHECKS_FLAT_BAD_BUILD) \
+	  CHECKS_MODES=func CHECKS_CORNERS=slow CHECKS_SDC_func=tests/cases/checks_flat_budget.sdc \
+	  > $(CHECKS_FLAT_BAD_BUILD)/check.log 2>&1; \
+	  status=$$?; grep -h '^MISS' $(CHECKS_FLAT_BAD_BUILD)/flat_timing/func_slow.txt; \
+	  if [ $$status -ne 0 ] && grep -q '^MISS u_slice1 (MY) port group rx: setup' $(CHECKS_FLAT_BAD_BUILD)/flat_timing/func_slow.txt; then \
+	    echo "check-flat-timing-bad: the check failed on the bad input, as it must"; \
+	  else \
+	    echo "check-flat-timing-bad: the check did not catch the bad input"; exit 1; \
+	  fi
 
 check-clock-tree:
 	$(call checks_sessions,clock_tree_check,$(CHECKS_CLOCK_MODES),$(CHECKS_CORNERS))
