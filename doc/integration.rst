@@ -514,10 +514,12 @@ Table 13 gives the views and their files.
    LEF abstract              ``rsq_slice.lef``                ``rsq_top.lef``                final layout
    Liberty, slow corner      ``rsq_slice_slow.lib``           ``rsq_top_slow.lib``           timing model of the final layout with its
                                                                                              extraction, one corner a session
-   Liberty, typical corner   ``rsq_slice_typical.lib``        not built                      as above
+   Liberty, typical corner   ``rsq_slice_typical.lib``        ``rsq_top_typical.lib``        as above
    Liberty, fast corner      ``rsq_slice_fast.lib``           ``rsq_top_fast.lib``           as above
    netlist                   ``rsq_slice.v``                  ``rsq_top.v``                  final layout
-   SPEF                      ``rsq_slice.spef``               ``rsq_top.spef``               the flow's extraction of the final layout
+   SPEF, slow corner         ``rsq_slice_slow.spef``          ``rsq_top_slow.spef``          the flow's extraction of the final layout
+   SPEF, typical corner      ``rsq_slice_typical.spef``       ``rsq_top_typical.spef``       as above
+   SPEF, fast corner         ``rsq_slice_fast.spef``          ``rsq_top_fast.spef``          as above
    SDC, mode ``func``        ``rsq_slice_func.sdc``           ``rsq_top_func.sdc``           the mode's constraints, with the port
                                                                                              budgets and drivers written as numbers
    SDC, mode ``shift``       ``rsq_slice_shift.sdc``          ``rsq_top_shift.sdc``          as above
@@ -525,6 +527,10 @@ Table 13 gives the views and their files.
    clock insertion           ``rsq_slice_insertion_ps.txt``   ``rsq_top_insertion_ps.txt``   mean register insertion at the slow
                                                                                              corner, from the level's clock pin
    ========================= ================================ ============================== ==========================================
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction; the corners differ in the cells' Liberty only. The
+sign-off's own extraction reads the same rules.
 
 The top is timed on the slice's final views. Sign-off of the top reads the
 slice's LEF and its three Liberty views from ``build/rsq_slice/views/`` and
@@ -568,4 +574,5 @@ The following is open, or has not been checked, on the design as delivered:
 - the SRAMs at any corner other than typical, their layout, and their power
   beyond the assumed figures, so every figure that rests on them is an
   estimate;
-- a typical-corner Liberty view of the top.
+- parasitics at the slow and fast corners: the kit has one set of
+  extraction rules, so every corner is timed on the same extraction.

@@ -1565,22 +1565,28 @@ The project's own scripts measure what the sign-off command does not:
 - the SLVT share of each level.
 
 Each is a make target that ``make signoff`` runs after the sign-off runs,
-and each was seen to fail once on a bad input (runs 006, 008, 009):
+and each was seen to fail once on a bad input (runs 006, 008, 009, 024):
 
 - ``make latency``: a separate simulation of the RTL with probes into the four
   slices gives, per slice, the cycles from a row's first beat at the plane
   port to its bank write, and from the pick to beat 0 at the egress port;
   it fails over 6 cycles or where the slices differ;
+- ``make latency-final``: the same measurement on the final netlists of the
+  hand-off views, with the kit's cells built from its Liberty, zero delay;
+  the bank writes are probed at the SRAM pins and the pick through the
+  decision register of the release unit, one cycle later;
 - ``make fourstate``: Icarus with every register and SRAM word unknown at the
   start; it fails where a control output is unknown from the reset on;
 - ``make scan-flush``: the final netlists of both levels, cells built from
   the kit's Liberty, every chain traced and flushed with a marker and a
   random pattern in mode shift;
 - ``make check-flat-timing``, ``make check-clock-tree`` and
-  ``make check-layout-figures``: flat
-  timing across both levels from the sign-off runs' netlists and parasitics,
-  clock insertion from the corner pin and skew across both levels, and the
-  utilization, channel and SLVT figures of the final layouts.
+  ``make check-layout-figures``: flat timing across both levels from the
+  sign-off runs' netlists and parasitics, with the worst slack of each
+  partition copy and of each of its port groups against the partition
+  budgets (section 8.4); clock insertion from the corner pin and skew
+  across both levels; and the utilization, channel and SLVT figures of the
+  final layouts.
 
 The Specification sets no ``set_max_transition -clock_path``, so there is no
 clock slew check of the project's own beyond the sign-off's ``clocks``.
