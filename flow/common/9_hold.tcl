@@ -7,7 +7,9 @@
 # (flow/LEVEL/hold.tcl). The parasitics are the extraction session's, which
 # the swaps leave valid.
 #
-#   0. nets on which the router left Rect Only markers (a non-default rule
+#   0. clock pins that the tree builder left without a net, each joined to
+#      the nearest leaf of its tree;
+#      nets on which the router left Rect Only markers (a non-default rule
 #      of twice the width meets a via on a layer whose width table has no
 #      such width): their rule takes the layer's own width there, and every
 #      net of the rule is drawn again;
@@ -35,13 +37,30 @@ set cells [eco_logic_snapshot]
 set marked [eco_marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt "Rect Only"]
 puts "eco: [dict size $marked] nets with Rect Only markers of the detailed route"
 
+# 0. Clock pins without a net
+set lost [eco_lost_clock_pins]
+puts "eco: [llength $lost] clock pins of registers and clock gates without a net"
+
 # 1. Endpoints
 set short [eco_short_hold_pins $hold_buffer_margin]
 puts "eco: [llength $short] endpoints under $hold_buffer_margin ps of hold after the flavour swaps"
 
-if {[llength $short] || [dict size $marked]} {
+if {[llength $short] || [dict size $marked] || [llength $lost]} {
   remove_fillers
   global_route -start_incremental
+  set rejoined {}
+  if {[llength $lost]} {
+    set rejoined [eco_join_lost_clock_pins $lost]
+    foreach name $rejoined {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    # The registers behind the joined pins are timed from here on
+    set short [eco_short_hold_pins $hold_buffer_margin]
+    puts "eco: [llength $short] endpoints under $hold_buffer_margin ps of hold with every clock pin joined"
+  }
   dict for {name layers} $marked {
     set redrawn [eco_narrow_rule $name $layers]
     puts "eco: the rule of $name takes the layer's own width on [lsort -unique $layers]; [llength $redrawn] nets of the rule drawn again"

@@ -197,3 +197,83 @@ proc eco_narrow_rule {net_name layers} {
   }
   return $redrawn
 }
+
+# Clock pins of registers and clock gates that the tree builder left without
+# a net (run 024: two clock gate clones of the slice, and the 14 registers
+# behind them, lost from a tree of 1,474 sinks): a list of instance names
+proc eco_lost_clock_pins {} {
+  set lost {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master] && ![string match SDF* $master] && ![string match DFF* $master]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      lappend lost [$inst getName]
+    }
+  }
+  return $lost
+}
+
+# Each such pin joins the nearest leaf net of the tree whose leaves drive
+# most sinks of its kind (clock gates or registers). The leaves of one tree
+# share the net name's suffix after clknet_leaf_N_. Returns the nets joined.
+proc eco_join_lost_clock_pins {names} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set kinds {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set box [$inst getBBox]
+        dict lappend leaves $tree [list $net [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } elseif {[string match ICG* $master]} {
+        dict incr kinds gate,$tree
+      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+        dict incr kinds register,$tree
+      }
+    }
+  }
+  set joined {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "register"}]
+    set best_tree ""
+    set best_count 0
+    dict for {tree entries} $leaves {
+      set count [expr {[dict exists $kinds $kind,$tree] ? [dict get $kinds $kind,$tree] : 0}]
+      if {$count > $best_count} {
+        set best_tree $tree
+        set best_count $count
+      }
+    }
+    if {$best_tree eq ""} {
+      error "eco: no clock tree drives a $kind for $name"
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach entry [dict get $leaves $best_tree] {
+      lassign $entry net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    [$inst findITerm CLK] connect $best
+    puts [format "eco: clock pin of %s joins %s, %.1f um away" $name [$best getName] \
+      [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    lappend joined [$best getName]
+  }
+  return [lsort -unique $joined]
+}
