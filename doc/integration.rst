@@ -488,9 +488,16 @@ the figures.
    ================================== ====== ====== ================ ================
 
 The egress skid stage added after run 016 keeps the release latency at 5
-cycles in all four slices (commit eba4963), and the resynchronisation changes
-still to be built add no pipeline stage (Haguenau-RSQ Specification, section
-10).
+cycles in all four slices (commit eba4963), and the resynchronisation rules
+add no pipeline stage (Haguenau-RSQ Specification, section 10).
+
+``make latency-final`` makes the same measurement on the final netlists of
+the hand-off views, zero delay, with the bank writes probed at the SRAM
+pins and the pick through the release unit's decision register. On the
+netlists of run 023, of the RTL before the resynchronisation rules, it
+gave 4 to 6 and 5 cycles in all four slices, equal line for line to the RTL
+probe of that RTL (run 024); the netlists of the frozen RTL are measured
+once its final layouts exist.
 
 9  Hand-off views
 =================
@@ -560,8 +567,8 @@ The following is open, or has not been checked, on the design as delivered:
   setup and -5.4 ps of hold on the earlier layouts);
 - the deck's DRC of the top on a layout with the flow's current GDS merge
   and trunk rule;
-- latency on the final netlists, and latency with ``egress_ready`` low, when
-  a cell waits in the merge's buffer;
+- latency on the final netlists of the frozen RTL, and latency with
+  ``egress_ready`` low, when a cell waits in the merge's buffer;
 - the scan flush of the netlists with the retiming flops, the capture
   cycles, and the switching of ``scan_en`` between shift and capture;
 - the open point of the resynchronisation rules (Haguenau-RSQ

@@ -1,0 +1,198 @@
+=======================================================
+Run 024: layouts of the frozen RTL, both levels routed
+=======================================================
+
+This run builds both levels again from the RTL frozen at commit 8b367a8
+(the resynchronisation rules of the Specification, section 3.7), with the
+flow of commit 8ce4ea4 and the hold stage of commit 81b630c, at 8 threads.
+The slice was taken to its clock-tree views, the top was built on them to
+global route while the slice routed globally, and the two detailed routes
+ran one after the other. The run also measured the slice's mutants by the
+top bench alone on this RTL, and added three own measurements for the
+hand-off: latency on the final netlists, flat timing by partition copy,
+and parasitics by corner in the views.
+
+At the time of this record the slice's detailed route was still running,
+so neither level has the ECO, hold and final stages, views or sign-off of
+this run yet, and the sign-off figures of the README remain those of run
+023.
+
+Flow changes
+============
+
+Two faults of the flow came from the clock tree. Each is given below with
+the tool's lines and its fix.
+
+Top, one register 75 um from its leaf buffer. Run 023's clocks check read
+91.1 ps of clock slew at TT on ``u_crossbar.slice_valid[12]``: the tree
+builder had clustered it with 12 merge registers 115 to 126 um up the
+spine. After the tree, a register more than 40 um from its leaf buffer now
+moves to the nearest leaf of the same branch (``flow/rsq_top/cts_post.tcl``).
+This run's tree put the same register 71.6 um from its leaf and four more
+45 to 63 um from theirs; all five moved, to leaves 3.4 to 24.7 um away.
+
+Slice, two clock gates without a clock. The tree builder reported
+``CTS-0010 Clock net "clk_root_gates_clk" has 1474 sinks``, and then
+``CTS-0099 Sinks 1598`` with ``CTS-0207 Dummy loads inserted 126``: two
+sinks fewer than the 1,600 that it built for. The clones
+``u_queues.g_bank[3].g_slot[0].u_own_gate.u_icg_clone1`` and its twin of
+slot 14 have no net on CLK, so 14 registers had no clock, and
+``make clock-segments`` stops on them (no clock arrival). The hold stage
+now joins every clock pin of a register or clock gate that has no net to
+the nearest leaf of the tree that drives most sinks of its kind, and routes
+the joined nets again (``flow/common/eco_hold.tcl``,
+``flow/common/9_hold.tcl``); the nearest leaves stand 1.0 and 1.2 um from
+the two clones. The join belongs right after the tree. It moves there with
+the next layout, since a change of the tree stage builds both levels again
+from it.
+
+The top's tree lost no sink: ``clk_spine_free_clk`` has 4,780 sinks and 308
+dummy loads, 5,088 in all, and ``clk_spine_gates_clk`` 174 and 8, 182 in
+all.
+
+Stages
+======
+
+Table 1 gives each level's figures at each stage, from the flow's logs.
+Setup is at the slow corner and hold at the fast corner, with placement or
+global route parasitics; the repair tables count a margin of 10 ps.
+
+.. table:: Table 1. Stage figures
+
+   ==================== ============================== ==============================
+   Stage                rsq_slice                      rsq_top
+   ==================== ============================== ==============================
+   Global placement     57.93% utilisation, 6 min      2 min (synthesis to placement
+                                                       in 7 min)
+   Placement            setup -36.3 ps, hold -4.9 ps   setup +9.3 ps, hold -11.8 ps
+                        (FF), 58.27%                   (FF), 74.91% of the free core
+   Clock tree           setup -23.04 ps, hold          setup +15.56 ps, hold +9.90
+                        +9.84 ps; 1 h 02 min (repair   ps; 2 min; spine balanced to
+                        3,255 endpoints); mean         the partitions (466.3 and
+                        register insertion of the      404.2 ps, then 11.0 ps apart)
+                        views 227.2 ps (budget 230)
+   Global route         setup -20.69 ps, hold          setup +23.5 ps, hold +10.0 ps
+                        +10.02 ps (165 hold buffers);  (4,318 hold buffers); no
+                        no overflow; 740,960 um;       overflow; 21 min
+                        1 h 45 min
+   Detailed route       running: 66,742 markers after  0 violations at the 25th
+                        the first pass, 9,234 after    iteration (22,148 after the
+                        the sixth (8 min a pass);      first); 44 min, 24.5 GB
+                        25.2 GB
+   ==================== ============================== ==============================
+
+The top's detailed route took 44 minutes against 2 h 12 min in run 023,
+with the same count of violations after the first iteration (22,148 against
+22,950); the Rect Only markers on M5 of the trunk's rule (192 in run 023)
+are gone with the spacing-only rule, and the last markers cleared by the
+25th iteration against the 40th and later.
+
+The slice's detailed route converges more slowly than run 023's. Its first
+pass left 66,742 markers, most of them end-of-line keep-out, spacing and
+shorts on M2 and M3, where global route reads 36% and 48% of the tracks
+used; the frozen RTL places at 58.27% utilisation against 57.5% final for
+the earlier RTL.
+
+Slice mutants by the top bench alone
+====================================
+
+A release counts the design's own bench, so the slice's mutants were
+measured with the top bench alone on this RTL: a sign-off run of the
+slice's configuration less its directed bench, ``--only mutants``, 4
+threads, 580 s. It caught 93.3% of all mutants and 90% of the control
+mutants, against bars of 85% and 70% (run 023 measured 90% and 85% on the
+RTL before its restructuring).
+
+Latency on the final netlists
+=============================
+
+``make latency-final`` runs the latency bench on the views' netlists: the
+top's netlist with the slice's in four places, the kit's cells read from
+its Liberty (all three flavours, typical corner) and the project's clock
+gate and SRAM models, zero delay. The bank writes are probed at the SRAM
+pins and the pick through the release unit's decision register, which the
+pick sets one cycle later; the rest of the bench is the RTL's. It was
+developed on run 023's netlists (RTL of commit eba4963), where it gave the
+figures of Table 2, line for line those of ``make latency`` on that RTL.
+On those netlists the target reports LATENCY FAIL: the bench now expects
+row 0 of each cell as the frozen RTL writes it (header bits 31:30 at 0),
+and that earlier RTL kept them. This run's netlists are measured once the
+top's views exist. ``make latency-final-bad`` adds one register stage in
+front of slice 3's receive pins in a copy of the top's netlist and fails
+(port to bank write 7 cycles).
+
+.. table:: Table 2. Latency per slice on run 023's netlists, in cycles
+
+   ====== =========================== ======================
+   Slice  Plane port to bank write    Pick to egress port
+   ====== =========================== ======================
+   0      4 to 6                      5
+   1      4 to 6                      5
+   2      4 to 6                      5
+   3      4 to 6                      5
+   ====== =========================== ======================
+
+Flat timing by partition copy
+=============================
+
+``make check-flat-timing`` now reports, in each session, the worst slack
+of each partition copy (paths ending in, starting in, entering and leaving
+it) and the worst slack through each of its port groups against the
+slice's budgets, with the copies side by side. It was developed on run
+023's layouts; Table 3 gives the worst setup slack by copy at the slow
+corner in mode ``func``.
+
+.. table:: Table 3. Flat timing by copy, run 023's layouts, func, SS (ps)
+
+   ========== ====== ======== ========== ========== ========= =========
+   Copy       Place  Ending   Entering   Leaving    Worst     Hold, FF
+                     in       (inputs)   (outputs)  group     worst
+   ========== ====== ======== ========== ========== ========= =========
+   u_slice0   R0     5.0      44.5       410.4      scan      3.9
+   u_slice1   MY     -11.3    -11.3      389.4      scan      4.7
+   u_slice2   R0     5.1      162.9      300.9      scan      3.9
+   u_slice3   MY     5.3      175.7      318.9      scan      4.2
+   ========== ====== ======== ========== ========== ========= =========
+
+The one miss, -11.3 ps from the top's scan path into
+``u_slice1/scan_in[2]`` in mode ``func``, is the path that run 023's
+first top pass read at -14.1 ps with two trunk nets open; the top's own
+sign-off on the slice's Liberty read it within its +8.8 ps. The other
+three sessions (func FF, shift SS and FF) pass. The four sessions took 37
+minutes at 2 threads, 6.5 to 7.4 GB each. ``make check-flat-timing-bad``
+holds u_slice1's receive paths to 100 ps and fails on that copy and group.
+
+Views
+=====
+
+The views now hold parasitics under one name per corner
+(``rsq_slice_slow.spef``, ``_typical`` and ``_fast``, and the top's
+alike). The kit has one set of extraction rules, so the three files hold
+the same extraction, as the sign-off's own parasitics of the three corners
+do (equal MD5 sums in run 023).
+
+Sign-off
+========
+
+Not run on this run's layouts: the slice's final stages and views, then
+the sign-off of the slice and the top's final stages, views and sign-off,
+follow its detailed route (``make views`` and ``make signoff`` continue
+from the saved stage databases).
+
+Bench time
+==========
+
+The top bench's twelve runs took 53.1 s in the sign-off's count
+(``rtl_simulation_s``) against the 40 s of the requirements. A profile of
+the resync run puts the bench and its reference model under 3% of the
+time; every cycle of the design costs about 235 us, and the cycles doubled
+with the 25 directed cases and the far-jump sweep (122,000 to 218,000).
+Waits that end once the model has nothing left to come (everything sent
+has landed, every expected release has left, every credit is back, and the
+ports have been idle for 64 cycles plus a timer period for each silent
+expiry) took the cycles 7.5% lower (201,365) and the count to 42.4 s, with
+coverage (99.90%, 99.76%), mutants (90%, 90%) and 25 of 26 cases as
+before. The change is not yet committed: gatesim has not run with it. The
+rest of the cycles are set by the RTL (configuration accesses of about 14
+cycles each, 81,000 cycles in all; 48 resets of about 516 cycles), so the
+40 s stay missed without fewer checks.
