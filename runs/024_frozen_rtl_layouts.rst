@@ -12,10 +12,10 @@ top bench alone on this RTL, and added three own measurements for the
 hand-off: latency on the final netlists, flat timing by partition copy,
 and parasitics by corner in the views.
 
-At the time of this record the slice's detailed route was still running,
-so neither level has the ECO, hold and final stages, views or sign-off of
-this run yet, and the sign-off figures of the README remain those of run
-023.
+The slice's detailed route did not converge (8,264 markers after its
+eighth pass, about 350 fewer a pass) and was stopped, so neither level has
+the ECO, hold and final stages, views or sign-off of this run, and the
+sign-off figures of the README remain those of run 023.
 
 Flow changes
 ============
@@ -75,10 +75,11 @@ global route parasitics; the repair tables count a margin of 10 ps.
                         +10.02 ps (165 hold buffers);  (4,318 hold buffers); no
                         no overflow; 740,960 um;       overflow; 21 min
                         1 h 45 min
-   Detailed route       running: 66,742 markers after  0 violations at the 25th
+   Detailed route       stopped: 66,742 markers after  0 violations at the 25th
                         the first pass, 9,234 after    iteration (22,148 after the
-                        the sixth (8 min a pass);      first); 44 min, 24.5 GB
-                        25.2 GB
+                        the sixth, 8,264 after the     first); 44 min, 24.5 GB
+                        eighth (7 min a pass),
+                        25.2 GB; 1 h 32 min
    ==================== ============================== ==============================
 
 The top's detailed route took 44 minutes against 2 h 12 min in run 023,
@@ -91,7 +92,17 @@ The slice's detailed route converges more slowly than run 023's. Its first
 pass left 66,742 markers, most of them end-of-line keep-out, spacing and
 shorts on M2 and M3, where global route reads 36% and 48% of the tracks
 used; the frozen RTL places at 58.27% utilisation against 57.5% final for
-the earlier RTL.
+the earlier RTL. The router's report after its fifth pass places 7,600 of
+its 9,234 markers in one window of 22 by 32 um (x 88 to 110 um, y 70 to
+102 um), between the banks and the pin band. Its cells fill 57% of it, no
+more than the slice's mean, but they are the release unit's comparison
+logic, flattened: of its 3,361 cells, 235 XNOR2, 232 NAND2, 228 AND3 and
+126 OR4, with 147 release registers. Many short nets with many pins in one
+window give global route no overflow and the detailed router more
+crossings on M2 and M3 than it clears in a pass. The cure lies in
+placement (padding of the comparison cells, or a lower local density).
+The route was stopped after its eighth pass, since at about 350 markers a
+pass it would not have ended within the run.
 
 Slice mutants by the top bench alone
 ====================================
@@ -174,10 +185,8 @@ do (equal MD5 sums in run 023).
 Sign-off
 ========
 
-Not run on this run's layouts: the slice's final stages and views, then
-the sign-off of the slice and the top's final stages, views and sign-off,
-follow its detailed route (``make views`` and ``make signoff`` continue
-from the saved stage databases).
+Not run on this run's layouts. The top's final stages need the slice's
+final views, and the slice needs a layout whose detailed route converges.
 
 Bench time
 ==========

@@ -34,7 +34,7 @@ parasitics and ideal clocks until a clock tree exists.
    021   both       clock tree      -0.49     n/a       +9.90      n/a      n/a   n/a            partition tree 223 ps (budget 230), skew across both levels 59.0 ps at the tree stage
    022   rsq_slice  sign-off        +4.19     0         +5.90      n/a      n/a   25,900 (core)  ECO stage of flavour swaps; slice slack, clocks, electrical pass; routing, drc, lvs fail; top not routed
    023   both       sign-off        +4.19     0         +5.90      n/a      0     25,900 (core)  slice SIGNOFF PASS (ECO parasitics from their own session); top routed with a hold buffer stage, IR 1.30%/1.40%
-   024   both       detailed route  -20.69    n/a       +10.02     0        n/a   25,900 (core)  frozen RTL routed; top's detailed route 44 min (was 2 h 12); slice tree lost two clock gates, joined in the hold stage
+   024   both       detailed route  -20.69    n/a       +10.02     0        8,264 25,900 (core)  top routed in 44 min (was 2 h 12); slice route stopped, not converging (comparison logic window); slice tree lost two clock gates
    ===== ========== =============== ========= ========= ========== ======== ===== ============== ==========================================
 
 Area of run 001 is the synthesised cell and macro area. Runs 010, 011 and

@@ -32,10 +32,11 @@ The block is not signed off, and release 1.0 has not been made.
   `duplicate_strands_slot` fails on an open point of the rules
   (Specification, section 10).
 - Layouts of this RTL (run 024, flow of commit 81b630c): the top is
-  routed with no router violation, in 44 minutes; the slice's detailed
-  route was still running when this page was written. The ECO, hold and
-  final stages, views and sign-off of both levels follow it. The run found
-  the slice's tree without two of its clock gates (14 registers
+  routed with no router violation, in 44 minutes. The slice's detailed
+  route did not converge (8,264 markers after eight passes, most of them in
+  one window of the release unit's comparison logic) and was stopped, so
+  neither level has final stages, views or sign-off from this RTL. The run
+  also found the slice's tree without two of its clock gates (14 registers
   unclocked), which the hold stage now joins to the tree.
 - Sign-off figures below come from run 023, on the layouts of the earlier
   RTL (commit eba4963) built by the flows of commits 69fea09 (slice) and
@@ -87,9 +88,9 @@ measured value, with the run and the commit that the figure comes from.
 Every miss and every check not yet run is a row in `signoff/pending`, which
 sign-off reads. The open items of this commit are:
 
-- sign-off of the layouts of the frozen RTL (run 024): the top routed, the
-  slice routing; final stages, views, sign-off and own checks not yet run
-  on them;
+- a slice layout of the frozen RTL whose detailed route converges (run
+  024: a congested window of comparison logic), then the final stages,
+  views, sign-off and own checks of both levels on this RTL;
 - the top's clock slew on one register and its deck DRC (run 023), whose
   causes are fixed in the flow and not yet measured;
 - clock insertion (595 ps) and skew (100 ps) on final layouts: last
