@@ -99,10 +99,55 @@ more than the slice's mean, but they are the release unit's comparison
 logic, flattened: of its 3,361 cells, 235 XNOR2, 232 NAND2, 228 AND3 and
 126 OR4, with 147 release registers. Many short nets with many pins in one
 window give global route no overflow and the detailed router more
-crossings on M2 and M3 than it clears in a pass. The cure lies in
-placement (padding of the comparison cells, or a lower local density).
-The route was stopped after its eighth pass, since at about 350 markers a
-pass it would not have ended within the run.
+crossings on M2 and M3 than it clears in a pass. The route was stopped
+after its eighth pass, since at about 350 markers a pass it would not have
+ended within the run.
+
+To find the stage that makes the window, the router's first two passes
+were run on the slice's databases of the earlier stages, each with the
+flow's global route settings, in sessions of their own (8 threads).
+Table 2 gives the markers.
+
+.. table:: Table 2. Router markers by the stage routed, slice
+
+   ============================== ============ ============ ==============
+   Database routed                After pass 1 After pass 2 In the window
+                                                            after pass 2
+   ============================== ============ ============ ==============
+   global placement, legalised    33,273       13,400       1,089
+   placed, with its repair        25,802       4,660        892
+   clock tree, clock nets on M5   31,033       6,938        959
+   and M6 (as the flow)
+   clock tree, clock nets on M2   31,444       stopped
+   to M6
+   global route (this run's       66,742       27,552       not reported;
+   route)                                                   7,600 of
+                                                            9,234 after
+                                                            pass 5
+   ============================== ============ ============ ==============
+
+The placed design leaves 4,660 markers after two passes, a fifth of them
+in the window (3% of the core), so the window is already the densest
+before the tree, and a later stage multiplies it. The tree stage adds
+4,083 hold buffers (6 of them in the window) and the gate tree of the
+clock gate clones, whose nets the flow routes on M5 and M6
+(``MIN_CLK_ROUTING_LAYER``), so that every gated register and clone in the
+window takes a via stack down through M2 and M3. Clock nets let down to M2
+gave the same first pass (31,444 against 31,033), so the clock layers are
+not the cause, and the tree-stage database routes as the placed one does
+(6,938 markers after two passes, 959 in the window). The flow's own route
+of the global route database, after the repair at that stage (950 cells
+resized, 111 buffers, 16 clones, 165 hold buffers), has four times as many
+after two passes (27,552). The experiments route with a global route of
+their own, not the flow's stage, so whether the repair's cells or the
+stage's guides make the difference is not yet isolated; it is the next
+run's first question, together with the window's density at placement.
+
+A shorter repair was tried beside the route: the tree stage with its
+timing repair over the worst 10% of the violating endpoints
+(``TNS_END_PERCENT = 10``, 4 threads). It took about an hour, as the
+flow's stage at 8 threads, and ended at the same worst slack (-21.08 ps in
+its last phase), so the share of endpoints does not set the stage's time.
 
 Slice mutants by the top bench alone
 ====================================
@@ -124,7 +169,7 @@ gate and SRAM models, zero delay. The bank writes are probed at the SRAM
 pins and the pick through the release unit's decision register, which the
 pick sets one cycle later; the rest of the bench is the RTL's. It was
 developed on run 023's netlists (RTL of commit eba4963), where it gave the
-figures of Table 2, line for line those of ``make latency`` on that RTL.
+figures of Table 3, line for line those of ``make latency`` on that RTL.
 On those netlists the target reports LATENCY FAIL: the bench now expects
 row 0 of each cell as the frozen RTL writes it (header bits 31:30 at 0),
 and that earlier RTL kept them. This run's netlists are measured once the
@@ -132,7 +177,7 @@ top's views exist. ``make latency-final-bad`` adds one register stage in
 front of slice 3's receive pins in a copy of the top's netlist and fails
 (port to bank write 7 cycles).
 
-.. table:: Table 2. Latency per slice on run 023's netlists, in cycles
+.. table:: Table 3. Latency per slice on run 023's netlists, in cycles
 
    ====== =========================== ======================
    Slice  Plane port to bank write    Pick to egress port
@@ -150,10 +195,10 @@ Flat timing by partition copy
 of each partition copy (paths ending in, starting in, entering and leaving
 it) and the worst slack through each of its port groups against the
 slice's budgets, with the copies side by side. It was developed on run
-023's layouts; Table 3 gives the worst setup slack by copy at the slow
+023's layouts; Table 4 gives the worst setup slack by copy at the slow
 corner in mode ``func``.
 
-.. table:: Table 3. Flat timing by copy, run 023's layouts, func, SS (ps)
+.. table:: Table 4. Flat timing by copy, run 023's layouts, func, SS (ps)
 
    ========== ====== ======== ========== ========== ========= =========
    Copy       Place  Ending   Entering   Leaving    Worst     Hold, FF
