@@ -111,7 +111,7 @@ $(SLICE_BUILD)/rsq_slice_placed.png: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)
 SLICE_FINAL := $(SLICE_BUILD)/results
 
 $(eval $(call slice_stamp,cts,flow/common/layer_rc.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/repair.tcl flow/common/cts_pre.tcl flow/common/cts_post.tcl $(SLICE_BACKEND) $(SLICE_SDC)))
-$(eval $(call slice_stamp,route,flow/common/layer_rc.tcl $(SLICE_BACKEND)))
+$(eval $(call slice_stamp,route,flow/common/layer_rc.tcl flow/common/grt_pre.tcl $(SLICE_BACKEND)))
 $(eval $(call slice_stamp,finish,$(SLICE_BACKEND)))
 $(eval $(call slice_stamp,extract,flow/common/9_extract.tcl flow/common/eco.tcl flow/common/session.tcl))
 $(eval $(call slice_stamp,eco,flow/common/9_eco.tcl flow/common/eco.tcl flow/common/session.tcl flow/rsq_slice/eco.tcl $(SLICE_SDC)))
@@ -122,8 +122,10 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)/cts.md5
 	cp $(SLICE_SDC) $(SLICE_RESULTS)/3_place.sdc
 	$(SLICE_FLOW) do-4_1_cts do-4_cts
 
+# The global route capacity (flow/common/grt_pre.tcl) is given here rather
+# than in the backend settings, which the placement stamps also read.
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route.md5
-	$(SLICE_FLOW) do-5_1_grt
+	$(SLICE_FLOW) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(abspath flow/common/grt_pre.tcl)
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
 	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
