@@ -2,10 +2,15 @@
 # hold.tcl: settings of the top level hold buffer round (9_hold.tcl)
 # ============================================================================
 
-# Hold margin in ps that each endpoint reaches; the final views of the
-# slice ask up to 28 ps more at its scan inputs than the clock-tree views
-# on which the top was built (run 023)
-set hold_buffer_margin 5
+# Hold margin in ps that each endpoint reaches. The ECO and hold stages
+# time the top with the slice's final views, whose scan inputs ask up to
+# 28 ps more than the clock-tree views on which the top was built (run
+# 023), so their figure already holds that difference, and buffers go only
+# where hold fails. Run 025's incremental detailed route of five buffers
+# for a margin of 5 ps (worst hold +2.1 ps) stopped on DRT-1231, a merge
+# register's D pin without an access point that none of the buffers' nets
+# touches.
+set hold_buffer_margin 0
 # Buffer, the setup slack in ps that an endpoint keeps, and buffers at most
 # in front of one pin
 set hold_buffer_cell  BUFx2_ASAP7_75t_R
