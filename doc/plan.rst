@@ -1713,6 +1713,29 @@ kcycle. It is not adopted, because it needs a review of the rules and of
 the message model, and because the context would be picked again and again
 if the state on which the rule relies were ever false.
 
+The decision of the release loop reaches the context clock gates too late
+on the layout of this RTL (run 025): the slice's sign-off reads -85.8 ps
+of setup at the slow corner, on 2,380 of 26,086 endpoints, all at the
+enables of the context gates of the release unit (``u_start_gate``,
+``u_lowest_gate``, ``u_ahead_gate``). From ``decide_select`` the path
+selects the chosen context's state over 32 contexts, compares the
+sequence numbers, forms ``decide_restart`` and ``idle`` and fans out to
+every context's gate, about 39 cells and 1,100 ps; the gate's clock pin
+is reached a clock-gate stage ahead of the registers (194.9 against
+258.6 ps), and its setup is 40.5 ps. Sizing and flavour swaps do not
+close it: the routed slice read -94.7 ps before its ECO stage. Two
+changes are open for the next RTL round. The first keeps each gate's
+enable to the early terms (``decide_here`` in place of the decision's
+result) and holds the register's value through its D input when the
+decision does not write it; this moves the late term to a register pin
+that is clocked 64 ps later and has about 20 ps less setup, but adds a
+multiplexer per bit (17 bits of wait start, 16 of R and 17 of M and the
+window flag for each of 32 contexts, about 1,600 cells), which the
+partition's utilisation cannot take. The second registers the decision's
+write-back and applies it one cycle later, which lengthens the release
+loop by a cycle and needs the same-cycle meetings of section 3.6 checked
+again against the reference model and the message model.
+
 The sign-off's mutant scores on the RTL of Table 16 are 90% and 90% at the
 top and 100% and 95% in the slice with its directed bench (run 023). The
 static drop of the top's grid of section 6 reads 1.30% on VDD and 1.40% on
