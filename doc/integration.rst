@@ -166,19 +166,28 @@ estimates of the tree stage, and the final-layout figures of the release run
    ======================================= ======== ================= ================= ================= ==============
    Figure                                  Budget   Run 017           Run 020           Run 021           Final layout
    ======================================= ======== ================= ================= ================= ==============
-   H centre                                170      143.2             143.9             as run 020        not yet
-                                                                                                          measured
-   partition clock pins                    240      190.5 to 196.5    194.2 to 202.3    as run 020        not yet
-                                                                                                          measured
-   partition insertion, min / mean / max   230      223.8 / 251.7 /   as run 017        196.3 / 223.0 /   not yet
-                                                    281.3                               243.8             measured
-   spine registers, min / mean / max                mean 414.3        427.9 / 453.9 /   403.4 / 429.4 /   not yet
-                                                                      474.0             449.6             measured
-   latest register of both levels          470      n/a               483.6             449.6             not yet
-                                                                                                          measured
-   skew across both levels                 60       n/a               65.6              59.0              not yet
-                                                                                                          measured
+   H centre                                170      143.2             143.9             as run 020        not measured
+   partition clock pins                    240      190.5 to 196.5    194.2 to 202.3    as run 020        287.7 to
+                                                                                                          300.7
+   partition insertion, min / mean / max   230      223.8 / 251.7 /   as run 017        196.3 / 223.0 /   mean 212.4
+                                                    281.3                               243.8             (views)
+   spine registers, min / mean / max                mean 414.3        427.9 / 453.9 /   403.4 / 429.4 /   456.7 / n/a /
+                                                                      474.0             449.6             561.5
+   latest register of both levels          470      n/a               483.6             449.6             561.5 (limit
+                                                                                                          595)
+   skew across both levels                 60       n/a               65.6              59.0              104.8 (limit
+                                                                                                          100)
    ======================================= ======== ================= ================= ================= ==============
+
+The final-layout column is run 025's: the partition clock pins from a
+session of ``sta`` on the top's views (netlist, slow SPEF, the slice's slow
+Liberty, mode ``func``), the partition insertion from the slice's views,
+and the registers and skew from ``make check-clock-tree`` (midway between
+early and late arrival). The partition pins are reached 48 to 61 ps later
+than the tree stage's budget, and the partition's tree takes 11 to 18 ps
+less than its own, so the latest register stays within the limit of 595
+ps; the skew of 104.8 ps lies among the top's own registers (each
+partition copy spans 41.5 to 41.7 ps).
 
 The budget of the partition clock pins is the sum of the first two segments
 of Table 9 of the Specification, and the budget of the latest register is
@@ -194,16 +203,13 @@ share one layout.
 .. table:: Table 6. Clock arrival at the partition clock pins, slow corner
 
    ========== ====== ================================= ==============
-   Instance   Place  Tree stage, run 020 (ps)          Final layout
+   Instance   Place  Tree stage, run 020 (ps)          Final layout,
+                                                       run 025 (ps)
    ========== ====== ================================= ==============
-   u_slice0   NW     202.3                             not yet
-                                                       measured
-   u_slice1   NE     194.2                             not yet
-                                                       measured
-   u_slice2   SW     200.2                             not yet
-                                                       measured
-   u_slice3   SE     195.2                             not yet
-                                                       measured
+   u_slice0   NW     202.3                             299.1
+   u_slice1   NE     194.2                             300.7
+   u_slice2   SW     200.2                             287.7
+   u_slice3   SE     195.2                             293.5
    ========== ====== ================================= ==============
 
 Run 021 changed only the slice's tree, and the top's tree stage of that run
@@ -271,15 +277,14 @@ drop so far.
    ========== ====== ===================== ================================================== ===========================
    Level      Share  Measured drop         Analysis                                           Layout
    ========== ====== ===================== ================================================== ===========================
-   rsq_slice  1%     0.61%, worst rail     sign-off's ``ir`` check on the final layout        run 023, RTL of commit
-                                                                                              eba4963
-   rsq_top    2%     1.30% VDD, 1.40% VSS  sign-off's ``ir`` check on the final layout        run 023, RTL of commit
-                                                                                              eba4963
+   rsq_slice  1%     0.63%, worst rail     sign-off's ``ir`` check on the final layout        run 025, RTL of commit
+                                                                                              8b367a8
+   rsq_top    2%     1.40%, worst rail     sign-off's ``ir`` check on the final layout        run 025, RTL of commit
+                                                                                              8b367a8
    ========== ====== ===================== ================================================== ===========================
 
-The two levels' worst rails add to 2.01%, within the limit of 3%, by
-sign-off on the layouts of run 023; the layouts of the current RTL are not
-yet measured. The figures are estimates, because the SRAM power is the
+The two levels' worst rails add to 2.03%, within the limit of 3%, by
+sign-off on the layouts of run 025. The figures are estimates, because the SRAM power is the
 assumed figure above.
 
 5  Scan
@@ -457,6 +462,30 @@ ports, and they hold in both modes except where the table says otherwise.
                                                                                             ``shift``
    =========================================================== ========= ================== =====================
 
+The flat check (``make check-flat-timing``) times both levels together,
+with the four copies of the one slice layout in their places, and reads the
+worst slack through each copy's pins of each port group, outside the slice.
+Table 11a gives the figures of run 025 at the slow corner in mode
+``func``, where the margins are smallest; the fast corner and mode
+``shift`` pass as well.
+
+.. table:: Table 11a. Worst setup and hold slack through the slice port groups by copy, run 025, func, slow corner (ps)
+
+   ==================== ====== ================ ================ ================ ================
+   Group                Budget u_slice0 (R0)    u_slice1 (MY)    u_slice2 (R0)    u_slice3 (MY)
+                                setup / hold     setup / hold     setup / hold     setup / hold
+   ==================== ====== ================ ================ ================ ================
+   ``rx``               750    402.1 / 124.1    493.2 / 119.8    307.6 / 180.4    315.4 / 182.8
+   out/slot/cfg/rst_n   700    305.5 / 177.0    438.3 / 142.2    541.0 / 80.1     558.7 / 95.9
+   scan                 700    85.5 / 172.4     2.0 / 279.3      198.3 / 53.7     153.9 / 112.3
+   ==================== ====== ================ ================ ================ ================
+
+Every group meets its budget in every place. The same run's worst path
+inside each copy, the decision paths of the release unit, reads -85.1,
+-85.4, -84.6 and -85.3 ps in the four copies, 0.8 ps apart, so the one
+layout times alike in all four places; it is the open setup miss of
+section 10.
+
 8  Latency per slice
 ====================
 
@@ -475,16 +504,16 @@ the figures.
 
    ================================== ====== ====== ================ ================
    Path                               Slice  Limit  RTL probe        Final netlist
-                                                    (runs 006, 016)  probe
+                                                    (runs 006, 016)  probe (run 025)
    ================================== ====== ====== ================ ================
-   plane receive port to bank write   0      6      4 to 6           not yet measured
-   plane receive port to bank write   1      6      4 to 6           not yet measured
-   plane receive port to bank write   2      6      4 to 6           not yet measured
-   plane receive port to bank write   3      6      4 to 6           not yet measured
-   release decision to egress port    0      6      5                not yet measured
-   release decision to egress port    1      6      5                not yet measured
-   release decision to egress port    2      6      5                not yet measured
-   release decision to egress port    3      6      5                not yet measured
+   plane receive port to bank write   0      6      4 to 6           4 to 6
+   plane receive port to bank write   1      6      4 to 6           4 to 6
+   plane receive port to bank write   2      6      4 to 6           4 to 6
+   plane receive port to bank write   3      6      4 to 6           4 to 6
+   release decision to egress port    0      6      5                5
+   release decision to egress port    1      6      5                5
+   release decision to egress port    2      6      5                5
+   release decision to egress port    3      6      5                5
    ================================== ====== ====== ================ ================
 
 The egress skid stage added after run 016 keeps the release latency at 5
@@ -496,8 +525,9 @@ the hand-off views, zero delay, with the bank writes probed at the SRAM
 pins and the pick through the release unit's decision register. On the
 netlists of run 023, of the RTL before the resynchronisation rules, it
 gave 4 to 6 and 5 cycles in all four slices, equal line for line to the RTL
-probe of that RTL (run 024); the netlists of the frozen RTL are measured
-once its final layouts exist.
+probe of that RTL (run 024). On the final netlists of the frozen RTL (run
+025) it gives the figures of Table 12's last column, 4 to 6 and 5 cycles in
+all four slices, equal to the RTL probe, and reports LATENCY PASS.
 
 9  Hand-off views
 =================
@@ -555,29 +585,24 @@ again.
 
 The following is open, or has not been checked, on the design as delivered:
 
-- sign-off of the design as delivered: the layouts of its RTL are not yet
-  built. On the layouts of run 023, made from the RTL before the
-  resynchronisation rules, the slice gave SIGNOFF PASS and the top SIGNOFF
-  FAIL (clock slew on one register, the deck's width rule on the clock
-  trunk, and the faults of the flow that run 023 lists);
-- clock insertion, skew and clock slew on a final layout with the rebuilt
-  tree, and the clock tree at the fast corner;
-- flat timing across both levels on the new layouts, and hold between the
-  spine and the partitions at the fast corner (run 016 read -40.1 ps of
-  setup and -5.4 ps of hold on the earlier layouts);
-- the deck's DRC of the top on a layout with the flow's current GDS merge
-  and trunk rule;
-- latency on the final netlists of the frozen RTL, and latency with
-  ``egress_ready`` low, when a cell waits in the merge's buffer;
+- sign-off of the design as delivered: on the layouts of run 025 the
+  slice misses setup by 85.8 ps at the slow corner on the decision paths
+  into the release unit's context clock gates (Specification, section 10),
+  so neither level is signed off; every other check of the slice passes,
+  and the top's own checks pass;
+- skew across both levels on the final layouts: 104.8 ps at the slow
+  corner against 100 ps (run 025), and the H centre's arrival, which is
+  not measured on a final layout;
+- flat timing at the slow corner in mode ``func``: -85.4 ps inside each
+  partition copy on the same decision paths; every port group meets its
+  budget in every copy (run 025);
+- latency with ``egress_ready`` low, when a cell waits in the merge's buffer;
 - the scan flush of the netlists with the retiming flops, the capture
   cycles, and the switching of ``scan_en`` between shift and capture;
 - the open point of the resynchronisation rules (Haguenau-RSQ
   Specification, section 10): a duplicate linked behind its still queued
   cell holds its slot and receive credit while its flow is idle, and the
   directed case ``duplicate_strands_slot`` fails;
-- layouts with the RTL of the resynchronisation rules (section 3.7 of the
-  Specification): the layout figures of this document come from the RTL
-  before them;
 - the SRAMs at any corner other than typical, their layout, and their power
   beyond the assumed figures, so every figure that rests on them is an
   estimate;

@@ -238,3 +238,56 @@ pins of the four partitions are reached at 299.1, 300.7, 287.7 and 293.5
 ps at the slow corner (a session of ``sta`` on the top's views), 48 to 61 ps
 later than the tree stage's budget of 240 ps; the slice's tree takes 212.4
 ps (its views), so the latest register stays under the limit of 595 ps.
+
+Sign-off, second runs
+=====================
+
+With the top's clocks and DRC passing, their rows left ``signoff/pending``
+(sign-off fails a pending row under which nothing fails), and the slice's
+setup miss took a row of its own (``rsq_slice:slack``). Both levels were
+then run again whole, side by side (slice ``-j 4``, top ``-j 6``, started a
+minute apart, ``--record``):
+
+- ``rsq_slice``: SIGNOFF OPEN, 27 checks passed, slack open; the figures
+  of Table 2.
+- ``rsq_top``: SIGNOFF FAIL, 28 checks passed, levels failed with ``no run
+  of its own has judged this GDS``. The check took 0 s, and the slice's
+  run, which empties its folder as it starts, had begun a minute before,
+  so the check most likely read no slice report. ``signoff run
+  signoff/rsq_top.toml --only levels`` afterwards read OPEN (``report.json
+  says OPEN``), so the top is open on the slice's miss alone.
+
+Table 4 gives the top's figures.
+
+.. table:: Table 4. Top sign-off figures (report.json of the second run)
+
+   ============================== ==================== ====================
+   Figure                         Run 023 (RTL         Run 025 (RTL
+                                  eba4963)             8b367a8)
+   ============================== ==================== ====================
+   Setup, func SS                 +8.8 ps              +30.9 ps
+   Hold, worst corner             +3.1 ps              +2.3 ps
+   Clock slew at register pins    91.1 ps on one pin   48.2 ps
+   Clock skew (top registers)     n/a                  104.8 ps
+   Static IR drop, worst rail     1.40%                1.40% (9.8 mV)
+   Deck DRC, router violations    fail (trunk width,   0, 0 (311 of 1,554
+                                  GDS merge)           windows)
+   Power, TT workload             212.3 mW with four   72.2 mW, partitions
+                                  slices               left out
+   Mutants (all, control)         90%, 90%             90%, 90%
+   Coverage (lines, branches)     99.9%, 99.76%        99.90%, 99.76%
+   Placed cells, utilisation      n/a                  44,237, 75.52%
+   RTL simulation, twelve runs    n/a                  55.2 s (beside other
+                                                       runs)
+   ============================== ==================== ====================
+
+The power of run 025 leaves out the partitions: sign-off notes that it
+counts only what the slice's Liberty states, and run 023's 212.3 mW was
+taken while the slice's run passed. The bench's time reads 50.3 s in the
+slice's run and 55.2 s in the top's, with both runs and the CI check on
+the machine.
+
+Not run in this run: ``make release``, ``make scan-flush`` and ``make
+fourstate`` on this RTL (last run 016), the bench with shorter waits
+(kept outside the repository), and a fresh reviewer's reading of the
+Specification's new open point.

@@ -19,7 +19,7 @@ The block is delivered as one hard macro with two levels, given in Table 1.
 | `rsq_top` | 1 | 362.0 x 420.0 um | spine logic (sprayer, arrival crossbar, egress merge, configuration), 9 SRAMs, 4 partitions |
 | `rsq_slice` | 4, one layout (R0 west, MY east) | 136.0 x 194.0 um | receive banks and release loop of 32 contexts, 4 SRAMs |
 
-The routed top of run 023 (the RTL before the resynchronisation rules), with its four partitions:
+The routed top of run 025 (the frozen RTL), with its four partitions:
 
 ![rsq_top, routed](runs/rsq_top_routed.png)
 
@@ -31,26 +31,32 @@ The block is not signed off, and release 1.0 has not been made.
   Specification, section 3.7. 25 of the 26 directed cases pass;
   `duplicate_strands_slot` fails on an open point of the rules
   (Specification, section 10).
-- Layouts of this RTL (run 024, flow of commit 81b630c): the top is
-  routed with no router violation, in 44 minutes. The slice's detailed
-  route did not converge (8,264 markers after eight passes, most of them in
-  one window of the release unit's comparison logic) and was stopped, so
-  neither level has final stages, views or sign-off from this RTL. The run
-  also found the slice's tree without two of its clock gates (14 registers
-  unclocked), which the hold stage now joins to the tree.
-- Sign-off figures below come from run 023, on the layouts of the earlier
-  RTL (commit eba4963) built by the flows of commits 69fea09 (slice) and
-  d6b004f (top): `rsq_slice` SIGNOFF PASS (all 28 checks); `rsq_top`
-  SIGNOFF FAIL on one register's clock slew and on the deck's DRC of its
-  clock trunk and GDS merge, whose causes are fixed in the flow and not yet
-  measured on a layout.
-- Function, coverage and mutant figures are of the frozen RTL (CI of
-  commit 7ea72e6 and run 024).
+- Layouts of this RTL (run 025, flows of commits 9708418 for the slice and
+  5bef1d3 for the top): both levels routed with no router violation, and
+  taken through their ECO, hold and final stages, views and sign-off. The
+  global route of both levels now keeps the kit's quarter of each layer's
+  tracks for the detailed router, which it had not since the stage scripts
+  build their own floorplans; with it the slice's route converges in eight
+  passes (44 minutes) where run 024's did not.
+- Sign-off of run 025: `rsq_slice` SIGNOFF OPEN on setup alone
+  (-85.8 ps at SS on the decision paths into the release unit's context
+  clock gates, an RTL item for the next round, Specification, section 10);
+  every other check of the slice passes. `rsq_top`: 28 of its checks pass
+  (setup +30.9 ps, hold +2.3 ps, clocks, deck DRC, IR drop, lvs); its
+  levels check waits on the slice's run, and reads OPEN on it. The top's
+  whole run reads SIGNOFF FAIL on levels alone, most likely because it
+  ran beside the slice's second run, which empties its folder as it starts
+  (the check took 0 s); a run of the levels check alone afterwards reads
+  OPEN.
+- Function, coverage and mutant figures are of the frozen RTL (sign-off
+  of run 025, CI of commit 7ea72e6).
 
-Closed on the frozen RTL: throughput, latency on the RTL, coverage and the
-mutant bars on both levels, the slice's also by the top bench alone. Closed
-on the earlier RTL's layouts only: the slice's sign-off, and the top's
-setup, hold, IR drop, routing, lvs and equivalence. Open: section 4.
+Closed on the frozen RTL: throughput, latency on the RTL and on the final
+netlists, coverage and the mutant bars on both levels, the slice's also by
+the top bench alone; the top's setup, hold, clocks, IR drop, routing,
+deck DRC, lvs and equivalence; the slice's hold, clocks, IR drop,
+routing, deck DRC, lvs and equivalence; clock insertion; flat timing
+through every port group of every partition copy. Open: section 4.
 
 ## 3 Targets and results
 
@@ -59,51 +65,51 @@ measured value, with the run and the commit that the figure comes from.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup slack, top (sign-off, func SS) | >= 0 at 1.25 ns | +8.8 ps | 023 (second pass) | 5712c3f |
-| Hold slack, top (sign-off, FF) | >= 0 | +3.1 ps, after 171 hold buffers | 023 (second pass) | 5712c3f |
-| Setup and hold slack, slice (sign-off) | >= 0 | +4.19 ps, +5.90 ps (SIGNOFF PASS) | 023 | 5712c3f |
-| Flat timing, both levels (`make check-flat-timing`) | >= 0 in every copy | func SS -11.3 ps on u_slice1/scan_in[2]; func FF +3.9 ps; shift passes | 023's layouts, 024's check | 5ee02e7 |
-| Clock insertion from the corner pin (`make check-clock-tree`) | <= 595 ps | 791.0 ps SS on final layouts of the old tree; 449.6 ps at the tree stage of the rebuilt tree | 016, 021 | d9242e5, 4f9fbb0 |
-| Skew across both levels (`make check-clock-tree`) | <= 100 ps | 168.1 ps SS on final layouts of the old tree; 59.0 ps at the tree stage | 016, 021 | d9242e5, 4f9fbb0 |
-| Partition tree (tree stage) | <= 230 ps | 227.2 ps mean register insertion of the slice's tree-stage views (14 registers unclocked, see section 2) | 024 | 81b630c |
-| Clock slew at registers (sign-off, TT) | <= 60 ps | slice 41.6 ps; top 91.1 ps on 1 of 7,834 pins | 023 | 5712c3f |
+| Setup slack, top (sign-off, func SS) | >= 0 at 1.25 ns | +30.9 ps | 025 | 5bef1d3 |
+| Hold slack, top (sign-off, FF) | >= 0 | +2.3 ps, with 196 hold buffers from global route and none after routing | 025 | 5bef1d3 |
+| Setup and hold slack, slice (sign-off) | >= 0 | setup -85.8 ps (2,380 of 26,086 endpoints, context gate enables), hold +7.5 ps | 025 | 9708418 |
+| Flat timing, both levels (`make check-flat-timing`) | >= 0 in every copy | func SS -85.4 ps (the slice's own decision paths, -84.6 to -85.4 ps in the four copies); every port group within its budget, worst +2.0 ps; func FF, shift SS and FF pass | 025 | 5bef1d3 |
+| Clock insertion from the corner pin (`make check-clock-tree`) | <= 595 ps | 561.5 ps SS | 025 | 5bef1d3 |
+| Skew across both levels (`make check-clock-tree`) | <= 100 ps | 104.8 ps SS, 102.2 ps FF, all among the top's own registers (each partition copy 41.5 to 41.7 ps) | 025 | 5bef1d3 |
+| Partition tree | <= 230 ps | 212.4 ps insertion of the slice's final views (slow); 227.2 ps at the tree stage | 025, 024 | 9708418, 81b630c |
+| Clock slew at registers (sign-off, TT) | <= 60 ps | slice 35.5 ps; top 48.2 ps | 025 | 5bef1d3 |
 | Ingress and egress throughput | >= 500 cells/kcycle | 500 and 500 | CI | 7ea72e6 |
 | Latency per slice, RTL (`make latency`) | <= 6 cycles each way, equal | 4 to 6 (port to bank write), 5 (pick to egress), equal in all four | 016, 024 | 6e0570d |
-| Latency per slice, final netlists (`make latency-final`) | as above | 4 to 6 and 5 on run 023's netlists (earlier RTL); this RTL's not yet built | 024 | 6e0570d |
+| Latency per slice, final netlists (`make latency-final`) | as above | 4 to 6 and 5, equal in all four slices | 025 | 5bef1d3 |
 | Four-state reset | no unknown control output | none from 3 cycles after `rst_n` falls | 016 | d9242e5 |
 | Scan chains | every chain flushes | slice 4 x 2,803, top 16 x 2,803 and 4 x 1,889 | 016 | d9242e5 |
-| Coverage (lines, branches) | 90% | top 99.9%, 99.76%; slice 99.81%, 99.57% | 023 | 7ea72e6 |
-| Mutants (all, control) | 85% and 70% | top 90%, 90%; slice 100%, 95% with its directed bench, 93.3%, 90% by the top bench alone | 023, 024 | 7ea72e6, 5712c3f |
-| Bench time, twelve runs | < 40 s | 53.1 s | 024 | 5712c3f |
-| Partition utilisation | 54% at RTL freeze | 57.93% at global placement, 58.27% placed | 023, 024 | 8ce4ea4 |
+| Coverage (lines, branches) | 90% | top 99.90%, 99.76%; slice 99.81%, 99.57% | 025 | 5bef1d3 |
+| Mutants (all, control) | 85% and 70% | top 90%, 90%; slice 100%, 95% with its directed bench, 93.3%, 90% by the top bench alone | 025 | 5bef1d3 |
+| Bench time, twelve runs | < 40 s | 50.3 s (slice's run), 55.2 s (top's run, beside other runs) | 025 | 5bef1d3 |
+| Partition utilisation | 54% at RTL freeze | 57.93% at global placement, 58.27% placed, 61.44% routed (sign-off, with repair and hold buffers) | 024, 025 | 8ce4ea4, 9708418 |
 | Channels between partitions | <= 12 um | 9.9 um (middle), 8.1 um (south) | 016 | d9242e5 |
 | SLVT share | <= 32% | 10.1% slice, 3.0% top, 8.9% chip | 016 | d9242e5 |
-| Static IR drop | 1% slice, 2% top | slice 0.61%; top 1.30% VDD, 1.40% VSS | 023 | 5712c3f |
-| Power (TT, workload) | none | slice 35.0 mW, top 212.3 mW with four slices | 023 | 5712c3f |
-| Slice size | sign-off bar 66,000 synthesised | 47,208 synthesised, 59,101 placed | 016 | d9242e5 |
-| Top size | sign-off bar 48,000 synthesised | 28,604 synthesised | 016 | d9242e5 |
+| Static IR drop | 1% slice, 2% top | slice 0.63%; top 1.40% (worst rail, 9.8 mV) | 025 | 5bef1d3 |
+| Power (TT, workload) | none | slice 36.8 mW; top 72.2 mW, which leaves out the partitions (sign-off counts only what the slice's Liberty states; run 023, with the slice's run passing, read 212.3 mW) | 025 | 5bef1d3 |
+| Slice size | sign-off bar 66,000 synthesised | 52,364 synthesised, 62,423 placed | 025 | 9708418 |
+| Top size | sign-off bar 48,000 synthesised | 29,545 synthesised | 025 | 5bef1d3 |
 
 ## 4 Open items
 
 Every miss and every check not yet run is a row in `signoff/pending`, which
 sign-off reads. The open items of this commit are:
 
-- a slice layout of the frozen RTL whose detailed route converges (run
-  024: a congested window of comparison logic), then the final stages,
-  views, sign-off and own checks of both levels on this RTL;
-- the top's clock slew on one register and its deck DRC (run 023), whose
-  causes are fixed in the flow and not yet measured;
-- clock insertion (595 ps) and skew (100 ps) on final layouts: last
-  measured at 791.0 ps and 168.1 ps on the old tree (run 016); the rebuilt
-  tree met both at the tree stage (run 021);
-- flat timing: -11.3 ps into one partition copy's scan input on run 023's
-  layouts;
+- the slice's setup on the decision paths into the release unit's context
+  clock gates (-85.8 ps, run 025), whose fix is in the RTL (Specification,
+  section 10); the top's sign-off waits on the slice's through its levels
+  check;
+- skew across both levels: 104.8 ps against 100 ps (run 025), among the
+  top's own registers;
 - the partition utilisation target (54%) after three attempts;
-- the bench time (40 s) and the open point of the resynchronisation rules
-  (`duplicate_strands_slot`);
-- the join of clock pins that the tree builder leaves without a net is in
-  the hold stage; it belongs after the tree, and moves there with the next
-  layout;
+- the bench time (40 s: 50.3 s) and the open point of the resynchronisation
+  rules (`duplicate_strands_slot`);
+- the slice's tree stage leaves two clock gate clones without a clock,
+  which the hold stage joins to the tree (run 025: 1.2 and 1.0 um from
+  their leaves); the join belongs right after the tree, and `make
+  clock-segments` fails on the tree-stage database until it moves there;
+- the top's hold stage adds buffers only where hold fails: the incremental
+  detailed route of margin buffers stopped on a pin without an access point
+  (run 025);
 - release 1.0 (`make release` from an empty build folder).
 
 Beside them, both levels are about twice the plan's first cell estimate,
