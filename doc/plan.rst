@@ -852,9 +852,16 @@ the corner pin, east in the south channel and north up the spine's middle
 to the centre of the four partition clock pins. There the H's root drives a
 bar up and down the spine, and each end of the bar drives the two partition
 pins beside it, 40 um to either side. Trunk and H have a non-default rule
-of twice the width and spacing, and the tree's upper nets at the top route
-on M6 and M7 (``MIN_CLK_ROUTING_LAYER``), in the partition on M5 and M6.
-Leaf nets take the signal layers.
+of twice the spacing at the layer's own width, since the kit's deck forbids
+widths of an even multiple of the minimum. The global route stage gives the
+clock nets that drive no register, the trunk, the H and the tree's upper
+levels, a layer range of their own (``set_routing_layers -clock`` from
+``MIN_CLK_ROUTING_LAYER``): M6 and M7 at the top, M5 and M6 in the
+partition. Leaf nets, which reach the registers' clock pins, take the
+signal layers. Up to run 025 the range was never set, since the stage
+scripts build their own floorplans and the kit's settings file is sourced
+by the flow's floorplan stage alone, and every clock net was routed on M1
+to M4 (run 026).
 
 Two taps at the centre start the spine's own trees, one for the clock
 gates and one for every other sink, and the partition's tree starts the
@@ -1713,28 +1720,39 @@ kcycle. It is not adopted, because it needs a review of the rules and of
 the message model, and because the context would be picked again and again
 if the state on which the rule relies were ever false.
 
-The decision of the release loop reaches the context clock gates too late
-on the layout of this RTL (run 025): the slice's sign-off reads -85.8 ps
-of setup at the slow corner, on 2,380 of 26,086 endpoints, all at the
-enables of the context gates of the release unit (``u_start_gate``,
-``u_lowest_gate``, ``u_ahead_gate``). From ``decide_select`` the path
-selects the chosen context's state over 32 contexts, compares the
-sequence numbers, forms ``decide_restart`` and ``idle`` and fans out to
-every context's gate, about 39 cells and 1,100 ps; the gate's clock pin
-is reached a clock-gate stage ahead of the registers (194.9 against
-258.6 ps), and its setup is 40.5 ps. Sizing and flavour swaps do not
-close it: the routed slice read -94.7 ps before its ECO stage. Two
-changes are open for the next RTL round. The first keeps each gate's
-enable to the early terms (``decide_here`` in place of the decision's
-result) and holds the register's value through its D input when the
-decision does not write it; this moves the late term to a register pin
-that is clocked 64 ps later and has about 20 ps less setup, but adds a
-multiplexer per bit (17 bits of wait start, 16 of R and 17 of M and the
-window flag for each of 32 contexts, about 1,600 cells), which the
-partition's utilisation cannot take. The second registers the decision's
-write-back and applies it one cycle later, which lengthens the release
-loop by a cycle and needs the same-cycle meetings of section 3.6 checked
-again against the reference model and the message model.
+The release loop misses setup on the layout of this RTL. On run 025 the
+slice's sign-off reads -85.8 ps at the slow corner, and a session of
+``sta`` on the same layout and parasitics finds 2,395 failing endpoints.
+Every failing path starts at one of three registers that the loop reads in
+its decision cycle: the in-flight mark ``decide_select`` (850 endpoints,
+worst -85.8 ps), the append plane register ``append_plane_bit`` (1,426,
+-59.4 ps), which gives the decision its phase and the append its queue, and
+the append context of the receive units (101, -58.1 ps). They end at the
+write-back of the context and queue state: 970 at clock gate enables (wait
+start, M - E, E, head sequence number, R, the queues' head and tail and the
+slots' owner and next gates) and 1,425 at register inputs and ports, among
+them M - E, the queues' heads, the head sequence numbers, the parked and
+expired flags, the wait start and the free slot count. From
+``decide_select`` the path takes about 330 ps to launch, fan out and select
+the chosen context's state over 32 contexts, about 630 ps to compare the
+sequence numbers and form the action, and about 240 ps to reach every
+context; the append's path is alike. A gate's clock pin stands a gate stage
+ahead of its registers (194.9 against 258.6 ps) and its setup is 40 to 58
+ps, but the register inputs on the same paths read -53 to -70 ps as well,
+so moving the late terms from the enables to the registers' inputs does not
+close the loop. Nor does clock skew: the loop's other cycle, from the
+context state through eligibility and the pick into ``decide_select``,
+misses by 3.7 ps itself, so any arrival moved between the two cycles takes
+from one what it gives to the other.
+
+The loop therefore needs a cycle more between the read of a context's
+state and its write-back, for the decision and for the append, with the
+pending write-back forwarded to the pick's eligibility and to an append or
+decision of the same context in the next cycle, so that a context can be
+picked again in d+2 (Table 6) and keep one cell every two cycles. This is a
+change of the release loop: the same-cycle meetings of section 3.6, the
+reference model and the message model have to be stated and reviewed again
+before its RTL. It is open for the next RTL round.
 
 The sign-off's mutant scores on the RTL of Table 16 are 90% and 90% at the
 top and 100% and 95% in the slice with its directed bench (run 023). The

@@ -287,9 +287,24 @@ proc eco_open {database} {
   read_spef $spef
 }
 
+# Worst slack and total negative setup slack from the paths themselves.
+# After flavour swaps the incremental worst slack read -1,639.8 ps and a
+# total of -5,346,641 ps while the worst path read +5.3 ps (run 025), so
+# the figures here are summed over the endpoints that the search finds.
 proc eco_slack {label} {
   puts "eco: slack $label"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
+  foreach delay {max min} {
+    set worst [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $worst]} {
+      error "eco_slack: no $delay path"
+    }
+    puts [format "worst slack %s %.1f" $delay [get_property [lindex $worst 0] slack]]
+  }
+  set total 0.0
+  set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 \
+    -endpoint_path_count 1]
+  foreach end $ends {
+    set total [expr {$total + [get_property $end slack]}]
+  }
+  puts [format "tns max %.1f over %d endpoints" $total [llength $ends]]
 }

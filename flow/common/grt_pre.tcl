@@ -15,3 +15,12 @@
 # parasitics from which it repairs then follow the longer routes too.
 set_global_routing_layer_adjustment \
   $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# Clock layers. The kit's settings give the tree's upper nets their own
+# layer range, from MIN_CLK_ROUTING_LAYER up, and the same floorplan gap
+# left them out: run 025 routed the top's trunk, H and spine tree and the
+# slice's upper tree on M1 to M4 (the trunk net clk_trunk_1_clk: 8 segments
+# on M2, 5 on M3, 1 on M4), while the tree stage estimated and balanced them
+# on the clock layers. The leaf nets keep the signal layers.
+set_routing_layers -clock \
+  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
