@@ -573,12 +573,24 @@ package rsq_ref;
       return 1;
     endfunction
 
-    function void expire_all();
+    // Every wait expires until none runs. Returns the longest run of
+    // expiries in one context that no release ends, which the design takes
+    // one timer period each with nothing at the ports.
+    function int expire_all();
+      int     silent;
+      int     longest;
+      longint count;
+      longest = 0;
       for (int c = 0; c < 256; c++) begin
+        silent = 0;
         for (int n = 0; n < 70000; n++) begin
+          count = total_released;
           if (!expire(c)) break;
+          silent = total_released == count ? silent + 1 : 0;
         end
+        if (silent > longest) longest = silent;
       end
+      return longest;
     endfunction
 
     function int pending_releases();

@@ -1049,11 +1049,76 @@ module rsq_tb;
     end
   endtask
 
+  // Everything the bench has sent has landed: ingress cells, fabric and
+  // transmitted cells, partner credits and configuration replies
+  function automatic bit bench_drained();
+    if (in_q.size() > 0 || cfg_sent.size() > 0 || tm.voq_cells() > 0 || eg_beat != 0) return 0;
+    for (int p = 0; p < 4; p++) begin
+      if (fab_beat[p] != 0 || tx_beat[p] != 0 || stray_pending[p] != 0 || partner_pending[p] != 0) return 0;
+      if (spr.plane_queue[p].size() > 0 || partner_buffer[p].size() > 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  // A receive credit back for every slot that the model holds free
+  function automatic bit credits_home();
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 4; k++) if (fab_credit[p][k] != 32 - rsq.occupancy[k][p]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Cycles after the last port activity by which the design has taken its
+  // last timer decision: a margin, and one wait of the limits of
+  // Specification, section 3.8, for each expiry that no release follows
+  function automatic longint settle_guard(int silent);
+    longint ticks;
+    longint period;
+    ticks = wait_ticks < timeout_ticks ? wait_ticks : timeout_ticks;
+
+    // T_free stands still while a bank is full, so a wait can then run to WAIT_LIMIT
+    for (int k = 0; k < 4; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (rsq.occupancy[k][p] >= SLOTS) ticks = wait_ticks;
+      end
+    end
+    period = ticks * (longint'(prescale) + 1) + 96;
+    return 64 + longint'(silent) * period;
+  endfunction
+
+  // Quiet for a check, which gives the model every timer decision. Once the
+  // bench has drained, the model takes them at once, and the wait ends when
+  // their releases have left, every credit is back and the ports have been
+  // idle for the guard; otherwise as wait_quiet.
+  task automatic wait_settled(int idle);
+    longint start;
+    bit     expired;
+    longint guard;
+    start = cyc;
+    expired = 0;
+    guard = idle;
+    forever begin
+      @(posedge clk);
+      if (in_q.size() == 0 && tm.voq_cells() == 0 && cyc - last_activity >= idle) break;
+      if (bench_drained()) begin
+        if (!expired) begin
+          guard = settle_guard(rsq.expire_all());
+          expired = 1;
+        end
+        if (rsq.pending_releases() == 0 && credits_home() && cyc - last_activity >= guard) break;
+      end
+      if (cyc - start > 30000) begin
+        fail($sformatf("no quiet point: %0d ingress items, %0d fabric cells", in_q.size(), tm.voq_cells()));
+        finish_bench();
+      end
+    end
+  endtask
+
   // Timer decisions of the model, then time for the design's timers to expire.
   // A resynchronisation that has not seen all four planes fires on its timer.
   task automatic settle_timers();
       longint limit;
-    rsq.expire_all();
+    void'(rsq.expire_all());
     limit = cyc + (longint'(wait_ticks > timeout_ticks ? wait_ticks : timeout_ticks) + 1) * (longint'(prescale) + 1) + 256;
     while (rsq.pending_releases() > 0 && cyc < limit) @(posedge clk);
   endtask
@@ -1201,7 +1266,7 @@ module rsq_tb;
       @(posedge clk);
       if (check_go) begin
         check_go = 0;
-        if (check_mode & CHECK_WAIT) wait_quiet(check_idle);
+        if (check_mode & CHECK_WAIT) wait_settled(check_idle);
         if (check_mode & CHECK_QUIET) check_quiet(check_where);
         if (check_mode & CHECK_SLICE) check_slice_counters(check_where);
         if (check_mode & CHECK_LOSS) check_loss_counters(check_where);
@@ -1257,7 +1322,7 @@ module rsq_tb;
   // Contexts in sequence: four cells each, then a quiet point
   task automatic sync_keys(int keys [$]);
       foreach (keys[i]) for (int n = 0; n < 4; n++) void'(remote_send(keys[i], 0, 0));
-    wait_quiet(100);
+    wait_settled(100);
     settle_timers();
   endtask
 
@@ -1548,8 +1613,10 @@ module rsq_tb;
       end
       wait_sent(30);
       foreach (e[key]) void'(context_send(key / 64, key_index(key), e[key] + 1024, 0, 0));
+      // J + 1 comes 100 cycles after J, so that the marks are picked
+      // before it whatever the arbiter's order
       if (round >= 4) begin
-        wait_sent(30);
+        wait_sent(100);
         foreach (e[key]) begin
           void'(context_send(key / 64, key_index(key), e[key] + 1025, 0, 0));
           tm.remote_seq[key] = 16'(e[key] + 1027);
@@ -2827,7 +2894,7 @@ module rsq_tb;
   // Timers that have expired in the design by now, given to the model
   task automatic case_timers(int n);
     cycles(n);
-    rsq.expire_all();
+    void'(rsq.expire_all());
   endtask
 
   task automatic case_cfg(bit write, logic [15:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
@@ -2896,6 +2963,35 @@ module rsq_tb;
       if (case_released.size() != n) begin
         n = case_released.size();
         since = cyc;
+      end
+    end
+  endtask
+
+  // The last wait of a case, before its reads and the check that gives the
+  // model every timer decision: as case_wait_quiet, or, once the bench has
+  // drained, until the model's releases have left, every credit is back and
+  // the guard of wait_settled has passed with no release and no port activity
+  task automatic case_settle(int idle);
+    int n;
+    longint since;
+    bit     expired;
+    longint guard;
+    n = case_released.size();
+    since = cyc;
+    expired = 0;
+    guard = idle;
+    while (cyc - since < idle || tm.voq_cells() > 0) begin
+      @(posedge clk);
+      if (case_released.size() != n) begin
+        n = case_released.size();
+        since = cyc;
+      end
+      if (bench_drained()) begin
+        if (!expired) begin
+          guard = settle_guard(rsq.expire_all());
+          expired = 1;
+        end
+        if (rsq.pending_releases() == 0 && credits_home() && cyc - since >= guard && cyc - last_activity >= guard) break;
       end
     end
   endtask
@@ -3066,7 +3162,7 @@ module rsq_tb;
     end else begin
       $display("NOTE %s: cell 8 appended in cycle %0d, the decision cycle of the skip", case_name, at9 - 6);
     end
-    case_wait_quiet(CASE_TIMEOUT * 8);
+    case_settle(CASE_TIMEOUT * 8);
     wanted.delete();
     wanted.push_back(c9);
     case_expect_cells(x, mark, wanted, "cell 8 appended in the decision cycle of its skip");
@@ -3130,7 +3226,7 @@ module rsq_tb;
     end else begin
       $display("NOTE %s: cell 1029 appended in cycle %0d, the decision cycle of the jump", case_name, at - 4);
     end
-    case_wait_quiet(CASE_TIMEOUT * 12);
+    case_settle(CASE_TIMEOUT * 12);
     case_expect_cells(x, mark, wanted, "cell 1029 appended in the decision cycle of a far jump");
     case_read_counters(late[1], lost[1]);
     if (late[1] != late[0]) case_fail($sformatf("LATE counted %0d, expected none", late[1] - late[0]));
@@ -3389,7 +3485,7 @@ module rsq_tb;
     case_timers(CASE_TIMEOUT * 4);
     egress_hold_low = 0;
     for (int s = 2; s <= 8; s++) fresh.push_back(case_send_cell(x, s, 0));
-    case_wait_quiet(300);
+    case_settle(300);
     case_context_released(x, mark, cells);
     if (cells.size() > 0 && cells[0] === old_cell) fresh.push_front(old_cell);
     case_expect_cells(x, mark, fresh, "new run after an old cell");
@@ -3411,7 +3507,7 @@ module rsq_tb;
       wanted[i].push_back(case_send_cell(keys[i], 4, CASE_TIMEOUT - 8 + i * 3));
       for (int s = 5; s <= 8; s++) wanted[i].push_back(case_send_cell(keys[i], s, CASE_TIMEOUT + 40));
     end
-    case_wait_quiet(300);
+    case_settle(300);
     foreach (keys[i]) begin
       if (!case_failed) case_expect_cells(keys[i], marks[i], wanted[i], $sformatf("mark 4 sent %0d cycles after mark 1", CASE_TIMEOUT - 8 + i * 3));
     end
@@ -3431,7 +3527,7 @@ module rsq_tb;
     fresh.push_back(case_send_cell(x, 1, 0));
     case_timers(CASE_TIMEOUT * 4);
     for (int s = 2; s <= 8; s++) fresh.push_back(case_send_cell(x, s, 0));
-    case_wait_quiet(300);
+    case_settle(300);
     case_expect_cells(x, mark, fresh, "new run after a reset with an old cell linked");
   endtask
 
@@ -3454,7 +3550,7 @@ module rsq_tb;
     cycles(20);
     void'(case_cell(x, 4));
     for (int s = 5; s <= 8; s++) fresh.push_back(case_send_cell(x, s, 0));
-    case_wait_quiet(300);
+    case_settle(300);
     case_expect_cells(x, mark, fresh, "new run with an old cell on the unseen plane");
   endtask
 
@@ -3474,7 +3570,7 @@ module rsq_tb;
     for (int s = 1; s <= 8; s++) fresh.push_back(case_send_cell(x, s, 0));
     cycles(CASE_TIMEOUT * 6);
     egress_hold_low = 0;
-    case_wait_quiet(300);
+    case_settle(300);
     case_expect_cells(x, mark, fresh, "new context with its plane 1 cell held by credits");
   endtask
 
@@ -3487,7 +3583,7 @@ module rsq_tb;
     case_synchronise(x, 1, 8);
     if (case_failed) return;
     void'(case_send_cell(x, 6, 0));
-    case_wait_quiet(400);
+    case_settle(400);
     case_cfg(0, 16'h8022, 0, value);
     if (value != 32) case_fail($sformatf("late cell 6 still holds a slot: FREE_SLOTS2 of slice 0 reads %0d, expected 32", value));
     case_cfg(0, 16'h8013, 0, value);
@@ -3513,7 +3609,7 @@ module rsq_tb;
     fresh.push_back(case_send_cell(x, 9, 30));
     fresh.push_back(case_send_cell(x, 10, 30));
     for (int s = 11; s <= 14; s++) fresh.push_back(case_send_cell(x, s, 40));
-    case_wait_quiet(300);
+    case_settle(300);
     case_expect_cells(x, mark, fresh, "new run with its marks reordered across planes");
   endtask
 
@@ -3551,7 +3647,7 @@ module rsq_tb;
     end
     cycles(8 * seqs.size() + 60);
     egress_hold_low = 0;
-    case_wait_quiet(300);
+    case_settle(300);
     case_expect_cells(x, mark, wanted, "old run drained before the fire");
   endtask
 
@@ -3579,7 +3675,7 @@ module rsq_tb;
     case_send(old_cell, 32);
     wanted.push_back(old_cell);
     for (int s = 3; s <= 7; s++) fresh.push_back(case_send_cell(x, s, 40));
-    case_wait_quiet(300);
+    case_settle(300);
     foreach (fresh[i]) wanted.push_back(fresh[i]);
     case_expect_cells(x, mark, wanted, "new run two epochs ahead");
   endtask
@@ -3599,7 +3695,7 @@ module rsq_tb;
     for (int s = 0; s <= 2; s++) void'(case_send_cell(x, s, 4 * s));
     case_new_run(x);
     for (int s = 0; s <= 23; s++) fresh.push_back(case_send_cell(x, s, 16 + 2 * s));
-    case_wait_quiet(300);
+    case_settle(300);
     case_expect_cells(x, mark, fresh, "third run replaces the second");
   endtask
 
@@ -3627,7 +3723,7 @@ module rsq_tb;
     case_timers(CASE_TIMEOUT * 4);
     foreach (held[i]) case_send(held[i], 8 * i);
     wanted.push_back(case_send_cell(x, 11, 16));
-    case_wait_quiet(300);
+    case_settle(300);
     case_expect_cells(x, mark, wanted, "older run's late cells after the newer run");
   endtask
 
@@ -3652,7 +3748,7 @@ module rsq_tb;
       case_send(c, 8 * i);
       if (back[i] == 0) wanted[seqs[i]] = c;
     end
-    case_wait_quiet(300);
+    case_settle(300);
     case_expect_cells(x, mark, wanted, "newer run after a reset with older cells behind it");
   endtask
 
@@ -3673,7 +3769,7 @@ module rsq_tb;
     case_send(held, 0);
     cycles(40);
     for (int s = 1109; s <= 1112; s++) fresh.push_back(case_send_cell(x, s, 0));
-    case_wait_quiet(300);
+    case_settle(300);
     case_expect_cells(x, mark, fresh, "cell 8 after E moved 1,100 past it");
   endtask
 
@@ -3694,7 +3790,7 @@ module rsq_tb;
       wanted[i].push_back(case_send_cell(keys[i], 18, 3 * i));
       wanted[i].push_back(case_send_cell(keys[i], 22, 3 * i + 8));
     end
-    case_wait_quiet(CASE_TIMEOUT * 12);
+    case_settle(CASE_TIMEOUT * 12);
     foreach (keys[i]) begin
       if (!case_failed) case_expect_cells(keys[i], mark, wanted[i], $sformatf("gathering context %0d, fire in either phase", i));
     end
@@ -3715,7 +3811,7 @@ module rsq_tb;
     if (case_failed) return;
     mark = case_released.size();
     for (int s = 1207; s <= 1209; s++) wanted.push_back(case_send_cell(x, s, 0));
-    case_wait_quiet(CASE_TIMEOUT * 12);
+    case_settle(CASE_TIMEOUT * 12);
     case_expect_cells(x, mark, wanted, "cells W or more ahead of E on an idle flow");
     for (int p = 0; p < 4; p++) begin
       case_cfg(0, 16'(16'h8020 + p), 0, value);
@@ -3737,7 +3833,7 @@ module rsq_tb;
     mark = case_released.size();
     for (int s = 1207; s <= 1209; s++) void'(case_send_cell(x, s, 0));
     wanted.push_back(case_send_cell(x, 1210, 12));
-    case_wait_quiet(CASE_TIMEOUT * 12);
+    case_settle(CASE_TIMEOUT * 12);
     case_expect_cells(x, mark, wanted, "cells left behind a jump of E");
     for (int p = 0; p < 4; p++) begin
       case_cfg(0, 16'(16'h8020 + p), 0, value);
@@ -3792,7 +3888,7 @@ module rsq_tb;
     cycles(20);
     mark = case_released.size();
     for (int s = 0; s <= 11; s++) fresh.push_back(case_send_cell(x, s, 2 * s));
-    case_wait_quiet(CASE_TIMEOUT * 12);
+    case_settle(CASE_TIMEOUT * 12);
     case_expect_cells(x, mark, fresh, "run after a sender power-up and a context reset");
   endtask
 
@@ -3823,7 +3919,7 @@ module rsq_tb;
       case_send(c, 4 * i);
       if (back[i] == 0) wanted[seqs[i] - 103] = c;
     end
-    case_wait_quiet(CASE_TIMEOUT * 12);
+    case_settle(CASE_TIMEOUT * 12);
     case_expect_cells(x, mark, wanted, "newest of three runs from its lowest cell");
   endtask
 
@@ -3845,7 +3941,7 @@ module rsq_tb;
       if (s % 4 != 0) void'(case_send_cell(x, s, 200));
     end
     for (int s = 1033; s <= 1035; s++) wanted.push_back(case_send_cell(x, s, 400));
-    case_wait_quiet(CASE_TIMEOUT * 12);
+    case_settle(CASE_TIMEOUT * 12);
     case_expect_cells(x, mark, wanted, "jump past cells lagging on the other planes");
     for (int p = 0; p < 4; p++) begin
       case_cfg(0, 16'(16'h8020 + p), 0, value);
@@ -3871,7 +3967,7 @@ module rsq_tb;
     case_new_run(x);
     case_new_run(x);
     for (int s = 102; s <= 107; s++) wanted.push_back(case_send_cell(x, s, 0));
-    case_wait_quiet(CASE_TIMEOUT * 12);
+    case_settle(CASE_TIMEOUT * 12);
     case_expect_cells(x, mark, wanted, "run three epochs ahead after two runs lost on the planes");
   endtask
 
