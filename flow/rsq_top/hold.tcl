@@ -9,8 +9,11 @@
 # where hold fails. Run 025's incremental detailed route of five buffers
 # for a margin of 5 ps (worst hold +2.1 ps) stopped on DRT-1231, a merge
 # register's D pin without an access point that none of the buffers' nets
-# touches.
-set hold_buffer_margin 0
+# touches. With no margin, run 026 buffered the 11 endpoints under 0 ps,
+# routed them clean, and left one merge register 0.05 ps short at sign-off
+# (the stage's own figure after its buffers: -0.7 ps), since buffers change
+# their neighbours' loads; 2 ps covers that.
+set hold_buffer_margin 2
 # Buffer, the setup slack in ps that an endpoint keeps, and buffers at most
 # in front of one pin
 set hold_buffer_cell  BUFx2_ASAP7_75t_R
