@@ -167,27 +167,30 @@ estimates of the tree stage, and the final-layout figures of the release run
    Figure                                  Budget   Run 017           Run 020           Run 021           Final layout
    ======================================= ======== ================= ================= ================= ==============
    H centre                                170      143.2             143.9             as run 020        not measured
-   partition clock pins                    240      190.5 to 196.5    194.2 to 202.3    as run 020        287.7 to
-                                                                                                          300.7
-   partition insertion, min / mean / max   230      223.8 / 251.7 /   as run 017        196.3 / 223.0 /   mean 212.4
+   partition clock pins                    240      190.5 to 196.5    194.2 to 202.3    as run 020        246.5 to
+                                                                                                          253.3
+   partition insertion, min / mean / max   230      223.8 / 251.7 /   as run 017        196.3 / 223.0 /   mean 198.9
                                                     281.3                               243.8             (views)
-   spine registers, min / mean / max                mean 414.3        427.9 / 453.9 /   403.4 / 429.4 /   456.7 / n/a /
-                                                                      474.0             449.6             561.5
-   latest register of both levels          470      n/a               483.6             449.6             561.5 (limit
+   spine registers, min / mean / max                mean 414.3        427.9 / 453.9 /   403.4 / 429.4 /   429.5 / n/a /
+                                                                      474.0             449.6             494.4
+   latest register of both levels          470      n/a               483.6             449.6             494.4 (limit
                                                                                                           595)
-   skew across both levels                 60       n/a               65.6              59.0              104.8 (limit
+   skew across both levels                 60       n/a               65.6              59.0              74.0 (limit
                                                                                                           100)
    ======================================= ======== ================= ================= ================= ==============
 
-The final-layout column is run 025's: the partition clock pins from a
+The final-layout column is run 026's: the partition clock pins from a
 session of ``sta`` on the top's views (netlist, slow SPEF, the slice's slow
 Liberty, mode ``func``), the partition insertion from the slice's views,
 and the registers and skew from ``make check-clock-tree`` (midway between
-early and late arrival). The partition pins are reached 48 to 61 ps later
-than the tree stage's budget, and the partition's tree takes 11 to 18 ps
-less than its own, so the latest register stays within the limit of 595
-ps; the skew of 104.8 ps lies among the top's own registers (each
-partition copy spans 41.5 to 41.7 ps).
+early and late arrival). The partition pins are reached 6.5 to 13.3 ps
+later than the tree stage's budget, and the partition's tree takes 31 ps
+less than its own, so the latest register comes at 494.4 ps against the
+limit of 595 ps, and the skew across both levels is 74.0 ps against 100
+(55.0 ps at the fast corner); each partition copy spans 33.5 to 33.6 ps.
+Run 025, whose clock nets were all routed on M1 to M4 (Specification,
+section 5.1), read the partition pins at 287.7 to 300.7 ps, the latest
+register at 561.5 ps and the skew at 104.8 ps.
 
 The budget of the partition clock pins is the sum of the first two segments
 of Table 9 of the Specification, and the budget of the latest register is
@@ -204,12 +207,12 @@ share one layout.
 
    ========== ====== ================================= ==============
    Instance   Place  Tree stage, run 020 (ps)          Final layout,
-                                                       run 025 (ps)
+                                                       run 026 (ps)
    ========== ====== ================================= ==============
-   u_slice0   NW     202.3                             299.1
-   u_slice1   NE     194.2                             300.7
-   u_slice2   SW     200.2                             287.7
-   u_slice3   SE     195.2                             293.5
+   u_slice0   NW     202.3                             253.3
+   u_slice1   NE     194.2                             252.3
+   u_slice2   SW     200.2                             246.5
+   u_slice3   SE     195.2                             249.8
    ========== ====== ================================= ==============
 
 Run 021 changed only the slice's tree, and the top's tree stage of that run
@@ -226,10 +229,11 @@ Skew between any two registers of both levels is at most 100 ps
 share of it that Table 5 gives, and the rest is left for routing and on-chip
 variation. Paths between the spine and a partition share the tree only up to
 the die centre, so the derate of on-chip variation applies to the separate
-tree on each side. The last final layouts, of run 016, were built with the
-earlier tree and measured 791.0 ps of insertion and 168.1 ps of skew at the
-slow corner. No layout with the tree of Table 5 has yet been routed at the
-top.
+tree on each side. The final layouts of run 026, with the tree of Table 5
+and its upper nets on the clock layers, measure 74.0 ps of skew at the slow
+corner and 55.0 ps at the fast corner (``make check-clock-tree``), with
+the top's own registers 429.5 to 494.4 ps from the corner pin and each
+partition copy's 33.5 ps apart.
 
 4  Power
 ========
@@ -277,14 +281,14 @@ drop so far.
    ========== ====== ===================== ================================================== ===========================
    Level      Share  Measured drop         Analysis                                           Layout
    ========== ====== ===================== ================================================== ===========================
-   rsq_slice  1%     0.63%, worst rail     sign-off's ``ir`` check on the final layout        run 025, RTL of commit
+   rsq_slice  1%     0.63%, worst rail     sign-off's ``ir`` check on the final layout        run 026, RTL of commit
                                                                                               8b367a8
-   rsq_top    2%     1.40%, worst rail     sign-off's ``ir`` check on the final layout        run 025, RTL of commit
+   rsq_top    2%     1.40%, worst rail     sign-off's ``ir`` check on the final layout        run 026, RTL of commit
                                                                                               8b367a8
    ========== ====== ===================== ================================================== ===========================
 
 The two levels' worst rails add to 2.03%, within the limit of 3%, by
-sign-off on the layouts of run 025. The figures are estimates, because the SRAM power is the
+sign-off on the layouts of run 026. The figures are estimates, because the SRAM power is the
 assumed figure above.
 
 5  Scan
@@ -315,17 +319,20 @@ gives the chains.
    ========================== ====================== ========================================== ======================= ==========================
    Chain                      Input                  Path                                       Output                  Length (flops)
    ========================== ====================== ========================================== ======================= ==========================
-   top 4k + j (k, j = 0 to 3) ``scan_in[4k + j]``    chain j of slice k, then the retiming flop ``scan_out[4k + j]``    2,803 in the slice (run
-                                                                                                                        020), plus 1
-   top 16 to 19               ``scan_in[16]`` to     the top's own flops, then the retiming     ``scan_out[16]`` to     1,954 or 1,955 with the
-                              ``scan_in[19]``        flop                                       ``scan_out[19]``        retiming flop (run 020)
-   slice j (j = 0 to 3)       slice ``scan_in[j]``   the slice's flops                          slice ``scan_out[j]``   2,803, as above
+   top 4k + j (k, j = 0 to 3) ``scan_in[4k + j]``    chain j of slice k, then the retiming flop ``scan_out[4k + j]``    2,945 or 2,946 with the
+                                                                                                                        retiming flop (run 026)
+   top 16 to 19               ``scan_in[16]`` to     the top's own flops, then the retiming     ``scan_out[16]`` to     1,955 or 1,956 with the
+                              ``scan_in[19]``        flop                                       ``scan_out[19]``        retiming flop (run 026)
+   slice j (j = 0 to 3)       slice ``scan_in[j]``   the slice's flops                          slice ``scan_out[j]``   2,944 (j = 0, 2) or
+                                                                                                                        2,945 (j = 1, 3) (run 026)
    ========================== ====================== ========================================== ======================= ==========================
 
 The scan flush simulation (``make scan-flush``) traced and flushed every
-chain of both final netlists of run 016, which predate the retiming flops and
-held 1,889 flops in each of the top's own chains. The flush of the netlists
-with the retiming flops is not yet measured.
+chain of both final netlists of run 026: the slice's 11,778 scan flops in
+four chains, and the top's 20 chains, each through its retiming flop. On
+run 025's netlists the top's four own chains bypassed their retiming flops,
+which the tree stage had left on no chain; the top's tree stage now ends
+those chains at them (run 026).
 
 5.2  Scan enable
 ----------------
@@ -465,24 +472,24 @@ ports, and they hold in both modes except where the table says otherwise.
 The flat check (``make check-flat-timing``) times both levels together,
 with the four copies of the one slice layout in their places, and reads the
 worst slack through each copy's pins of each port group, outside the slice.
-Table 11a gives the figures of run 025 at the slow corner in mode
+Table 11a gives the figures of run 026 at the slow corner in mode
 ``func``, where the margins are smallest; the fast corner and mode
 ``shift`` pass as well.
 
-.. table:: Table 11a. Worst setup and hold slack through the slice port groups by copy, run 025, func, slow corner (ps)
+.. table:: Table 11a. Worst setup and hold slack through the slice port groups by copy, run 026, func, slow corner (ps)
 
    ==================== ====== ================ ================ ================ ================
    Group                Budget u_slice0 (R0)    u_slice1 (MY)    u_slice2 (R0)    u_slice3 (MY)
                                 setup / hold     setup / hold     setup / hold     setup / hold
    ==================== ====== ================ ================ ================ ================
-   ``rx``               750    402.1 / 124.1    493.2 / 119.8    307.6 / 180.4    315.4 / 182.8
-   out/slot/cfg/rst_n   700    305.5 / 177.0    438.3 / 142.2    541.0 / 80.1     558.7 / 95.9
-   scan                 700    85.5 / 172.4     2.0 / 279.3      198.3 / 53.7     153.9 / 112.3
+   ``rx``               750    415.5 / 118.0    499.2 / 113.0    289.9 / 143.0    339.5 / 170.3
+   out/slot/cfg/rst_n   700    320.9 / 181.3    463.2 / 140.6    563.6 / 75.9     585.6 / 90.2
+   scan                 700    102.3 / 190.2    38.8 / 270.8     234.9 / 66.4     162.8 / 89.4
    ==================== ====== ================ ================ ================ ================
 
 Every group meets its budget in every place. The same run's worst path
-inside each copy, the decision paths of the release unit, reads -85.1,
--85.4, -84.6 and -85.3 ps in the four copies, 0.8 ps apart, so the one
+inside each copy, the release loop of the release unit, reads -110.3,
+-110.2, -110.0 and -110.4 ps in the four copies, 0.4 ps apart, so the one
 layout times alike in all four places; it is the open setup miss of
 section 10.
 
@@ -504,7 +511,7 @@ the figures.
 
    ================================== ====== ====== ================ ================
    Path                               Slice  Limit  RTL probe        Final netlist
-                                                    (runs 006, 016)  probe (run 025)
+                                                    (runs 006, 016)  probe (run 026)
    ================================== ====== ====== ================ ================
    plane receive port to bank write   0      6      4 to 6           4 to 6
    plane receive port to bank write   1      6      4 to 6           4 to 6
@@ -585,20 +592,20 @@ again.
 
 The following is open, or has not been checked, on the design as delivered:
 
-- sign-off of the design as delivered: on the layouts of run 025 the
-  slice misses setup by 85.8 ps at the slow corner on the decision paths
-  into the release unit's context clock gates (Specification, section 10),
-  so neither level is signed off; every other check of the slice passes,
-  and the top's own checks pass;
-- skew across both levels on the final layouts: 104.8 ps at the slow
-  corner against 100 ps (run 025), and the H centre's arrival, which is
-  not measured on a final layout;
-- flat timing at the slow corner in mode ``func``: -85.4 ps inside each
-  partition copy on the same decision paths; every port group meets its
-  budget in every copy (run 025);
+- sign-off of the design as delivered: on the layouts of run 026 the
+  slice misses setup by 111.5 ps at the slow corner in its release loop
+  (Specification, section 10), so neither level is signed off; every other
+  check of the slice passes; the top misses hold at the fast corner by
+  0.05 ps on one merge register, and its macros check finds the slice's
+  final abstract 0.144 um larger at its south edge than the one that the
+  top was laid out with;
+- the H centre's arrival, which is not measured on a final layout;
+- flat timing at the slow corner in mode ``func``: -110.4 ps inside each
+  partition copy on the same loop paths; every port group meets its
+  budget in every copy (run 026);
 - latency with ``egress_ready`` low, when a cell waits in the merge's buffer;
-- the scan flush of the netlists with the retiming flops, the capture
-  cycles, and the switching of ``scan_en`` between shift and capture;
+- the capture cycles, and the switching of ``scan_en`` between shift and
+  capture;
 - the open point of the resynchronisation rules (Haguenau-RSQ
   Specification, section 10): a duplicate linked behind its still queued
   cell holds its slot and receive credit while its flow is idle, and the

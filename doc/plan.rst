@@ -1745,6 +1745,10 @@ context state through eligibility and the pick into ``decide_select``,
 misses by 3.7 ps itself, so any arrival moved between the two cycles takes
 from one what it gives to the other.
 
+On run 026, with the clock tree's upper nets on the clock layers, the
+slice reads -111.5 ps on 4,066 endpoints from the same three start points,
+and the copies in the flat run -110.0 to -110.4 ps.
+
 The loop therefore needs a cycle more between the read of a context's
 state and its write-back, for the decision and for the append, with the
 pending write-back forwarded to the pick's eligibility and to an append or
@@ -1755,17 +1759,13 @@ reference model and the message model have to be stated and reviewed again
 before its RTL. It is open for the next RTL round.
 
 The sign-off's mutant scores on the RTL of Table 16 are 90% and 90% at the
-top and 100% and 95% in the slice with its directed bench (run 023). The
-static drop of the top's grid of section 6 reads 1.30% on VDD and 1.40% on
-VSS by the sign-off, on the top's layout of run 023, as the flow's own
-analysis read in run 018. The following items are not yet run, or not yet
-measured on the layouts of the current flow:
-
-- the layouts of both levels with the RTL of Table 16, since the runs named
-  in this specification were made with the RTL before it;
-- the slice's mutant scores by the top bench alone on the RTL of Table 16
-  as restructured (90% and 85% before the restructuring);
-- the insertion and skew of Table 9 on the final layouts (measured at the
-  tree stage, runs 017 to 021), and flat timing across both levels and hold
-  between the spine and the partitions at the fast corner (last measured on
-  the layouts of run 016, with the previous tree).
+top and 100% and 95% in the slice with its directed bench, and the top
+bench alone catches 93.3% and 90% of the slice's (run 026). The static
+drop of the top's grid of section 6 reads 1.40% on its worst rail by the
+sign-off on the top's layout of run 026. The layouts of both levels with
+the RTL of Table 16 (runs 025 and 026) meet the insertion and skew of
+Table 9 on the final layouts (494.4 ps and 74.0 ps at the slow corner,
+run 026), and flat timing across both levels meets every port budget in
+every partition copy at both corners; their misses are the slice's loop
+above, a hold miss of 0.05 ps at the top and the abstract check of the
+top's macros, which the Integration Notes, section 10, list.

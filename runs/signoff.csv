@@ -1,31 +1,31 @@
 name,figure,value
-rsq_slice,bench_cycles,4865
+rsq_slice,bench_cycles,4831
 rsq_slice,bench_egress_cells_per_kcycle,500
 rsq_slice,bench_ingress_cells_per_kcycle,500
-rsq_slice,cell_area_um2,9616.09
+rsq_slice,cell_area_um2,9592.59
 rsq_slice,core_area_um2,25900.4
 rsq_slice,die_area_um2,26384
 rsq_slice,excepted_endpoints,0
 rsq_slice,exceptions,2
-rsq_slice,hold_slack_ns,0.007516
+rsq_slice,hold_slack_ns,0.00826
 rsq_slice,period_ns,1.25
-rsq_slice,power_mw,36.8059
-rsq_slice,setup_slack_ns,-0.085784
+rsq_slice,power_mw,36.6213
+rsq_slice,setup_slack_ns,-0.111489
 rsq_slice,synth_cells,52364
 rsq_slice,timed_endpoints,52774
-rsq_slice,wire_length_um,650127
-rsq_top,bench_cycles,4865
+rsq_slice,wire_length_um,648977
+rsq_top,bench_cycles,4831
 rsq_top,bench_egress_cells_per_kcycle,500
 rsq_top,bench_ingress_cells_per_kcycle,500
-rsq_top,cell_area_um2,5994.65
+rsq_top,cell_area_um2,5699.99
 rsq_top,core_area_um2,151127
 rsq_top,die_area_um2,152040
 rsq_top,excepted_endpoints,0
 rsq_top,exceptions,2
-rsq_top,hold_slack_ns,0.002256
+rsq_top,hold_slack_ns,-4.9e-05
 rsq_top,period_ns,1.25
-rsq_top,power_mw,72.2474
-rsq_top,setup_slack_ns,0.030928
+rsq_top,power_mw,217.527
+rsq_top,setup_slack_ns,0.053697
 rsq_top,synth_cells,29545
 rsq_top,timed_endpoints,39222
-rsq_top,wire_length_um,776557
+rsq_top,wire_length_um,772158
