@@ -30,6 +30,7 @@ proc write_level_views {level database spef corner folder} {
 
   # The abstract, the netlist and the insertion delay once, at the slow corner
   write_abstract_lef -bloat_occupied_layers $folder/$level.lef
+  obstruct_outline $folder/$level.lef
   if {[info exists ::clock_tree_built]} {
     set insertion [mean_register_insertion_ps $corner]
     set channel [open $folder/${level}_insertion_ps.txt w]
@@ -39,6 +40,54 @@ proc write_level_views {level database spef corner folder} {
   if {$spef ne ""} {
     write_verilog $folder/$level.v
   }
+}
+
+# The writer obstructs each occupied layer over the extent of its shapes,
+# which follows the routing: a wire in the die margin moved the final
+# abstract's edge 0.144 um from the tree-stage one. Each layer's obstruction
+# becomes the outline, so that every abstract of the level agrees.
+proc obstruct_outline {path} {
+  set die [[ord::get_db_block] getDieArea]
+  set rect [format "     RECT  %s %s %s %s ;" \
+    [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  set channel [open $path r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set result {}
+  set inside 0
+  set layers 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    set keyword [lindex $words 0]
+    if {!$inside} {
+      lappend result $line
+      if {$keyword eq "OBS"} {
+        set inside 1
+      }
+      continue
+    }
+    switch -- $keyword {
+      LAYER {
+        lappend result $line $rect
+        incr layers
+      }
+      RECT {}
+      END {
+        lappend result $line
+        set inside 0
+      }
+      default {
+        error "obstruct_outline: unexpected obstruction line '$line' in $path"
+      }
+    }
+  }
+  if {!$layers} {
+    error "obstruct_outline: no obstruction layer in $path"
+  }
+  set channel [open $path w]
+  puts -nonewline $channel [join $result "\n"]
+  close $channel
 }
 
 # A mode's constraints, port budgets and drivers as numbers, for hand-off
