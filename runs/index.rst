@@ -37,6 +37,7 @@ parasitics and ideal clocks until a clock tree exists.
    024   both       detailed route  -20.69    n/a       +10.02     0        8,264 25,900 (core)  top routed in 44 min (was 2 h 12); slice route stopped, not converging (comparison logic window); slice tree lost two clock gates
    025   both       sign-off        -85.8     -58,471   +7.5       0        0     25,900 (core)  global route with the kit's derating: slice routes clean in 8 passes; top's own checks pass; slice setup on context gate enables
    026   both       sign-off        -111.5    -144,100  +8.3       0        0     25,900 (core)  clock nets on the clock layers: skew 74.0 ps, insertion 494.4 ps; top chains end at their retiming flops; slice miss is the release loop's
+   027   rsq_top    sign-off        +52.9     0         +0.89      0        0     151,127 (core) partition abstract from its outline: macros pass; top hold stage at 2 ps: hold +0.89 ps; clock slew 60.8 ps on 3 merge flops
    ===== ========== =============== ========= ========= ========== ======== ===== ============== ==========================================
 
 Area of run 001 is the synthesised cell and macro area. Runs 010, 011 and
@@ -52,4 +53,5 @@ gives the slice's global route; its detailed route and the top's figures
 are in its record. Run 025 gives the slice's sign-off (setup at SS, hold at
 FF) with the TNS of its hold stage; the top's are in its record. Run 026
 gives the slice's sign-off (setup at SS with its TNS, hold at FF); the
-top's are in its record.
+top's are in its record. Run 027 gives the top's sign-off (setup at SS,
+hold at FF) on the slice's layout of run 026.
