@@ -14,6 +14,7 @@
     "rtl/rsq_slice_queues.sv",
     "rtl/rsq_slice_receive.sv",
     "rtl/rsq_slice_release.sv",
+    "rtl/rsq_slice_term.sv",
     "rtl/rsq_sprayer.sv",
     "rtl/rsq_store_ram.sv",
     "rtl/rsq_top.sv",

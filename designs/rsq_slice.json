@@ -8,6 +8,7 @@
     "rtl/rsq_slice_queues.sv",
     "rtl/rsq_slice_receive.sv",
     "rtl/rsq_slice_release.sv",
+    "rtl/rsq_slice_term.sv",
     "rtl/rsq_bank.sv",
     "rtl/rsq_clock_gate.sv"
   ],

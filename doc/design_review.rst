@@ -359,3 +359,60 @@ the Haguenau-RSQ Interface, sections 7, 8.2 and 9.
       pop of the same bank, which the text did              free list takes up to three returns in
       not resolve.                                          one cycle (3.2, Interface 9).
    == ============================================ ======== ========================================== ==================================
+
+A review of the pending record of section 3.5, which moves the decision's
+write-back from d+1 into d+2, read the requirements and sections 3.5 to
+3.8, 3.10 and 8.3 of the Specification and worked cases cycle by cycle
+against a write-back in d+1. It found no case in which the record has to
+behave differently, but one reader that the text did not name, two passages
+that the change made false, and gaps in the merges and priorities, given in
+Table 8 with the fixes now in sections 3.5 and 3.10. Each case that it
+worked without a difference (appends to the decided context in d+1 and
+d+2 on the popped queue, on another queue, after a far jump and with a
+deferred fire; a single context picked again in d+2; the timer scan in d+1
+and d+2; decisions in d+1 and d+3 on one context) is in the lockstep
+comparison of run 028 as well.
+
+.. table:: Table 8. Findings of the review of the pending record
+
+   == ============================================ ======== ========================================== ==================================
+   ID Failing case                                 Severity Fix                                        Covered by
+   == ============================================ ======== ========================================== ==================================
+   P1 The wait start taken again while no wait     serious  The timer terms are readers of the record  lockstep comparison of run 028
+      runs is a writer of d+2. Read from the                in d+2 (3.5).                              (timers_slice, the bench's runs)
+      stored state it sees the released head
+      still queued and takes the start one tick
+      late, so an expiry can come a scan round
+      (32 cycles) later.
+   P2 Section 3.10 said that decisions write       serious  A LOSS read in d+2 returns the record's    lockstep comparison of run 028
+      LOSS in even cycles and never meet an                 value, a write replaces it, and the        (config_slice)
+      access; the record writes it in d+2, an               record's value is no increment of that
+      access cycle.                                         cycle (3.10).
+   P3 Eligibility was said to come from the        minor    Eligibility comes from the state that the  ``make cases``, the sustained
+      stored state, and the text did not say                readers see; the in-flight mark clears at  workload (500 cells per kcycle)
+      when the in-flight mark clears; cleared               the end of d+1 (3.5).
+      with the record, one context would take
+      250 cells per kcycle against 500.
+   P4 "The head reads" of d+2 would include the    minor    The row 1 read takes the slot registered   lockstep comparison of run 028
+      row 1 read, which must take the released              in d+1 and is no reader of the record
+      cell's slot, not the record's head.                   (3.5).
+   P5 The cycle in which a CONTEXT_RESET takes     minor    The write is made in an odd cycle and the  ``context_reset``,
+      effect read as an odd one, which would be             reset takes effect in the next, even, one  ``reset_decision``
+      d+2, where the record is not among its                (3.10); a slice reset clears the record
+      losers.                                               and wins over its write (3.5).
+   P6 The granularity of "a writer of d+2 wins"    minor    Per queue, the wait start and the expired  lockstep comparison of run 028
+      was not given: a wait restart that wrote              flag together, the synchronisation flags
+      the start alone would leave the record's              as a pair (3.5).
+      expired flag and fire at once.
+   P7 The decision's other effects (free list,     minor    They keep their cycles and are not part    lockstep comparison of run 028
+      credit, bank non-full time, counters,                 of the record (3.5).
+      egress slot) were not placed.
+   P8 The record must hold the start time of d+1   minor    The record holds values, not requests      lockstep comparison of run 028
+      and a new head's epoch read in d+1, not               (3.5).
+      requests carried out in d+2.
+   P9 A pop and an append on a one-cell queue,     minor    Built as before: the appended cell becomes ``skip_append``, ``jump_append``,
+      parking against an expiry, and a context              the head, and the RTL's priorities of a    the lockstep comparison
+      reset against the scan in the decision                write-back in d+1 stand in the record.
+      cycle are merges that the text leaves to
+      the RTL.
+   == ============================================ ======== ========================================== ==================================

@@ -291,14 +291,60 @@ The loop is given in Table 6, counted from the pick in cycle d.
    d      32-context round-robin pick among eligible contexts of the phase, only
           with a registered ``slot_grant``. The winner is marked in flight, which
           clears its eligibility in the same cycle.
-   d+1    Context state read, decision, write-back of E, queue and timers.
-          Speculative read of row 0 of the head slot of queue (c, E mod 4).
-   d+2    Row 0 into the slice output register, read of row 1.
+   d+1    Context state read and decision. The new values of E, the queues
+          and the timers go into the pending record. Speculative read of
+          row 0 of the head slot of queue (c, E mod 4).
+   d+2    Pending record written into the context. Row 0 into the slice
+          output register, read of row 1.
    d+3    Beat 0 at the slice port and into the merge input register. Beat 1
           into the slice output register.
    d+4    Beat 0 into the egress output register.
    d+5    Beat 0 at the egress port, beat 1 in d+6.
    ====== ==========================================================================
+
+The decision's write-back is registered. In d+1 the decision forms, for the
+chosen context only, the value of each field that it writes: E, M - E or X
+and its window flag, LOSS[c], the wait start and the expired flag, the
+parked flag, the synchronised and resynchronising flags, the epoch C, and per
+queue the non-empty flag, the check mark, the head and its epoch. The values
+are those that a write-back in d+1 would give, merged with an append, a
+timer scan, a context reset or a slice reset of the same cycle by the rules
+of this section and section 3.8, and they are held in a pending record at
+the end of d+1. The record holds the values themselves: the wait start is
+the tick time of d+1, and a new head's epoch is read in d+1, while the head's
+sequence number is reloaded in d+2 as before. The record also holds S and N
+of the context as they stand after d+1, for the eligibility below.
+
+In d+2, the next pick cycle, which never holds a decision, the record is
+written into the context, field by field. Each queue's fields are one field
+of their own, a wait restart writes the wait start and the expired flag
+together, and the two synchronisation flags are written as a pair. The
+writers of d+2 win over the record, since they act after the decision:
+
+- an append to the context, for the fields that Table 7a gives it;
+- the timer terms of section 3.8: the wait start taken again while no wait
+  runs, the restart and the expired flag cleared when a wait stops, and the
+  scan's expiry;
+- a configuration write of LOSS[c];
+- a slice reset, which also clears the record. A context reset takes effect
+  only in a decision cycle (section 3.10), never in d+2.
+
+Every reader of the context in d+2 takes the record's fields in place of the
+stored ones: the eligibility of the pick in d+2 and of the slot requests, the
+classification of an append, the timer terms and the scan, a configuration
+read of LOSS[c], and the reload of the head sequence number with the head of
+queue E mod 4. The eligibility of the decided context is formed from the
+record by the same terms as every other context's and takes the place of the
+context's own through its in-flight gate, so the pick's path keeps its
+length. The row 1 read of d+2 is no such reader: it takes the slot of the
+released cell, registered in d+1. The decision's other effects keep their
+cycles: the slot's return to the free list and its receive credit, the
+bank's non-full time, the events and counters, and the egress slot.
+
+The state that every reader sees in each cycle is therefore the one that a
+write-back in d+1 would give: the record changes no rule of sections 3.5 to
+3.8 and no port's behaviour, and it takes the write-back into the 32 contexts
+out of the decision cycle (section 8.3).
 
 The latency from the pick to beat 0 at the egress port is 5 cycles, against a
 bound of 6. A context can be picked again in d+2, which is the next pick and serves the
@@ -334,8 +380,11 @@ expiry of a wait clears the parked flag.
 A fire deferred by an append in the decision cycle (Table 7b) does not park
 the context, so it fires at its next pick. Only a cell that is linked
 defers the fire, and a cell dropped at the append does not.
-Eligibility is recomputed every cycle from the stored state and the in-flight
-mark, so a cell appended in the decision cycle is seen in the next cycle.
+Eligibility is recomputed every cycle from the state that the cycle's
+readers see (the stored state, with the pending record in place of the
+decided context's fields in d+2) and the in-flight mark, which clears at the
+end of d+1, so a cell appended in the decision cycle is seen in the next
+cycle.
 An unsynchronised context is never parked, since its only action is the drop
 of a stale head. A cell dropped at the append leaves the parked flag as it
 is, because it changes no state that a decision reads.
@@ -723,13 +772,17 @@ formats and the register map are given in the Haguenau-RSQ Interface,
 sections 6 and 7.
 
 A write reply returns the register value after the write, including the
-increments of that cycle. Decisions write the LOSS counters in even frame
-cycles, and a LOSS access is made in an odd one, so a decision and a
-configuration write never meet on one counter. An access that arrives in an
-even cycle waits one cycle, and its reply keeps the fixed latency. A write to
-CONTEXT_RESET that arrives in an even frame cycle is held one cycle as well,
-so the reset always takes effect in an even frame cycle, which is a decision
-cycle (section 3.5).
+increments of that cycle. A decision forms its LOSS value in an even frame
+cycle and the pending record writes it in the next, odd, cycle (section
+3.5), and a LOSS access is made in an odd cycle. A read in the cycle after a
+decision of the same context returns the record's value, and a write in that
+cycle replaces it, as a write after the decision would; the record's value is
+not an increment of that cycle. An access that arrives in an even cycle
+waits one cycle, and its reply keeps the fixed latency. A write to
+CONTEXT_RESET is made in an odd frame cycle like a LOSS access, after the
+same wait if it arrives in an even one, and the reset takes effect in the
+cycle after the write, an even frame cycle, which is a decision cycle
+(section 3.5).
 
 4  Floorplan
 ============
@@ -1139,6 +1192,9 @@ The 32-context pick is the longest logic path. It forms eligibility AND NOT
 in-flight, runs a two-level round robin in 4 groups of 8, decodes the winner
 and clears its eligibility, all in one cycle. Nothing else in the loop may be
 added to this cycle, and the state read waits for the registered winner.
+The decision cycle reads the winner's state over 32 contexts, compares the
+sequence numbers and forms the action, and ends at the pending record of
+section 3.5; the record's write into the 32 contexts takes the next cycle.
 
 8.4  Slice port budgets
 -----------------------
@@ -1749,14 +1805,37 @@ On run 026, with the clock tree's upper nets on the clock layers, the
 slice reads -111.5 ps on 4,066 endpoints from the same three start points,
 and the copies in the flat run -110.0 to -110.4 ps.
 
-The loop therefore needs a cycle more between the read of a context's
-state and its write-back, for the decision and for the append, with the
-pending write-back forwarded to the pick's eligibility and to an append or
-decision of the same context in the next cycle, so that a context can be
-picked again in d+2 (Table 6) and keep one cell every two cycles. This is a
-change of the release loop: the same-cycle meetings of section 3.6, the
-reference model and the message model have to be stated and reviewed again
-before its RTL. It is open for the next RTL round.
+The loop therefore needed a cycle more between the read of a context's
+state and its write-back. It now has one: the pending record of section
+3.5 takes the decision's write-back, merged with an append, a timer scan or
+a context reset of the decision cycle, and writes it in d+2, while every
+reader of the context in d+2 takes the record's values. The decided
+context's eligibility in d+2 comes from a copy of the pick terms on the
+record (``rsq_slice_term``, one module for the 32 contexts and the record),
+so a context is still picked again in d+2 and keeps one cell every two
+cycles. The append's writes into the 32 contexts no longer depend on the
+decision's results: the merges of an append with the decision of the same
+cycle go only into the record. No rule and no port changes. The record adds
+123 flip-flops to the release unit (5,791 against 5,668 in a generic
+synthesis of the unit alone) and about 8% of its generic cells: the
+decision reads 25 more bits of state for the record's eligibility terms,
+each context selects 15 of its fields between its registers and the record,
+and the wait start and LOSS[c] of each context select between the record
+and the shared write values, since a record and a writer of d+2 can meet in
+different contexts.
+
+The pipelined RTL was compared with the RTL before it, cycle for cycle at
+every output of the slice, over every run of both testbenches and every
+directed case, from random and from zero initial state (run 028: 2,139,938
+slice cycles, no difference), and ``make cases``, ``make fourstate`` and
+``make latency`` give the results of sections 9.2 and 9.3 unchanged. On
+the slice's placement (run 028, 4 threads) the worst setup slack at SS is
++8.0 ps, on the paths from ``decide_select`` into the record, against
+-148.4 ps for the RTL before it; the synthesised slice has 55,800 cells
+against 52,364, and the utilisation is 59.47% at global placement and
+59.80% placed, against 57.93% and 58.27%, above the band of 50 to 58% that
+the floorplan check holds, so the partition's utilisation stays open. The
+pipelined slice has not been routed yet.
 
 The sign-off's mutant scores on the RTL of Table 16 are 90% and 90% at the
 top and 100% and 95% in the slice with its directed bench, and the top

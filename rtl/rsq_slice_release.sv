@@ -123,6 +123,74 @@ module rsq_slice_release
   logic [SLOT_BITS-1:0] queue_tail [C][4];
 
   // ==========================================================================
+  // Pending write-back (d+2)
+  // ==========================================================================
+
+  // A decision's writes to its own context are held in this record for one
+  // cycle and applied at the end of d+2, so the decision cycle ends here and
+  // not at the registers of all 32 contexts. The record holds the state that
+  // the context would have had at the end of d+1, with every other writer of
+  // that cycle merged in, and the enables of its clock-gated registers (the
+  // wait start is held only where it was written). In d+2 every reader of
+  // the context takes the record in place of its registers: the pick and
+  // slot requests, the append, the scanner, the loss port, the head reads
+  // and the context's own write logic. A writer of d+2 works from the record
+  // and wins over it, since it would have written after the decision.
+  logic                 pending_valid;
+  logic [C-1:0]         reload_select;
+  logic [SEQ_BITS-1:0]  pending_expected;
+  logic                 pending_expected_write;
+  logic [SEQ_BITS-1:0]  pending_ahead;
+  logic                 pending_window;
+  logic                 pending_ahead_write;
+  logic [15:0]          pending_loss;
+  logic                 pending_loss_write;
+  logic [TIME_BITS-1:0] pending_start;
+  logic                 pending_start_write;
+  logic                 pending_synced;
+  logic                 pending_resync;
+  logic [1:0]           pending_run_epoch;
+  logic [1:0]           pending_new_epoch;
+  logic [3:0]           pending_seen;
+  logic                 pending_expired;
+  logic                 pending_parked;
+  logic [3:0]           pending_queue_valid;
+  logic [3:0]           pending_queue_check;
+  logic [1:0]           pending_queue_epoch [4];
+  logic [SLOT_BITS-1:0] pending_queue_head [4];
+  logic [3:0]           pending_head_write;
+
+  // Terms of the pending context, from the same logic as every context's.
+  // No decision falls in d+2, so its decision status is left open.
+  logic                 pending_current_valid;
+  logic [1:0]           pending_term;
+  logic                 pending_running;
+
+  rsq_slice_term u_pending_term (
+    .synced        (pending_synced),
+    .resync        (pending_resync),
+    .plane         (pending_expected[1:0]),
+    .queue_valid   (pending_queue_valid),
+    .queue_check   (pending_queue_check),
+    .queue_epoch   ({pending_queue_epoch[3], pending_queue_epoch[2], pending_queue_epoch[1], pending_queue_epoch[0]}),
+    .run_epoch     (pending_run_epoch),
+    .new_epoch     (pending_new_epoch),
+    .seen          (pending_seen),
+    .expired       (pending_expired),
+    .run_head      (),
+    .stale         (),
+    .marked        (),
+    .old_any       (),
+    .stale_any     (),
+    .fire_due      (),
+    .current_valid (pending_current_valid),
+    .work          (),
+    .term          (pending_term)
+  );
+
+  assign pending_running = pending_resync || (pending_synced && !pending_current_valid && pending_window);
+
+  // ==========================================================================
   // Head status and eligibility
   // ==========================================================================
 
@@ -140,52 +208,40 @@ module rsq_slice_release
   logic                 decide_valid;
 
   for (genvar c = 0; c < C; c++) begin : g_status
-    logic       following;
-    logic       gathering;
-    logic       resynchronising;
-    logic [1:0] plane;
-    logic [3:0] new_match;
-    logic [3:0] pending;
-    logic       ready_following;
-    logic       ready_drain;
-    logic       ready_fire;
+    logic [1:0] term_pair;
 
-    assign following = synced[c] && !resync[c];
-    assign gathering = resync[c] && !synced[c];
-    assign resynchronising = synced[c] && resync[c];
-    assign plane = expected[c][1:0];
+    rsq_slice_term u_term (
+      .synced        (synced[c]),
+      .resync        (resync[c]),
+      .plane         (expected[c][1:0]),
+      .queue_valid   (queue_valid[c]),
+      .queue_check   (queue_check[c]),
+      .queue_epoch   ({queue_epoch[c][3], queue_epoch[c][2], queue_epoch[c][1], queue_epoch[c][0]}),
+      .run_epoch     (run_epoch[c]),
+      .new_epoch     (new_epoch[c]),
+      .seen          (seen[c]),
+      .expired       (expired[c]),
+      .run_head      (run_head[c]),
+      .stale         (stale[c]),
+      .marked        (marked[c]),
+      .old_any       (old_any[c]),
+      .stale_any     (stale_any[c]),
+      .fire_due      (fire_due[c]),
+      .current_valid (current_valid[c]),
+      .work          (work[c]),
+      .term          (term_pair)
+    );
 
-    for (genvar p = 0; p < 4; p++) begin : g_match
-      assign run_head[c][p] = (queue_epoch[c][p] == run_epoch[c]);
-      assign new_match[p] = resynchronising && (queue_epoch[c][p] == new_epoch[c]);
-    end
+    assign term[0][c] = term_pair[0];
+    assign term[1][c] = term_pair[1];
 
-    // Stale heads: every head while unsynchronised, else a head of neither run
-    assign stale[c] = queue_valid[c] & ~(run_head[c] & {4{synced[c] || resync[c]}}) & ~new_match;
-    assign marked[c] = queue_valid[c] & queue_check[c];
-    assign old_any[c] = resynchronising && |(queue_valid[c] & run_head[c]);
-    assign stale_any[c] = |stale[c];
-    assign fire_due[c] = resync[c] && ((&seen[c]) || expired[c]);
-
-    assign current_valid[c] = queue_valid[c][plane];
-
-    // Terms of section 3.5
-    assign pending = stale[c] | marked[c];
-    assign ready_following = following && (current_valid[c] || expired[c]);
-    assign ready_drain = resynchronising && old_any[c] &&
-                         (current_valid[c] || (fire_due[c] && !stale_any[c]));
-    assign ready_fire = fire_due[c] &&
-                        (gathering || (resynchronising && !old_any[c] && !stale_any[c]));
-
-    assign term[0][c] = |(pending & PHASE0_PLANES) ||
-                        (!plane[0] && (ready_following || ready_drain)) || ready_fire;
-    assign term[1][c] = |(pending & PHASE1_PLANES) ||
-                        (plane[0] && (ready_following || ready_drain)) || ready_fire;
-    assign work[c] = (|pending) || ready_following || ready_drain || ready_fire;
-
-    // The winner register is also the in-flight mark
-    assign eligible[0][c] = term[0][c] && !parked[c] && !decide_select[c];
-    assign eligible[1][c] = term[1][c] && !parked[c] && !decide_select[c];
+    // The winner register is also the in-flight mark. The context of the
+    // last decision is seen through its pending record, whose term is formed
+    // once, so the pick adds one mux behind the terms and none ahead of them.
+    assign eligible[0][c] = reload_select[c] ? (pending_term[0] && !pending_parked) :
+                                               (term[0][c] && !parked[c] && !decide_select[c]);
+    assign eligible[1][c] = reload_select[c] ? (pending_term[1] && !pending_parked) :
+                                               (term[1][c] && !parked[c] && !decide_select[c]);
   end
 
   // ==========================================================================
@@ -196,8 +252,6 @@ module rsq_slice_release
   logic         pick_phase;
   logic [C-1:0] winner;
   logic         found;
-  logic [C-1:0] reload_select;
-  logic [C-1:0] head_select;
 
   assign pick_now = grant && frame[0];
   assign pick_phase = frame[1];
@@ -223,13 +277,12 @@ module rsq_slice_release
     end
   end
 
-  // Zero one cycle after decide_select, so it needs no reset
+  // Zero one cycle after decide_select, so they need no reset. The pending
+  // record belongs to the context of reload_select.
   always_ff @(posedge clk) begin
     reload_select <= decide_select;
+    pending_valid <= decide_valid;
   end
-
-  // A reload never meets a decision, so the decision's head read serves both
-  assign head_select = decide_select | reload_select;
 
   // ==========================================================================
   // Slot requests on rising eligibility, per pick phase
@@ -292,7 +345,16 @@ module rsq_slice_release
   logic                 d_old_any;
   logic                 d_stale_any;
   logic                 d_fire_due;
+  logic                 d_window;
+  logic                 d_parked;
+  logic                 d_work;
+  logic [1:0]           d_run_epoch;
+  logic [3:0]           d_seen;
+  logic [3:0]           d_queue_valid;
+  logic [3:0]           d_queue_check;
+  logic [1:0]           d_queue_epoch [4];
   logic [SLOT_BITS-1:0] d_head [4];
+  logic [SLOT_BITS-1:0] head_read [4];
   logic [HSEQ-1:0]      d_seq;
   logic [C-1:0]         loss_select;
   logic [15:0]          loss_read;
@@ -315,10 +377,18 @@ module rsq_slice_release
     d_old_any = 1'b0;
     d_stale_any = 1'b0;
     d_fire_due = 1'b0;
+    d_window = 1'b0;
+    d_parked = 1'b0;
+    d_work = 1'b0;
+    d_run_epoch = '0;
+    d_seen = '0;
+    d_queue_valid = '0;
+    d_queue_check = '0;
     d_seq = '0;
     loss_read = '0;
     for (int p = 0; p < 4; p++) begin
-      d_head[p] = '0;
+      d_queue_epoch[p] = '0;
+      head_read[p] = '0;
     end
     for (int c = 0; c < C; c++) begin
       d_expected = d_expected | ({SEQ_BITS{decide_select[c]}} & expected[c]);
@@ -335,15 +405,30 @@ module rsq_slice_release
       d_old_any = d_old_any | (decide_select[c] & old_any[c]);
       d_stale_any = d_stale_any | (decide_select[c] & stale_any[c]);
       d_fire_due = d_fire_due | (decide_select[c] & fire_due[c]);
+      d_window = d_window | (decide_select[c] & window[c]);
+      d_parked = d_parked | (decide_select[c] & parked[c]);
+      d_work = d_work | (decide_select[c] & work[c]);
+      d_run_epoch = d_run_epoch | ({2{decide_select[c]}} & run_epoch[c]);
+      d_seen = d_seen | ({4{decide_select[c]}} & seen[c]);
+      d_queue_valid = d_queue_valid | ({4{decide_select[c]}} & queue_valid[c]);
+      d_queue_check = d_queue_check | ({4{decide_select[c]}} & queue_check[c]);
       d_seq = d_seq | ({HSEQ{decide_select[c]}} & current_seq[c]);
       loss_read = loss_read | ({16{loss_select[c]}} & loss[c]);
       for (int p = 0; p < 4; p++) begin
-        d_head[p] = d_head[p] | ({SLOT_BITS{head_select[c]}} & queue_head[c][p]);
+        d_queue_epoch[p] = d_queue_epoch[p] | ({2{decide_select[c]}} & queue_epoch[c][p]);
+        head_read[p] = head_read[p] | ({SLOT_BITS{decide_select[c]}} & queue_head[c][p]);
       end
     end
   end
 
-  assign loss_rdata = loss_read;
+  // A reload never meets a decision, so one head read serves both: the
+  // decided context's registers at d+1, its pending heads at d+2
+  for (genvar p = 0; p < 4; p++) begin : g_head_read
+    assign d_head[p] = pending_valid ? pending_queue_head[p] : head_read[p];
+  end
+
+  // Loss counter of the pending context
+  assign loss_rdata = |(loss_select & reload_select) ? pending_loss : loss_read;
 
   // ==========================================================================
   // Decision order (d+1)
@@ -547,12 +632,7 @@ module rsq_slice_release
   // d+3 at the earliest.
   logic [1:0] r_plane;
 
-  always_comb begin
-    r_plane = '0;
-    for (int c = 0; c < C; c++) begin
-      r_plane = r_plane | ({2{reload_select[c]}} & expected[c][1:0]);
-    end
-  end
+  assign r_plane = {2{pending_valid}} & pending_expected[1:0];
 
   assign reload_bank = decide_valid ? d_check_plane : r_plane;
   assign reload_slot = d_head;
@@ -574,8 +654,10 @@ module rsq_slice_release
   logic                 a_queued;
   logic                 a_valid;
   logic [SLOT_BITS-1:0] a_tail;
+  logic                 append_pending;
 
   assign append_select = append_valid ? (C'(1) << append_context) : '0;
+  assign append_pending = |(append_select & reload_select);
 
   always_comb begin
     a_expected = '0;
@@ -607,6 +689,17 @@ module rsq_slice_release
         a_valid = a_valid | (queue_select & queue_valid[c][p]);
         a_tail = a_tail | ({SLOT_BITS{queue_select}} & queue_tail[c][p]);
       end
+    end
+
+    // Pending context, after the context select
+    if (append_pending) begin
+      a_expected = pending_expected;
+      a_ahead = pending_ahead;
+      a_synced = pending_synced;
+      a_resync = pending_resync;
+      a_run_epoch = pending_run_epoch;
+      a_queued = |pending_queue_valid;
+      a_valid = |(pending_queue_valid & append_plane_bit);
     end
   end
 
@@ -665,8 +758,13 @@ module rsq_slice_release
   assign a_enter = a_first || a_restart_run;
 
   // ==========================================================================
-  // Append write-back, applied after a decision's in the same cycle
+  // Append write-back
   // ==========================================================================
+
+  // An append to the decided context in the decision cycle is applied after
+  // the decision. Its merged values (a_*_merged) serve only the pending
+  // record, which supersedes that context's registers, so the writes to the
+  // contexts take the plain values and see no decision result.
 
   logic                a_collide;
   logic                a_moved;
@@ -681,11 +779,14 @@ module rsq_slice_release
   logic                a_raise_moved;
   logic                a_raise_after;
   logic                a_raise;
+  logic                a_raise_merged;
   logic                a_lower_lowest;
   logic                a_raise_highest;
   logic                a_ahead_write;
   logic [SEQ_BITS-1:0] a_ahead_value;
   logic                a_ahead_window;
+  logic                a_ahead_write_merged;
+  logic [SEQ_BITS-1:0] a_ahead_value_merged;
   logic [SEQ_BITS-1:0] a_lowest_new;
   logic                a_seen_write;
   logic [3:0]          a_seen_new;
@@ -693,6 +794,7 @@ module rsq_slice_release
   logic [3:0]          a_old_seen_new;
   logic                a_empty;
   logic                a_restart;
+  logic                a_restart_merged;
   logic                a_current;
 
   // A step of E in this cycle: the raise of M compares with the new E and M
@@ -715,8 +817,9 @@ module rsq_slice_release
   assign a_raise_jump = (a_left_jump != '0) && !a_left_jump[SEQ_BITS-1] &&
                         (jump_raise || ahead_jump[SEQ_BITS-1] || (a_left_jump > ahead_jump));
   assign a_raise_moved = (act_jump && a_raise_jump) || (!act_jump && a_raise_step);
-  assign a_raise = a_following && a_is_run && !a_behind &&
-                   ((a_raise_after && a_raise_moved) || (!a_raise_after && a_raise_plain));
+  assign a_raise = a_following && a_is_run && !a_behind && a_raise_plain;
+  assign a_raise_merged = a_following && a_is_run && !a_behind &&
+                          ((a_raise_after && a_raise_moved) || (!a_raise_after && a_raise_plain));
 
   // A cell of run C that the step leaves behind the new E marks its queue.
   // Any other cell of that cycle is not behind, and a mark on its queue
@@ -728,8 +831,10 @@ module rsq_slice_release
   assign a_raise_highest = a_candidate && (a_to_highest != '0) && !a_to_highest[SEQ_BITS-1];
 
   assign a_ahead_write = a_enter || a_raise_highest || a_raise;
-  assign a_ahead_value = a_raise ? a_raise_distance : append_seq;
+  assign a_ahead_value = a_raise ? a_distance : append_seq;
   assign a_ahead_window = a_raise;
+  assign a_ahead_write_merged = a_enter || a_raise_highest || a_raise_merged;
+  assign a_ahead_value_merged = a_raise_merged ? a_raise_distance : append_seq;
   assign a_lowest_new = append_seq;
 
   assign a_seen_write = a_enter || a_candidate || (a_following && a_is_run);
@@ -737,12 +842,13 @@ module rsq_slice_release
   assign a_old_seen_write = (a_following && a_restart_run) || (a_resynchronising && a_is_run);
   assign a_old_seen_new = a_following ? a_seen : (a_old_seen | append_plane_bit);
 
-  // Queue emptied by a pop in this cycle takes the cell as its head
-  assign a_empty = !a_valid || (a_collide && act_pop && (pop_plane == append_plane) && pop_empty);
-  assign a_restart = a_enter || (a_following && a_link && a_empty && (a_expected[1:0] == append_plane));
-
   // New head of the queue of plane E mod 4; after a decision the reload wins
   assign a_current = a_link && !a_valid && (a_expected[1:0] == append_plane);
+
+  // Queue emptied by a pop in this cycle takes the cell as its head
+  assign a_empty = !a_valid || (a_collide && act_pop && (pop_plane == append_plane) && pop_empty);
+  assign a_restart = a_enter || (a_following && a_current);
+  assign a_restart_merged = a_enter || (a_following && a_link && a_empty && (a_expected[1:0] == append_plane));
 
   assign append_drop = append_valid && a_drop;
 
@@ -820,6 +926,7 @@ module rsq_slice_release
   // Scanner
   logic [CONTEXT_BITS-1:0] scan_index;
   logic [C-1:0]            scan_select;
+  logic                    scan_pending;
   logic [TIME_BITS-1:0]    s_start;
   logic [1:0]              s_plane;
   logic                    s_following;
@@ -840,6 +947,7 @@ module rsq_slice_release
   end
 
   assign scan_select = C'(1) << scan_index;
+  assign scan_pending = |(scan_select & reload_select);
 
   always_comb begin
     s_start = '0;
@@ -851,6 +959,15 @@ module rsq_slice_release
       s_plane = s_plane | ({2{scan_select[c]}} & expected[c][1:0]);
       s_following = s_following | (scan_select[c] & synced[c] & !resync[c]);
       s_seen = s_seen | ({4{scan_select[c]}} & seen[c]);
+    end
+
+    // Pending context, after the context select
+    if (scan_pending) begin
+      s_plane = pending_expected[1:0];
+      s_following = pending_synced && !pending_resync;
+      if (pending_start_write) begin
+        s_start = pending_start;
+      end
     end
   end
 
@@ -864,28 +981,8 @@ module rsq_slice_release
                      ((s_elapsed[15:0] >= timeout) && (&(bank_over | ~s_watch)));
 
   // ==========================================================================
-  // Write-back
+  // Pending record (d+1)
   // ==========================================================================
-
-  logic [SEQ_BITS-1:0] expected_bus;
-  logic [SEQ_BITS-1:0] lowest_bus;
-  logic [SEQ_BITS-1:0] ahead_bus;
-  logic [15:0]         loss_bus;
-  logic                loss_step;
-
-  assign expected_bus = rst_n ? expected_new : '0;
-  assign lowest_bus = rst_n ? a_lowest_new : '0;
-  assign ahead_bus = rst_n ? a_ahead_value : '0;
-
-  // M - E or X of the appended context: the append's value where it writes,
-  // else the decision's, so the late append classification selects once
-  logic                ahead_take;
-  logic [SEQ_BITS-1:0] ahead_merge;
-  logic                window_merge;
-
-  assign ahead_take = !rst_n || a_ahead_write;
-  assign ahead_merge = ahead_take ? ahead_bus : ahead_new;
-  assign window_merge = ahead_take ? (rst_n && a_ahead_window) : ahead_new_window;
 
   // Head of a popped queue: the appended cell when the pop empties the
   // queue that it is linked to
@@ -897,14 +994,7 @@ module rsq_slice_release
   assign pop_head = pop_add ? append_slot : lookup_next;
   assign pop_head_epoch = pop_add ? append_epoch : lookup_next_epoch;
 
-  // Head sequence number of a reload; an append to the empty queue of the
-  // reloaded context wins, so the late append test selects once here
-  logic [HSEQ-1:0] current_reload;
-
-  assign current_reload = (a_current && |(append_select & reload_select)) ? append_seq[SEQ_BITS-1:2] :
-                          reload_seq;
-
-  // Queue writes by plane, the same for every context
+  // Queue writes by plane
   logic [3:0] pop_planes;
   logic [3:0] empty_planes;
   logic [3:0] add_planes;
@@ -921,22 +1011,206 @@ module rsq_slice_release
     assign clear_planes[p] = act_clear && (d_check_plane == 2'(p));
   end
 
+  // Context resets by source
+  logic [C-1:0] reset_select;
+
+  for (genvar c = 0; c < C; c++) begin : g_reset_select
+    assign reset_select[c] = context_reset && (32'(c / SLICE_CLASSES) == 32'(reset_source));
+  end
+
+  // Other writers of the decided context in the decision cycle
+  logic d_reset;
+  logic d_clear;
+  logic d_state;
+  logic d_scan;
+  logic d_restart;
+  logic d_running;
+  logic d_idle;
+  logic d_hold;
+  logic d_expire;
+  logic loss_step;
+
+  assign d_reset = |(reset_select & decide_select);
+  assign d_clear = !rst_n || d_reset;
+  assign d_state = a_collide && !d_reset;
+  assign d_scan = |(scan_select & decide_select);
+
+  assign d_restart = decide_restart || (a_collide && a_restart_merged) || d_reset;
+  assign d_running = d_resync || (d_synced && !d_current_valid && d_window);
+  assign d_idle = d_restart || !d_running;
+  assign d_hold = d_scan && s_hold && !d_idle;
+  assign d_expire = d_scan && s_expired && !d_idle && !d_expired;
   assign loss_step = act_mismatch || act_timeout;
-  assign loss_bus = !rst_n ? '0 : (decide_valid ? (loss_read + 16'd1) : loss_wdata);
+
+  // Values of the decided context at the end of d+1. An append applies
+  // after the decision (section 3.5), a restart wins over the scanner, and
+  // a context reset and rst_n win wherever they write.
+  logic [SEQ_BITS-1:0]  next_expected;
+  logic                 next_expected_write;
+  logic [SEQ_BITS-1:0]  next_ahead;
+  logic                 next_window;
+  logic                 next_ahead_write;
+  logic                 next_ahead_append;
+  logic [15:0]          next_loss;
+  logic                 next_loss_write;
+  logic [TIME_BITS-1:0] next_start;
+  logic                 next_start_write;
+  logic                 next_synced;
+  logic                 next_resync;
+  logic [1:0]           next_run_epoch;
+  logic [1:0]           next_new_epoch;
+  logic [3:0]           next_seen;
+  logic                 next_expired;
+  logic                 next_parked;
+  logic [3:0]           next_queue_valid;
+  logic [3:0]           next_queue_check;
+  logic [1:0]           next_queue_epoch [4];
+  logic [SLOT_BITS-1:0] next_queue_head [4];
+  logic [3:0]           next_head_write;
+
+  assign next_expected_write = !rst_n || expected_write;
+  assign next_expected = !rst_n ? '0 : (expected_write ? expected_new : d_expected);
+
+  // An append wins over the decision
+  assign next_ahead_append = !rst_n || (d_state && a_ahead_write_merged);
+  assign next_ahead_write = next_ahead_append || ahead_write;
+  assign next_ahead = !rst_n ? '0 :
+                      (next_ahead_append ? a_ahead_value_merged : (ahead_write ? ahead_new : d_ahead));
+  assign next_window = !rst_n ? 1'b0 :
+                       (next_ahead_append ? a_raise_merged : (ahead_write ? ahead_new_window : d_window));
+
+  assign next_loss_write = !rst_n || loss_step;
+  assign next_loss = !rst_n ? '0 : (loss_read + 16'(loss_step));
+
+  assign next_start_write = !rst_n || d_idle || d_hold;
+  assign next_start = {now[TIME_BITS-1] ^ d_hold, now[TIME_BITS-2:0]};
+  assign next_expired = rst_n && !d_idle && (d_scan ? s_expired : d_expired);
+
+  assign next_synced = !d_clear && (act_fire || d_synced);
+  assign next_resync = !d_clear && !act_fire && ((d_state && a_enter) || d_resync);
+  assign next_seen = d_clear ? '0 : ((d_state && a_seen_write) ? a_seen_new : d_seen);
+
+  assign next_run_epoch = (act_fire && d_resynchronising) ? d_new_epoch :
+                          ((d_state && (a_first || (a_gathering && a_restart_run))) ? append_epoch : d_run_epoch);
+  assign next_new_epoch = (d_state && !a_gathering && a_restart_run) ? append_epoch : d_new_epoch;
+
+  assign next_parked = !d_clear && !(a_collide && a_link) && !d_expire &&
+                       (d_synced || d_resync) && !d_work;
+
+  for (genvar p = 0; p < 4; p++) begin : g_next_queue
+    logic add;
+    logic add_first;
+    logic add_empty;
+    logic check_set;
+    logic check_clear;
+
+    assign add = a_collide && add_planes[p];
+    assign add_first = add && (!d_queue_valid[p] || empty_planes[p]);
+    assign add_empty = a_collide && append_plane_bit[p] && !d_queue_valid[p];
+    assign check_set = (jump_planes[p] && d_queue_valid[p]) || (a_collide && behind_planes[p]);
+    assign check_clear = (empty_planes[p] && !add) || clear_planes[p];
+
+    assign next_queue_valid[p] = rst_n && (add || (!empty_planes[p] && d_queue_valid[p]));
+    assign next_queue_check[p] = !d_clear && (check_set || (!check_clear && d_queue_check[p]));
+
+    assign next_head_write[p] = add_first || pop_planes[p];
+    assign next_queue_head[p] = !next_head_write[p] ? head_read[p] :
+                                (add_empty ? append_slot : pop_head);
+    assign next_queue_epoch[p] = !next_head_write[p] ? d_queue_epoch[p] :
+                                 (add_empty ? append_epoch : pop_head_epoch);
+  end
+
+  logic decide_gclk;
+
+  rsq_clock_gate u_decide_gate (
+    .clk       (clk),
+    .enable    (decide_valid),
+    .scan_en   (scan_en),
+    .gated_clk (decide_gclk)
+  );
+
+  always_ff @(posedge decide_gclk) begin
+    pending_expected <= next_expected;
+    pending_expected_write <= next_expected_write;
+    pending_ahead <= next_ahead;
+    pending_window <= next_window;
+    pending_ahead_write <= next_ahead_write;
+    pending_loss <= next_loss;
+    pending_loss_write <= next_loss_write;
+    pending_start <= next_start;
+    pending_start_write <= next_start_write;
+    pending_synced <= next_synced;
+    pending_resync <= next_resync;
+    pending_run_epoch <= next_run_epoch;
+    pending_new_epoch <= next_new_epoch;
+    pending_seen <= next_seen;
+    pending_expired <= next_expired;
+    pending_parked <= next_parked;
+    pending_queue_valid <= next_queue_valid;
+    pending_queue_check <= next_queue_check;
+    pending_head_write <= next_head_write;
+    for (int p = 0; p < 4; p++) begin
+      pending_queue_epoch[p] <= next_queue_epoch[p];
+      pending_queue_head[p] <= next_queue_head[p];
+    end
+  end
+
+  // ==========================================================================
+  // Write-back
+  // ==========================================================================
+
+  // Appends, the scanner, context resets, the loss port and reloads write
+  // every context directly. The pending record is applied to its context in
+  // d+2 wherever none of them writes, since they would have written after
+  // the decision.
+  logic [SEQ_BITS-1:0] expected_bus;
+  logic [SEQ_BITS-1:0] lowest_bus;
+  logic [SEQ_BITS-1:0] ahead_bus;
+  logic [15:0]         loss_bus;
+
+  assign expected_bus = rst_n ? pending_expected : '0;
+  assign lowest_bus = rst_n ? a_lowest_new : '0;
+  assign ahead_bus = rst_n ? a_ahead_value : '0;
+  assign loss_bus = rst_n ? loss_wdata : '0;
+
+  // M - E or X of the appended context: the append's value where it writes,
+  // else the pending one, so the late append classification selects once
+  logic                ahead_take;
+  logic [SEQ_BITS-1:0] ahead_merge;
+  logic                window_merge;
+
+  assign ahead_take = !rst_n || a_ahead_write;
+  assign ahead_merge = ahead_take ? ahead_bus : pending_ahead;
+  assign window_merge = ahead_take ? (rst_n && a_ahead_window) : pending_window;
+
+  // Head sequence number of a reload; an append to the empty queue of the
+  // reloaded context wins, so the late append test selects once here
+  logic [HSEQ-1:0] current_reload;
+
+  assign current_reload = (a_current && append_pending) ? append_seq[SEQ_BITS-1:2] : reload_seq;
 
   for (genvar c = 0; c < C; c++) begin : g_context
-    logic                 decide_here;
+    logic                 pending_here;
     logic                 append_here;
     logic                 state_here;
     logic                 reset_here;
-    logic                 fire_here;
     logic                 restart;
     logic                 running;
     logic                 idle;
     logic                 hold_here;
     logic                 expire_here;
+    logic                 synced_visible;
+    logic                 resync_visible;
+    logic [1:0]           run_epoch_visible;
+    logic                 expired_visible;
+    logic                 parked_visible;
+    logic [3:0]           queue_valid_visible;
+    logic [3:0]           queue_check_visible;
+    logic                 loss_port;
+    logic                 loss_own;
     logic                 ahead_append;
     logic                 ahead_own;
+    logic                 start_own;
     logic                 current_append;
     logic                 expected_enable;
     logic                 lowest_enable;
@@ -958,20 +1232,31 @@ module rsq_slice_release
     logic [TIME_BITS-1:0] start_register;
     logic [HSEQ-1:0]      current_register;
 
-    assign decide_here = decide_valid && decide_select[c];
+    assign pending_here = reload_select[c];
     assign append_here = append_select[c];
     // A context reset wins over the append's writes to the context state
-    assign reset_here = context_reset && (32'(c / SLICE_CLASSES) == 32'(reset_source));
+    assign reset_here = reset_select[c];
     assign state_here = append_here && !reset_here;
-    assign fire_here = decide_here && act_fire;
-    assign restart = (decide_here && decide_restart) || (append_here && a_restart) || reset_here;
-    assign running = resync[c] || (synced[c] && !current_valid[c] && window[c]);
+
+    // State as the decision left it: the pending record in d+2. These
+    // selects come from a register, ahead of the late append terms.
+    assign synced_visible = pending_here ? pending_synced : synced[c];
+    assign resync_visible = pending_here ? pending_resync : resync[c];
+    assign run_epoch_visible = pending_here ? pending_run_epoch : run_epoch[c];
+    assign expired_visible = pending_here ? pending_expired : expired[c];
+    assign parked_visible = pending_here ? pending_parked : parked[c];
+    assign queue_valid_visible = pending_here ? pending_queue_valid : queue_valid[c];
+    assign queue_check_visible = pending_here ? pending_queue_check : queue_check[c];
+
+    assign restart = (append_here && a_restart) || reset_here;
+    assign running = pending_here ? pending_running :
+                     (resync[c] || (synced[c] && !current_valid[c] && window[c]));
     assign idle = restart || !running;
     assign hold_here = scan_select[c] && s_hold && !idle;
-    assign expire_here = scan_select[c] && s_expired && !idle && !expired[c];
+    assign expire_here = scan_select[c] && s_expired && !idle && !expired_visible;
 
     // E
-    assign expected_enable = !rst_n || (decide_here && expected_write);
+    assign expected_enable = !rst_n || (pending_here && pending_expected_write);
 
     rsq_clock_gate u_expected_gate (
       .clk       (clk),
@@ -1002,9 +1287,10 @@ module rsq_slice_release
 
     assign lowest[c] = lowest_register;
 
-    // LOSS
-    assign loss_enable = !rst_n || (decide_here && loss_step) ||
-                         (!decide_valid && loss_valid && loss_write && loss_select[c]);
+    // LOSS; a port write in d+2 wins over the pending count
+    assign loss_port = !decide_valid && loss_valid && loss_write && loss_select[c];
+    assign loss_own = !rst_n || loss_port;
+    assign loss_enable = loss_own || (pending_here && pending_loss_write);
 
     rsq_clock_gate u_loss_gate (
       .clk       (clk),
@@ -1014,14 +1300,14 @@ module rsq_slice_release
     );
 
     always_ff @(posedge loss_gclk) begin
-      loss_register <= loss_bus;
+      loss_register <= loss_own ? loss_bus : pending_loss;
     end
 
     assign loss[c] = loss_register;
 
-    // M - E, or X; an append wins over the decision
+    // M - E, or X; an append wins over the pending value
     assign ahead_append = !rst_n || (state_here && a_ahead_write);
-    assign ahead_enable = ahead_append || (decide_here && ahead_write);
+    assign ahead_enable = ahead_append || (pending_here && pending_ahead_write);
     assign ahead_own = !rst_n || state_here;
 
     rsq_clock_gate u_ahead_gate (
@@ -1032,8 +1318,8 @@ module rsq_slice_release
     );
 
     always_ff @(posedge ahead_gclk) begin
-      ahead_register <= ahead_own ? ahead_merge : ahead_new;
-      window_register <= ahead_own ? window_merge : ahead_new_window;
+      ahead_register <= ahead_own ? ahead_merge : pending_ahead;
+      window_register <= ahead_own ? window_merge : pending_window;
     end
 
     assign window[c] = window_register;
@@ -1058,7 +1344,8 @@ module rsq_slice_release
     assign current_seq[c] = current_register;
 
     // Wait start, taken again in every cycle without a running wait
-    assign start_enable = !rst_n || idle || hold_here;
+    assign start_own = !rst_n || idle || hold_here;
+    assign start_enable = start_own || (pending_here && pending_start_write);
 
     rsq_clock_gate u_start_gate (
       .clk       (clk),
@@ -1068,7 +1355,7 @@ module rsq_slice_release
     );
 
     always_ff @(posedge start_gclk) begin
-      start_register <= {now[TIME_BITS-1] ^ hold_here, now[TIME_BITS-2:0]};
+      start_register <= start_own ? {now[TIME_BITS-1] ^ hold_here, now[TIME_BITS-2:0]} : pending_start;
     end
 
     assign wait_start[c] = start_register;
@@ -1081,10 +1368,13 @@ module rsq_slice_release
         expired[c] <= 1'b0;
       end else if (scan_select[c]) begin
         expired[c] <= s_expired;
+      end else begin
+        expired[c] <= expired_visible;
       end
     end
 
-    // Synchronisation flags, planes seen and run epochs
+    // Synchronisation flags, planes seen and run epochs; only a fire sets
+    // the synchronised flag, through the pending record
     always_ff @(posedge clk) begin
       if (!rst_n || reset_here) begin
         synced[c] <= 1'b0;
@@ -1092,11 +1382,11 @@ module rsq_slice_release
         seen[c] <= '0;
         old_seen[c] <= '0;
       end else begin
-        if (fire_here) begin
-          synced[c] <= 1'b1;
-          resync[c] <= 1'b0;
-        end else if (state_here && a_enter) begin
+        synced[c] <= synced_visible;
+        if (state_here && a_enter) begin
           resync[c] <= 1'b1;
+        end else begin
+          resync[c] <= resync_visible;
         end
         if (state_here && a_seen_write) begin
           seen[c] <= a_seen_new;
@@ -1109,10 +1399,10 @@ module rsq_slice_release
 
     // Epochs are read only in the states that set them, so they are not reset
     always_ff @(posedge clk) begin
-      if (fire_here && d_resynchronising) begin
-        run_epoch[c] <= d_new_epoch;
-      end else if (state_here && (a_first || (a_gathering && a_restart_run))) begin
+      if (state_here && (a_first || (a_gathering && a_restart_run))) begin
         run_epoch[c] <= append_epoch;
+      end else begin
+        run_epoch[c] <= run_epoch_visible;
       end
       if (state_here && !a_gathering && a_restart_run) begin
         new_epoch[c] <= append_epoch;
@@ -1130,74 +1420,60 @@ module rsq_slice_release
         parked[c] <= 1'b0;
       end else if (expire_here) begin
         parked[c] <= 1'b0;
-      end else if (decide_here) begin
-        parked[c] <= (synced[c] || resync[c]) && !work[c];
+      end else begin
+        parked[c] <= parked_visible;
       end
     end
 
     // Queues
     for (genvar p = 0; p < 4; p++) begin : g_queue
-      logic                 pop_here;
       logic                 add_here;
       logic                 add_first;
-      logic                 to_empty;
-      logic                 check_set;
-      logic                 check_clear;
       logic                 head_gclk;
       logic                 tail_gclk;
       logic [SLOT_BITS-1:0] head_register;
       logic [1:0]           epoch_register;
       logic [SLOT_BITS-1:0] tail_register;
 
-      assign pop_here = decide_here && pop_planes[p];
       assign add_here = append_here && add_planes[p];
-      assign to_empty = decide_here && empty_planes[p];
-      assign add_first = add_here && (!queue_valid[c][p] || to_empty);
-
-      // Check marks: set on the other queues at a jump and on a queue whose
-      // cell a step leaves behind E, cleared by a head not behind E
-      assign check_set = (decide_here && jump_planes[p] && queue_valid[c][p]) ||
-                         (append_here && behind_planes[p]);
-      assign check_clear = (to_empty && !add_here) || (decide_here && clear_planes[p]);
+      assign add_first = add_here && !queue_valid_visible[p];
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           queue_valid[c][p] <= 1'b0;
         end else if (add_here) begin
           queue_valid[c][p] <= 1'b1;
-        end else if (to_empty) begin
-          queue_valid[c][p] <= 1'b0;
+        end else begin
+          queue_valid[c][p] <= queue_valid_visible[p];
         end
       end
 
+      // Check marks are set and cleared only by decisions
       always_ff @(posedge clk) begin
         if (!rst_n || reset_here) begin
           queue_check[c][p] <= 1'b0;
-        end else if (check_set) begin
-          queue_check[c][p] <= 1'b1;
-        end else if (check_clear) begin
-          queue_check[c][p] <= 1'b0;
+        end else begin
+          queue_check[c][p] <= queue_check_visible[p];
         end
       end
 
       // Head, its epoch and tail are read only while the queue holds a cell
       rsq_clock_gate u_head_gate (
         .clk       (clk),
-        .enable    (add_first || pop_here),
+        .enable    (add_first || (pending_here && pending_head_write[p])),
         .scan_en   (scan_en),
         .gated_clk (head_gclk)
       );
 
-      // A pop implies a queued head, so an append to an empty queue never
-      // meets a pop of it. The register loads only at a pop or at a linked
-      // append to the empty queue, so the select leaves out the link test.
+      // The pending head can belong to an emptied queue, so the append's
+      // select keeps the link test
       always_ff @(posedge head_gclk) begin
-        if (append_here && append_plane_bit[p] && !queue_valid[c][p]) begin
+        if (add_first) begin
           head_register <= append_slot;
           epoch_register <= append_epoch;
         end else begin
-          head_register <= pop_head;
-          epoch_register <= pop_head_epoch;
+          head_register <= pending_queue_head[p];
+          epoch_register <= pending_queue_epoch[p];
         end
       end
 
@@ -1223,8 +1499,6 @@ module rsq_slice_release
   // Row 1 read, slot return and events (d+2)
   // ==========================================================================
 
-  logic decide_gclk;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_load_first <= 1'b0;
@@ -1248,13 +1522,6 @@ module rsq_slice_release
       event_resync <= decide_valid && (act_fire || act_jump);
     end
   end
-
-  rsq_clock_gate u_decide_gate (
-    .clk       (clk),
-    .enable    (decide_valid),
-    .scan_en   (scan_en),
-    .gated_clk (decide_gclk)
-  );
 
   always_ff @(posedge decide_gclk) begin
     out_bank <= pop_plane;
