@@ -398,11 +398,11 @@ comparison of run 028 as well.
       cell's slot, not the record's head.                   (3.5).
    P5 The cycle in which a CONTEXT_RESET takes     minor    The write is made in an odd cycle and the  ``context_reset``,
       effect read as an odd one, which would be             reset takes effect in the next, even, one  ``reset_decision``
-      d+2, where the record is not among its                (3.10); a slice reset clears the record
-      losers.                                               and wins over its write (3.5).
-   P6 The granularity of "a writer of d+2 wins"    minor    Per queue, the wait start and the expired  lockstep comparison of run 028
-      was not given: a wait restart that wrote              flag together, the synchronisation flags
-      the start alone would leave the record's              as a pair (3.5).
+      d+2, where the record is not among its                (3.10); a slice reset wins over the
+      losers.                                               record wherever it writes (3.5).
+   P6 The granularity of "a writer of d+2 wins"    minor    Per register, the wait start and the       lockstep comparison of run 028
+      was not given: a wait restart that wrote              expired flag together, the
+      the start alone would leave the record's              synchronisation flags as a pair (3.5).
       expired flag and fire at once.
    P7 The decision's other effects (free list,     minor    They keep their cycles and are not part    lockstep comparison of run 028
       credit, bank non-full time, counters,                 of the record (3.5).

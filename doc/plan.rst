@@ -316,9 +316,10 @@ sequence number is reloaded in d+2 as before. The record also holds S and N
 of the context as they stand after d+1, for the eligibility below.
 
 In d+2, the next pick cycle, which never holds a decision, the record is
-written into the context, field by field. Each queue's fields are one field
-of their own, a wait restart writes the wait start and the expired flag
-together, and the two synchronisation flags are written as a pair. The
+written into the context, register by register: an append in d+2 writes a
+queue's non-empty flag, head and tail while the record's check mark of
+that queue stands, a wait restart writes the wait start and the expired
+flag together, and the two synchronisation flags are written as a pair. The
 writers of d+2 win over the record, since they act after the decision:
 
 - an append to the context, for the fields that Table 7a gives it;
@@ -326,8 +327,9 @@ writers of d+2 win over the record, since they act after the decision:
   runs, the restart and the expired flag cleared when a wait stops, and the
   scan's expiry;
 - a configuration write of LOSS[c];
-- a slice reset, which also clears the record. A context reset takes effect
-  only in a decision cycle (section 3.10), never in d+2.
+- a slice reset, wherever it writes, as it did over a write-back in d+1. A
+  context reset takes effect only in a decision cycle (section 3.10), never
+  in d+2.
 
 Every reader of the context in d+2 takes the record's fields in place of the
 stored ones: the eligibility of the pick in d+2 and of the slot requests, the
