@@ -121,7 +121,7 @@ $(TOP_BUILD)/rsq_top_placed.png: $(TOP_STAGES)/7_place.odb $(TOP_STAMPS)/picture
 TOP_FINAL := $(TOP_BUILD)/results
 TOP_INSERTION := $(TOP_SLICE_VIEWS)/rsq_slice_insertion_ps.txt
 
-$(eval $(call top_stamp,cts,flow/common/layer_rc.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/repair.tcl flow/rsq_top/cts_pre.tcl flow/rsq_top/cts_post.tcl $(TOP_BACKEND) $(TOP_SDC) flow/rsq_top/flow.sdc))
+$(eval $(call top_stamp,cts,flow/common/layer_rc.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/eco_hold.tcl flow/common/repair.tcl flow/rsq_top/cts_pre.tcl flow/rsq_top/cts_post.tcl $(TOP_BACKEND) $(TOP_SDC) flow/rsq_top/flow.sdc))
 $(eval $(call top_stamp,route,flow/common/layer_rc.tcl $(TOP_BACKEND) flow/common/repair.tcl flow/common/grt_pre.tcl flow/rsq_top/grt_pre.tcl))
 $(eval $(call top_stamp,extract,flow/common/9_extract.tcl flow/common/eco.tcl flow/common/session.tcl))
 $(eval $(call top_stamp,eco,flow/common/9_eco.tcl flow/common/eco.tcl flow/common/session.tcl flow/rsq_top/eco.tcl flow/rsq_top/flow.sdc))

@@ -10,6 +10,19 @@ source $::env(RSQ_ROOT)/flow/common/scan.tcl
 set attached [attach_macro_clocks $::env(RSQ_MACRO_CLOCK_BUFFER)]
 puts "cts_post: $attached macro clock pins on the register tree"
 
+# Clock pins that the tree builder left without a net join their nearest
+# leaf here, so that every register is timed from the tree stage on and
+# the tree stage's database can be measured (runs 024 and 025: two clock
+# gate clones of the slice, which only the hold stage joined)
+source $::env(RSQ_ROOT)/flow/common/eco_hold.tcl
+set lost [eco_lost_clock_pins]
+if {[llength $lost]} {
+  set joined [eco_join_lost_clock_pins $lost]
+  puts "cts_post: [llength $lost] clock pins without a net joined [llength $joined] leaf nets"
+} else {
+  puts "cts_post: every clock pin on the tree"
+}
+
 # Chains follow the tree's leaves, so that scan links see no skew before
 # hold repair
 set chain_ports {}

@@ -324,21 +324,29 @@ proc scan_flops_along_tree {band_um} {
 }
 
 # The pins that a chain's last flop drives toward its output port: the
-# port's retiming flop, or the port's buffer, or the port itself
+# port's retiming flop, or the port's buffer, or the port itself. A
+# retiming flop drives its port through the port's buffer at the top, so
+# the buffer's driver is looked at before the buffer (run 025's tree stage
+# stitched the top's chains past their retiming flops).
 proc chain_end_sinks {port_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
   set net [$bterm getNet]
+  set buffer [port_buffer $net]
+  if {$buffer ne ""} {
+    set buffer_net [[$buffer findITerm A] getNet]
+    foreach iterm [$buffer_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match *_retime [$inst getName]]} {
+        return [list [$inst findITerm D] [$inst findITerm SI]]
+      }
+    }
+    return [list [$buffer findITerm A]]
+  }
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
     set inst [$iterm getInst]
-    if {[string match *_retime [$inst getName]]} {
+    if {[$iterm isOutputSignal] && [string match *_retime [$inst getName]]} {
       return [list [$inst findITerm D] [$inst findITerm SI]]
-    }
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      return [list [$inst findITerm A]]
     }
   }
   return [list $bterm]

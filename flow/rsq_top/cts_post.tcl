@@ -73,33 +73,22 @@ set_propagated_clock [all_clocks]
 set attached [attach_macro_clocks $::env(RSQ_MACRO_CLOCK_BUFFER)]
 puts "cts_post: $attached macro clock pins on the register tree"
 
+# Clock pins that the tree builder left without a net join their nearest
+# leaf, as in the partition's tree stage
+source $::env(RSQ_ROOT)/flow/common/eco_hold.tcl
+set lost [eco_lost_clock_pins]
+if {[llength $lost]} {
+  set joined [eco_join_lost_clock_pins $lost]
+  puts "cts_post: [llength $lost] clock pins without a net joined [llength $joined] leaf nets"
+} else {
+  puts "cts_post: every clock pin on the tree"
+}
+
 # Leaves reach their own registers within 40 um, so that no clock pin's
 # slew comes from one long leaf wire (60 ps at TT is the limit; run 023's
 # outlier at 75 um read 91 ps, its neighbours at 40 to 60 um passed)
 set rehung [rehang_far_sinks 40.0]
 puts "cts_post: $rehung registers moved to a nearer leaf"
-
-# A chain's end at the top is its retiming flop, which drives the port
-# through the port's buffer (flow/rsq_top/7_place.tcl). The common
-# chain_end_sinks stops at that buffer, so run 025's tree stage stitched
-# the spine's four chains past their retiming flops (make scan-flush: 4
-# scan flops on no chain, scan_out[16] to [19] driven by the chains' last
-# flops). Here the buffer's driver is looked at first.
-proc chain_end_sinks {port_name} {
-  set block [ord::get_db_block]
-  set net [[$block findBTerm $port_name] getNet]
-  set buffer [port_buffer $net]
-  if {$buffer ne ""} {
-    set net [[$buffer findITerm A] getNet]
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match *_retime [[$iterm getInst] getName]]} {
-      set flop [$iterm getInst]
-      return [list [$flop findITerm D] [$flop findITerm SI]]
-    }
-  }
-  error "chain_end_sinks: $port_name has no retiming flop"
-}
 
 # The spine's own chains follow the tree's leaves, so that scan links see
 # no skew before hold repair
