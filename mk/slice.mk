@@ -264,6 +264,20 @@ slice-check: $(SLICE_STAGES)/7_place.odb
 	$(SLICE_FLOW) run RUN_SCRIPT=scripts/check_slice_floorplan.tcl RUN_LOG_NAME_STEM=check_slice_floorplan \
 	  CHECK_DATABASE=$(SLICE_STAGES)/7_place.odb
 
+# The floorplan check with a band that the placement misses and no open
+# item listed: the check must fail
+.PHONY: slice-check-bad
+slice-check-bad: $(SLICE_STAGES)/6_global_place.odb
+	@$(SLICE_FLOW) run RUN_SCRIPT=scripts/check_slice_floorplan.tcl RUN_LOG_NAME_STEM=check_slice_floorplan_bad \
+	  CHECK_DATABASE=$(SLICE_STAGES)/6_global_place.odb CHECK_PENDING=$(abspath tests/cases/floorplan_empty_pending) \
+	  SLICE_UTILIZATION_BAND='10 20' > $(SLICE_BUILD)/check_slice_floorplan_bad.log 2>&1; \
+	  status=$$?; grep 'utilization\|SLICE FLOORPLAN' $(SLICE_BUILD)/check_slice_floorplan_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q 'FAIL utilization' $(SLICE_BUILD)/check_slice_floorplan_bad.log; then \
+	    echo "slice-check-bad: the check failed on the bad input, as it must"; \
+	  else \
+	    echo "slice-check-bad: the check did not catch the bad input"; exit 1; \
+	  fi
+
 # Clock arrival by tree segment at the tree stage (runs 017 on)
 $(SLICE_BUILD)/reports/clock_segments.txt: $(SLICE_RESULTS)/4_cts.odb scripts/clock_segments.tcl
 	@mkdir -p $(@D)

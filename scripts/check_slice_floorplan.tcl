@@ -3,7 +3,8 @@
 # ============================================================================
 
 # openroad -exit check_slice_floorplan.tcl, with CHECK_DATABASE naming the
-# placed database. Exits non-zero on any failure.
+# placed database. Exits non-zero on any failure that signoff/pending does
+# not list.
 
 source flow/common/scan.tcl
 
@@ -20,11 +21,37 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
+set misses 0
 
-proc result {name passed detail} {
-  global failures
+# A miss that signoff/pending lists under the given row is printed as a
+# listed miss, as the sign-off tool's open items are, and does not fail the
+# check; CHECK_PENDING may name another list
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+
+proc listed {row} {
+  global pending_file
+  if {![file exists $pending_file]} {
+    puts "FAIL no pending list at $pending_file"
+    exit 1
+  }
+  set channel [open $pending_file r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  foreach line $lines {
+    if {[lindex [regexp -all -inline {\S+} $line] 0] eq $row} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc result {name passed detail {row ""}} {
+  global failures misses
   if {$passed} {
     puts [format "PASS %-22s %s" $name $detail]
+  } elseif {$row ne "" && [listed $row]} {
+    puts [format "MISS %-22s %s, listed in signoff/pending as %s" $name $detail $row]
+    incr misses
   } else {
     puts [format "FAIL %-22s %s" $name $detail]
     incr failures
@@ -50,7 +77,7 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
 lassign $::env(SLICE_UTILIZATION_BAND) lowest highest
 result utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
-  [format "%.1f%% (band %s to %s%%)" $utilization $lowest $highest]
+  [format "%.1f%% (band %s to %s%%)" $utilization $lowest $highest] utilisation
 
 # ----------------------------------------------------------------------------
 # Banks: count, column, order, orientation
@@ -248,4 +275,8 @@ if {$failures} {
   puts "SLICE FLOORPLAN FAIL: $failures checks"
   exit 1
 }
-puts "SLICE FLOORPLAN PASS"
+if {$misses} {
+  puts "SLICE FLOORPLAN PASS with $misses listed [expr {$misses == 1 ? "miss" : "misses"}]"
+} else {
+  puts "SLICE FLOORPLAN PASS"
+}
