@@ -25,7 +25,9 @@ export RSQ_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_SL
 export RSQ_TRUNK_STEP_UM      = 140
 export RSQ_DELAY_BUFFER       = BUFx4_ASAP7_75t_L
 export RSQ_GATE_MASTER        = ICGx5_ASAP7_75t_SL
-export RSQ_GATE_SINKS         = 24
+# Clock gate groups of at most this many flops (a merge entry's group of
+# 24 read 60.8 ps of clock slew at TT in run 027's sign-off, limit 60 ps)
+export RSQ_GATE_SINKS         = 20
 # and spread over no more than this half perimeter (um)
 export RSQ_GATE_SPAN_UM       = 30
 export RSQ_TRUNK_CHANNEL_Y    = 4.0
