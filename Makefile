@@ -36,6 +36,7 @@ help:
 	@echo "cases             directed resynchronisation cases (outside CI; listed misses)"
 	@echo "clock-segments    clock arrival by tree segment at the tree stage, both levels"
 	@echo "latency           latency per slice on the RTL; latency-final on the final netlists of the views"
+	@echo "lockstep          slice RTL against LOCKSTEP_REF cycle for cycle (outside CI); lockstep-bad"
 
 # Function checks
 
