@@ -110,7 +110,7 @@ $(SLICE_BUILD)/rsq_slice_placed.png: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)
 # step runs only when its stamp or its input database changes.
 SLICE_FINAL := $(SLICE_BUILD)/results
 
-$(eval $(call slice_stamp,cts,flow/common/layer_rc.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/repair.tcl flow/common/cts_pre.tcl flow/common/cts_post.tcl $(SLICE_BACKEND) $(SLICE_SDC)))
+$(eval $(call slice_stamp,cts,flow/common/layer_rc.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/eco_hold.tcl flow/common/repair.tcl flow/common/cts_pre.tcl flow/common/cts_post.tcl $(SLICE_BACKEND) $(SLICE_SDC)))
 $(eval $(call slice_stamp,route,flow/common/layer_rc.tcl flow/common/grt_pre.tcl $(SLICE_BACKEND)))
 $(eval $(call slice_stamp,finish,$(SLICE_BACKEND)))
 $(eval $(call slice_stamp,extract,flow/common/9_extract.tcl flow/common/eco.tcl flow/common/session.tcl))
@@ -263,6 +263,20 @@ slice-gpl-ci: $(SLICE_SYNTH_NETLIST) $(SLICE_STAGES)/6_global_place.odb
 slice-check: $(SLICE_STAGES)/7_place.odb
 	$(SLICE_FLOW) run RUN_SCRIPT=scripts/check_slice_floorplan.tcl RUN_LOG_NAME_STEM=check_slice_floorplan \
 	  CHECK_DATABASE=$(SLICE_STAGES)/7_place.odb
+
+# The floorplan check with a band that the placement misses and no open
+# item listed: the check must fail
+.PHONY: slice-check-bad
+slice-check-bad: $(SLICE_STAGES)/6_global_place.odb
+	@$(SLICE_FLOW) run RUN_SCRIPT=scripts/check_slice_floorplan.tcl RUN_LOG_NAME_STEM=check_slice_floorplan_bad \
+	  CHECK_DATABASE=$(SLICE_STAGES)/6_global_place.odb CHECK_PENDING=$(abspath tests/cases/floorplan_empty_pending) \
+	  SLICE_UTILIZATION_BAND='10 20' > $(SLICE_BUILD)/check_slice_floorplan_bad.log 2>&1; \
+	  status=$$?; grep 'utilization\|SLICE FLOORPLAN' $(SLICE_BUILD)/check_slice_floorplan_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q 'FAIL utilization' $(SLICE_BUILD)/check_slice_floorplan_bad.log; then \
+	    echo "slice-check-bad: the check failed on the bad input, as it must"; \
+	  else \
+	    echo "slice-check-bad: the check did not catch the bad input"; exit 1; \
+	  fi
 
 # Clock arrival by tree segment at the tree stage (runs 017 on)
 $(SLICE_BUILD)/reports/clock_segments.txt: $(SLICE_RESULTS)/4_cts.odb scripts/clock_segments.tcl
