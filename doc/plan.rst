@@ -1386,7 +1386,12 @@ are given in Table 14.
    =========================== ============================================================= ======
    ``fire_before_drain``       an old cell is linked at E, a restart starts                  pass
                                resynchronisation, and egress is held until the timer has
-                               expired, so the fire comes before the old cell is decided
+                               expired, so the fire comes before the old cell is decided;
+                               then, on context 24 synchronised at E = 8, old cells 9 and
+                               10 queued on planes 1 and 2, a new run from 100 on all four
+                               planes behind them, and beat 0 of cell 100 leaves exactly 4
+                               cycles after beat 0 of cell 10, since the fire due after the
+                               drain is picked at the next pick (section 3.5)
    ``second_mark``             the first cells on two planes are lost and the                pass
                                resynchronisation fires on the timer, then a later cell of
                                the same restart arrives
@@ -1475,7 +1480,17 @@ cycle of one context, timed from the frame cycles of Table 4 and section
                                                                                           is free
    ``jump_append``          E = 3 with cell 1027 queued on plane 3, and cell 1029 is      cells 1027 and 1029  pass
                             appended to plane 1 in the decision cycle of the far jump,    leave, cell 1028 is
-                            with cell 1028 lost                                           skipped on the timer
+                            with cell 1028 lost; then, with TIMEOUT at 100 ticks, cells   skipped on the
+                            1032 to 1085 queued on planes 0 and 1 behind E = 1030, 2056   timer; then 28 cells
+                            on plane 0, 2055 lost, and 2054 on plane 2 jumps E; each      are dropped (LATE =
+                            marked queue's pick drops a cell, and 2060 is appended to     28), 2055 is skipped
+                            plane 0 in the decision cycle of the 13th check of plane 0    (LOST_TIMEOUT = 1),
+                                                                                          2056 leaves TIMEOUT
+                                                                                          + 4 to + 40 cycles
+                                                                                          after the jump's
+                                                                                          head, and 2054 and
+                                                                                          2056 to 2060 leave
+                                                                                          in order
    ``reset_decision``       synchronised at E = 8 with cell 9 queued on plane 1 and the   cell 9 is dropped    pass
                             loss wait expired, a write to CONTEXT_RESET whose effect      (LATE = 1), and
                             falls in the decision cycle of that context, then cells 40    cells 40 to 47
@@ -1499,7 +1514,11 @@ from the ports that its stimulus met the decision cycle, as follows:
 - ``jump_append`` measures the cycles from a head's port cycle to its far
   jump on another context of the slice, and asserts that the append cycle
   of cell 1029 equals the cycle of beat 0 of cell 1027 at the egress port
-  less 4, since the jump releases its head;
+  less 4, since the jump releases its head; its second part measures the
+  jump's decision from the egress port in the same way and asserts that
+  the append cycle of cell 2060 is the decision cycle of the 13th check of
+  plane 0, so that neither the checks nor the append restart the loss
+  wait of cell 2055 (section 3.8);
 - ``reset_decision`` cannot see the path of the write from the ingress port
   to the slice, so it moves the write by two cycles per try, for up to eight
   tries, with a new run after each. A reset before the decision leaves the

@@ -3232,6 +3232,93 @@ module rsq_tb;
     if (late[1] != late[0]) case_fail($sformatf("LATE counted %0d, expected none", late[1] - late[0]));
     if (lost[1] - lost[0] != 1) case_fail($sformatf("LOST_TIMEOUT counted %0d, expected 1 for cell 1028", lost[1] - lost[0]));
     case_expect_free("after the jump");
+    if (!case_failed) case_jump_checks(x);
+  endtask
+
+  // The far jump again, from E = 1030: cells 1032 to 1085 of the run are
+  // linked ahead of E on planes 0 and 1, 2056 behind them on plane 0, and
+  // 2055 is lost. The jump to 2054 marks both queues, and each pick of a
+  // marked queue's phase then drops one cell behind E until the marks
+  // clear, while the loss wait of 2055 runs from the jump. Cell 2060 is
+  // appended to plane 0 in the decision cycle of one of these checks.
+  // Neither the checks nor that append restart the wait (Specification,
+  // section 3.8), so 2055 is skipped on the timer within one scanner round
+  // of TIMEOUT after the jump. TIMEOUT is 100 ticks here, so that the loss
+  // wait that the cells ahead of 1030 start does not expire before the jump.
+  localparam int CHECKS_BEHIND  = 14;
+  localparam int CHECKS_TIMEOUT = 100;
+
+  task automatic case_jump_checks(int x);
+    int mark;
+    longint at;
+    longint jump;
+    longint target;
+    longint append;
+    longint gap;
+    logic [31:0] value;
+    logic [31:0] late [2];
+    logic [31:0] lost [2];
+    cell_t head;
+    cell_t after;
+    cell_t extra;
+    cell_t wanted [$];
+    case_cfg(1, slice_reg(0, SREG_TIMEOUT), CHECKS_TIMEOUT, value);
+    // Every scan visit has taken the new limit
+    cycles(40);
+    case_read_counters(late[0], lost[0]);
+    if (case_failed) return;
+
+    // Cells behind the jump, then the jump's head on plane 2
+    mark = case_released.size();
+    for (int i = 0; i < CHECKS_BEHIND; i++) begin
+      void'(case_send_cell(x, 1032 + 4 * i, 0));
+      void'(case_send_cell(x, 1033 + 4 * i, 0));
+    end
+    after = case_send_cell(x, 2056, 0);
+    head = case_cell(x, 2054);
+    case_send_at(head, cyc + 4 * CHECKS_BEHIND + 12);
+    case_wait_release(head, 400, at);
+    if (case_failed) return;
+
+    // The jump releases its head, whose beat 0 leaves 4 cycles after the
+    // decision. The checks of plane 0 take every decision cycle of its phase
+    // from jump + 4 until its mark clears, and 2060 is timed to the 13th.
+    jump = at - 4;
+    target = jump + 4 * (CHECKS_BEHIND - 1);
+    extra = case_cell(x, 2060);
+    case_send_at(extra, port_for_append(0, target, 0));
+    case_wait_release(after, CHECKS_TIMEOUT + 200, at);
+    if (case_failed) return;
+    if (!case_arrival.exists(longint'(extra[63:32]))) begin
+      case_fail("cell 2060 never reached the slice");
+    end else begin
+      append = append_cycle(0, case_arrival[longint'(extra[63:32])], 0);
+      if (append != target) case_fail($sformatf("cell 2060 appended in cycle %0d, not in the check of cycle %0d", append, target));
+    end
+
+    // The count of the wait reaches TIMEOUT at jump + TIMEOUT, and the
+    // scanner sees it within 32 cycles. The skip is picked within 4 cycles
+    // and decided in the next, and 2056 is picked in the cycle after, 5
+    // cycles before its beat 0.
+    gap = at - (jump + 4);
+    $display("NOTE %s: 2056 left %0d cycles after the jump's head, TIMEOUT %0d", case_name, gap, CHECKS_TIMEOUT);
+    if (gap < CHECKS_TIMEOUT + 4 || gap > CHECKS_TIMEOUT + 40) begin
+      case_fail($sformatf("2056 left %0d cycles after the jump's head, expected %0d to %0d: the loss wait did not run from the jump",
+                          gap, CHECKS_TIMEOUT + 4, CHECKS_TIMEOUT + 40));
+    end
+    for (int s = 2057; s < 2060; s++) wanted.push_back(case_send_cell(x, s, 0));
+    wanted.push_front(after);
+    wanted.push_front(head);
+    wanted.push_back(extra);
+    case_cfg(1, slice_reg(0, SREG_TIMEOUT), CASE_TIMEOUT, value);
+    case_settle(CASE_TIMEOUT * 12);
+    case_expect_cells(x, mark, wanted, "cells left behind a jump, with an append in a check");
+    case_read_counters(late[1], lost[1]);
+    if (late[1] - late[0] != 2 * CHECKS_BEHIND) begin
+      case_fail($sformatf("LATE counted %0d, expected %0d for the cells behind the jump", late[1] - late[0], 2 * CHECKS_BEHIND));
+    end
+    if (lost[1] - lost[0] != 1) case_fail($sformatf("LOST_TIMEOUT counted %0d, expected 1 for cell 2055", lost[1] - lost[0]));
+    case_expect_free("after the checks");
   endtask
 
   // Synchronised at E with E + 1 queued on plane 1 and the loss wait
@@ -3489,6 +3576,41 @@ module rsq_tb;
     case_context_released(x, mark, cells);
     if (cells.size() > 0 && cells[0] === old_cell) fresh.push_front(old_cell);
     case_expect_cells(x, mark, fresh, "new run after an old cell");
+    if (!case_failed) case_fire_after_drain();
+  endtask
+
+  // Context 24 of the slice, synchronised at E = 8 on all four planes: old
+  // cells 9 and 10 are queued on planes 1 and 2, the new run's 101 to 103
+  // behind them and on plane 3, and then 100 on plane 0, so every plane has
+  // shown the new run. The drain skips 8 and releases 9 and 10, and the fire
+  // is then due in either phase. The context is picked again at the next
+  // pick after that of 10 (Specification, section 3.5), for the fire, and
+  // at the pick after it for 100, which is of the phase of 10, so beat 0 of
+  // 100 leaves 4 cycles after that of 10.
+  task automatic case_fire_after_drain();
+    int z;
+    int mark;
+    longint at_old;
+    longint at_new;
+    cell_t wanted [$];
+    z = case_key(12, 0);
+    case_synchronise(z, 0, 7);
+    if (case_failed) return;
+    mark = case_released.size();
+    wanted.push_back(case_send_cell(z, 9, 0));
+    wanted.push_back(case_send_cell(z, 10, 0));
+    case_new_run(z);
+    wanted.push_back(case_cell(z, 100));
+    for (int s = 101; s <= 103; s++) wanted.push_back(case_send_cell(z, s, 0));
+    case_send(wanted[2], 24);
+    case_wait_release(wanted[2], 400, at_new);
+    if (case_failed) return;
+    at_old = case_release_cycle(wanted[1]);
+    $display("NOTE %s: 100 left %0d cycles after old cell 10", case_name, at_new - at_old);
+    if (at_old < 0) case_fail("old cell 10 never released");
+    else if (at_new - at_old != 4) case_fail($sformatf("100 left %0d cycles after old cell 10, expected 4: the fire was not picked at the next pick", at_new - at_old));
+    case_settle(300);
+    case_expect_cells(z, mark, wanted, "new run on four planes after the drain");
   endtask
 
   // A restart whose first cells on planes 2 and 3 are lost, the one on plane 0
