@@ -592,17 +592,18 @@ again.
 
 The following is open, or has not been checked, on the design as delivered:
 
-- sign-off of the design as delivered: on the layouts of run 026 the
-  slice misses setup by 111.5 ps at the slow corner in its release loop
-  (Specification, section 10), so neither level is signed off; every other
-  check of the slice passes; the top misses hold at the fast corner by
-  0.05 ps on one merge register, and its macros check finds the slice's
-  final abstract 0.144 um larger at its south edge than the one that the
-  top was laid out with;
+- sign-off of the design as delivered: the frozen RTL, with the release
+  loop's pending record (Haguenau-RSQ Specification, section 3.5), is not
+  laid out yet. On the layouts of the RTL before it (the slice of run 026,
+  the top of run 027) the slice misses setup by 111.5 ps at the slow
+  corner in its release loop, so neither level is signed off; every other
+  check of the slice passes; the top's only own miss is 60.8 ps of clock
+  slew at the typical corner on three flops of a merge entry (limit 60
+  ps), and its hold and macros checks pass;
 - the H centre's arrival, which is not measured on a final layout;
-- flat timing at the slow corner in mode ``func``: -110.4 ps inside each
+- flat timing at the slow corner in mode ``func``: -110.6 ps inside each
   partition copy on the same loop paths; every port group meets its
-  budget in every copy (run 026);
+  budget in every copy (run 027);
 - latency with ``egress_ready`` low, when a cell waits in the merge's buffer;
 - the capture cycles, and the switching of ``scan_en`` between shift and
   capture;
