@@ -161,6 +161,36 @@ the placement misses with no item listed.
    MISS utilization            59.5% (band 50 to 58%), listed in signoff/pending as utilisation
    SLICE FLOORPLAN PASS with 1 listed miss
 
+Tree stage and global route
+===========================
+
+The trial went on through the flow's tree stage and global route stage at
+8 threads, from the same placement. The tree stage's repair ended at
+-1.2 ps (TNS -4.7 ps, 26 endpoints) and its hold repair added 3,809
+buffers; global route had no overflow, and its repair ended at -21.9 ps
+(370 endpoints) in the flow's own figures, against -70.8 ps for the RTL
+before the record in run 026. A fresh session of ``sta`` on the global
+route database (layer RC of the flow, slow corner) reads -39.6 ps on 626
+endpoints (TNS -8.0 ns), with these start and end points:
+
+.. code-block:: text
+
+   start points                      end points (count, worst slack)
+   frame[]                  259      u_queues...u_next_gate/ENA          111  -39.6 ps
+   u_release.decide_select  180      u_release.request_pending/D           9  -36.3 ps
+   append_plane_bit          88      u_release...u_start_gate/ENA         61  -34.5 ps
+   u_release.scan_index      77      u_release.pending_queue_head/D       11  -33.3 ps
+   others                    22      u_release...u_ahead_gate/ENA         98  -33.1 ps
+                                     u_release...start_register/D        110  -23.1 ps
+
+The record took the decision's write-back off the loop; what remains
+starts at the frame counter, from which each receive unit forms the
+append's valid in the append cycle itself, at the scanner's index, which
+is decoded in its cycle, and at the decision through the link of an
+appended cell into a queue that the same decision empties. Each can be
+moved a cycle earlier or off the path without a change at the ports, and
+the RTL of the next run does so. The trial was not routed further.
+
 Decision
 ========
 
@@ -174,5 +204,7 @@ rather than from 25 more bits read in the decision cycle, which would put
 a select in front of every context's pick terms. Neither is needed for
 timing, and the second costs the pick's path a gate.
 
-The slice has not been routed with the change. The next layout run starts
-from its synthesis.
+The slice has not been routed with the change: the trial stopped at global
+route, 40 ps short in a session of ``sta``, and the next layout run starts
+from synthesis on the RTL that takes the append's valid, the scanner's
+select and the link's chain bit off the remaining paths.

@@ -37,7 +37,11 @@ The block is not signed off, and release 1.0 has not been made.
 - The frozen RTL is not laid out yet. Its slice places at +8.0 ps of setup
   at SS (the RTL before it: -148.4 ps) and 59.47% utilisation at global
   placement (57.93%), above the floorplan check's band of 50 to 58%, which
-  the check reports as a listed miss (run 028).
+  the check reports as a listed miss; after the global route stage's
+  repair it reads -21.9 ps (run 026's RTL: -70.8 ps), and -39.6 ps in a
+  session of `sta`, on paths from the frame counter through the append's
+  valid, from the decision into the queues' links, and from the scanner's
+  index (run 028).
 - Layouts of the RTL of commit 8b367a8: the slice of run 026, the top of
   run 027 (flows of commit 492d8f1). Both routed with no router
   violation. `rsq_slice` SIGNOFF OPEN on setup alone (-111.5 ps at SS on
