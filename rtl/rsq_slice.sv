@@ -163,14 +163,16 @@ module rsq_slice
     end
   end
 
+  // A plane's append is valid only in its own frame cycle, so the valid
+  // needs no plane select
+  assign append_valid = |plane_append;
+
   always_comb begin
-    append_valid = 1'b0;
     append_context = '0;
     append_slot = '0;
     append_seq = '0;
     append_epoch = '0;
     for (int p = 0; p < 4; p++) begin
-      append_valid = append_valid | (append_plane_bit[p] & plane_append[p]);
       append_context = append_context | ({CONTEXT_BITS{append_plane_bit[p]}} & plane_context[p]);
       append_slot = append_slot | ({SLOT_BITS{append_plane_bit[p]}} & plane_slot[p]);
       append_seq = append_seq | ({SEQ_BITS{append_plane_bit[p]}} & plane_seq[p]);

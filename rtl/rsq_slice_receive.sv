@@ -49,6 +49,7 @@ module rsq_slice_receive
   localparam logic [1:0] APPEND_FRAME = (PLANE == 0) ? 2'd2 :
                                         (PLANE == 1) ? 2'd0 :
                                         (PLANE == 2) ? 2'd3 : 2'd1;
+  localparam logic [1:0] APPEND_LEAD  = APPEND_FRAME - 2'd1;
 
   // ==========================================================================
   // Slice input register
@@ -251,20 +252,22 @@ module rsq_slice_receive
   // Append after the row 1 write
   // ==========================================================================
 
+  // The valid is registered one cycle ahead from the next pending state and
+  // frame, so the frame counter's fanout is not on the append's path.
   logic append_pending;
   logic append_load;
-  logic append_now;
+  logic append_pending_next;
 
   assign append_load = write_enable && write_last;
-  assign append_now = append_pending && (frame == APPEND_FRAME);
+  assign append_pending_next = append_load || (append_pending && !append_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       append_pending <= 1'b0;
-    end else if (append_load) begin
-      append_pending <= 1'b1;
-    end else if (append_now) begin
-      append_pending <= 1'b0;
+      append_valid <= 1'b0;
+    end else begin
+      append_pending <= append_pending_next;
+      append_valid <= append_pending_next && (frame == APPEND_LEAD);
     end
   end
 
@@ -283,7 +286,5 @@ module rsq_slice_receive
     append_seq <= hold_valid ? hold_seq : cell_seq;
     append_epoch <= hold_valid ? hold_epoch : cell_epoch;
   end
-
-  assign append_valid = append_now;
 
 endmodule

@@ -854,7 +854,13 @@ module rsq_slice_release
 
   assign link_valid = append_valid && a_link;
   assign link_bank = append_plane;
-  assign link_chain = !a_empty;
+
+  // The chain bit ignores a pop in this cycle. A pop that empties the
+  // queue gives it the cell as its head, and the next pointer written into
+  // the popped slot is never read, since that slot is freed in d+2 and its
+  // next flag is cleared when it is linked again.
+  assign link_chain = a_valid;
+
   assign link_tail = a_tail;
   assign link_slot = append_slot;
   assign link_seq = append_seq[SEQ_BITS-1:2];
@@ -924,7 +930,6 @@ module rsq_slice_release
   end
 
   // Scanner
-  logic [CONTEXT_BITS-1:0] scan_index;
   logic [C-1:0]            scan_select;
   logic                    scan_pending;
   logic [TIME_BITS-1:0]    s_start;
@@ -936,17 +941,15 @@ module rsq_slice_release
   logic                    s_hold;
   logic                    s_expired;
 
+  // Context select as a one-hot ring, from context 0 upwards
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scan_index <= '0;
-    end else if (32'(scan_index) == C - 1) begin
-      scan_index <= '0;
+      scan_select <= C'(1);
     end else begin
-      scan_index <= scan_index + 1'b1;
+      scan_select <= {scan_select[C-2:0], scan_select[C-1]};
     end
   end
 
-  assign scan_select = C'(1) << scan_index;
   assign scan_pending = |(scan_select & reload_select);
 
   always_comb begin
