@@ -1858,6 +1858,18 @@ against 52,364, and the utilisation is 59.47% at global placement and
 the floorplan check holds, so the partition's utilisation stays open. The
 pipelined slice has not been routed yet.
 
+Its global route stage read -39.6 ps in a session of ``sta``, on paths from
+the frame counter, through which each receive unit formed its append's
+valid in the append cycle, from the timer scan's index, decoded in its
+cycle, and from the decision into the link of an appended cell behind a
+tail that the same decision pops. Each receive unit now registers its
+append's valid a cycle ahead, the scan's select is a registered one-hot
+ring, and the link's chain bit follows the queue's non-empty flag alone,
+since the popped slot's next pointer is not read again before the slot is
+linked anew. None changes an output of the slice in any cycle (run 029,
+``make lockstep``), and the slice places at +6.7 ps and 59.00% at global
+placement.
+
 The sign-off's mutant scores on the RTL of Table 16 are 90% and 90% at the
 top and 100% and 95% in the slice with its directed bench, and the top
 bench alone catches 93.3% and 90% of the slice's (run 026). The static

@@ -27,21 +27,22 @@ The routed top of run 027 (the RTL of commit 8b367a8), with its four partitions:
 
 The block is not signed off, and release 1.0 has not been made.
 
-- RTL: frozen at commit 856e12c, with the resynchronisation rules of the
-  Specification, section 3.7, and the release loop's write-back through a
-  pending record (section 3.5). `make lockstep` runs it side by side with
-  the RTL before the record (commit 492d8f1) in every bench run and
-  directed case: 2,139,938 slice cycles, the same outputs in every cycle
-  (run 028). 25 of the 26 directed cases pass; `duplicate_strands_slot`
+- RTL: frozen at commit 43922d3, with the resynchronisation rules of the
+  Specification, section 3.7, the release loop's write-back through a
+  pending record (section 3.5, run 028), and the append's valid, the
+  scanner's select and the link's chain bit taken off the loop's paths
+  (run 029). `make lockstep` runs it side by side with the RTL before the
+  record (commit 492d8f1) in every bench run and directed case: 2,139,938
+  slice cycles, the same outputs in every cycle. 25 of the 26 directed cases pass; `duplicate_strands_slot`
   fails on an open point of the rules (Specification, section 10).
-- The frozen RTL is not laid out yet. Its slice places at +8.0 ps of setup
-  at SS (the RTL before it: -148.4 ps) and 59.47% utilisation at global
-  placement (57.93%), above the floorplan check's band of 50 to 58%, which
-  the check reports as a listed miss; after the global route stage's
-  repair it reads -21.9 ps (run 026's RTL: -70.8 ps), and -39.6 ps in a
-  session of `sta`, on paths from the frame counter through the append's
-  valid, from the decision into the queues' links, and from the scanner's
-  index (run 028).
+- The frozen RTL is not laid out yet. Its slice places at +6.7 ps of
+  setup at SS (the RTL of 8b367a8: -148.4 ps) and 59.00% utilisation at
+  global placement (57.93%), above the floorplan check's band of 50 to
+  58%, which the check reports as a listed miss (run 029). The record
+  alone (run 028) read -21.9 ps after the global route stage's repair
+  (run 026's RTL: -70.8 ps) and -39.6 ps in a session of `sta`, on paths
+  from the frame counter, the decision and the scanner's index, three of
+  which run 029 removes; its own global route was not run to its end.
 - Layouts of the RTL of commit 8b367a8: the slice of run 026, the top of
   run 027 (flows of commit 492d8f1). Both routed with no router
   violation. `rsq_slice` SIGNOFF OPEN on setup alone (-111.5 ps at SS on
@@ -72,9 +73,8 @@ the top's setup, hold, macros, IR drop, routing, deck DRC, lvs and
 equivalence; the slice's hold, clocks, IR drop, routing, deck DRC, lvs and
 equivalence; clock insertion and skew across both levels; the scan flush
 of both levels; flat timing through every port group of every partition
-copy. Open: section 4. Every figure of this README comes from runs 026,
-027 and 028 as its row names, on main at commit 98c301e and its record
-commit.
+copy. Open: section 4. Every figure of this README comes from the run and
+commit that its row names (runs 026 to 029).
 
 ## 3 Targets and results
 
@@ -85,7 +85,7 @@ measured value, with the run and the commit that the figure comes from.
 |---|---|---|---|---|
 | Setup slack, top (sign-off, func SS) | >= 0 at 1.25 ns | +52.9 ps | 027 | 492d8f1 |
 | Hold slack, top (sign-off, FF) | >= 0 | +0.89 ps, with 403 hold buffers from global route and 35 from the hold stage (margin 2 ps) | 027 | 492d8f1 |
-| Setup and hold slack, slice (sign-off) | >= 0 | setup -111.5 ps (4,066 of 26,086 endpoints, the release loop), hold +8.3 ps; the frozen RTL: +8.0 ps at placement, not routed | 026, 028 | 63f8a8f, 856e12c |
+| Setup and hold slack, slice (sign-off) | >= 0 | setup -111.5 ps (4,066 of 26,086 endpoints, the release loop), hold +8.3 ps; the frozen RTL: +6.7 ps at placement, not routed | 026, 029 | 63f8a8f, 43922d3 |
 | Flat timing, both levels (`make check-flat-timing`) | >= 0 in every copy | func SS -110.6 ps (the slice's loop inside each copy, -109.8 to -110.6 ps); every port group within its budget in every copy at both corners, worst +35.7 ps; func FF and shift pass | 027 | 492d8f1 |
 | Clock insertion from the corner pin (`make check-clock-tree`) | <= 595 ps | 494.0 ps SS, 344.7 ps FF | 027 | 492d8f1 |
 | Skew across both levels (`make check-clock-tree`) | <= 100 ps | 76.6 ps SS, 54.5 ps FF (top registers 428.3 to 494.0 ps SS; each partition copy 33.4 to 33.6 ps) | 027 | 492d8f1 |
@@ -99,7 +99,7 @@ measured value, with the run and the commit that the figure comes from.
 | Coverage (lines, branches) | 90% | top 99.90%, 99.76%; slice 99.81%, 99.57% | 026 | c892963 |
 | Mutants (all, control) | 85% and 70% | top 93.3%, 80%; slice 96.7%, 95% with its directed bench, 93.3%, 90% by the top bench alone | 028 | 856e12c and the testbench of the record commit |
 | Bench time, twelve runs | < 40 s | 46.1 s at a load of about 9, 50.0 s in the slice's sign-off beside other runs (201,355 cycles); 202,029 cycles with the checks of run 028 | 026, 028 | c892963 |
-| Partition utilisation | 54% at RTL freeze | frozen RTL: 59.47% at global placement, 59.80% placed (run 028); RTL of 8b367a8: 57.93%, 58.27% placed, 61.35% routed with repair and hold buffers (runs 024, 026) | 028, 026 | 856e12c, 63f8a8f |
+| Partition utilisation | 54% at RTL freeze | frozen RTL: 59.00% at global placement, 59.31% placed (run 029); RTL of 8b367a8: 57.93%, 58.27% placed, 61.35% routed with repair and hold buffers (runs 024, 026) | 029, 026 | 43922d3, 63f8a8f |
 | Channels between partitions | <= 12 um | 9.9 um (middle), 8.1 um (south) | 016 | d9242e5 |
 | SLVT share | <= 32% | 10.1% slice, 3.0% top, 8.9% chip | 016 | d9242e5 |
 | Static IR drop | 1% slice, 2% top | slice 0.63% (run 026); top 1.40% (worst rail, 9.8 mV) | 026, 027 | 63f8a8f, 492d8f1 |
@@ -117,7 +117,7 @@ sign-off reads. The open items of this commit are:
   20 (not yet run); until then the slice's setup (-111.5 ps, run 026) and
   the top's clock slew (60.8 ps, run 027) stand, and the top's sign-off
   waits on the slice's through its levels check;
-- the partition utilisation target (54%): 59.47% at global placement on
+- the partition utilisation target (54%): 59.00% at global placement on
   the frozen RTL, above the floorplan check's band of 50 to 58%, which the
   check reports as a listed miss; three attempts on the RTL before it did
   not reach the target;
@@ -139,9 +139,10 @@ in runs/. Since then: the egress merge's skid stage (commit eba4963, the
 -38.2 ps of run 016 on `egress_ready`), and the resynchronisation rules
 (Specification, sections 3.7 and 10, Table 16) with their restructuring for
 area and timing (commit a75903c, run 023), frozen again at commit
-8b367a8; and the release loop's pending record (commit 856e12c, run 028),
-for the setup miss of run 026 that three layout attempts did not close.
-The RTL is frozen at commit 856e12c. The outline is fixed (Specification, Table 8a) and is a
+8b367a8; and the release loop's pending record (commit 856e12c, run 028)
+with its second round (commit 43922d3, run 029), for the setup miss of run
+026 that three layout attempts did not close. The RTL is frozen at commit
+43922d3. The outline is fixed (Specification, Table 8a) and is a
 goal of the sign-off limits, as Table 3 gives it.
 
 | Level | Die | Core |
