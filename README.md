@@ -62,10 +62,10 @@ The block is not signed off, and release 1.0 has not been made.
   (-110.6 ps, func SS).
 - Function, coverage and mutant figures: those of run 026 in Table 2 are
   of the RTL of commit 8b367a8 with the testbench of commit c892963; on
-  the frozen RTL (run 028) the function checks pass on both levels, and
-  the top bench alone catches 93.3% of the slice's mutants (85% binds at a
-  release) with two checks added for the record's merges, which the first
-  sample showed at 83.3%.
+  the frozen RTL the landing checks' function runs pass on both levels,
+  and the top bench alone catches 96.7% of the slice's mutants (85% binds
+  at a release), with two checks added for the record's merges, which the
+  first sample of run 028 showed at 83.3%.
 
 Closed on the layouts of runs 026 and 027: throughput, latency on the RTL
 and on the final netlists, coverage and the mutant bars on both levels;
@@ -97,7 +97,7 @@ measured value, with the run and the commit that the figure comes from.
 | Four-state reset | no unknown control output | none from 3 cycles after `rst_n` falls (`make fourstate` on the frozen RTL) | 026 | 71b93b5 |
 | Scan chains | every chain flushes | slice 4 x 2,944 or 2,945; top 16 x the slice's chain plus its retiming flop, 4 x 1,955 or 1,956 with the retiming flop | 026 | 63f8a8f |
 | Coverage (lines, branches) | 90% | top 99.90%, 99.76%; slice 99.81%, 99.57% | 026 | c892963 |
-| Mutants (all, control) | 85% and 70% | top 93.3%, 80%; slice 96.7%, 95% with its directed bench, 93.3%, 90% by the top bench alone | 028 | 856e12c and the testbench of the record commit |
+| Mutants (all, control) | 85% and 70% | top 93.3%, 75%; slice 96.7%, 95% with its directed bench, 96.7%, 90% by the top bench alone | CI of 09c06f8 | 43922d3 |
 | Bench time, twelve runs | < 40 s | 46.1 s at a load of about 9, 50.0 s in the slice's sign-off beside other runs (201,355 cycles); 202,029 cycles with the checks of run 028 | 026, 028 | c892963 |
 | Partition utilisation | 54% at RTL freeze | frozen RTL: 59.00% at global placement, 59.31% placed (run 029); RTL of 8b367a8: 57.93%, 58.27% placed, 61.35% routed with repair and hold buffers (runs 024, 026) | 029, 026 | 43922d3, 63f8a8f |
 | Channels between partitions | <= 12 um | 9.9 um (middle), 8.1 um (south) | 016 | d9242e5 |
