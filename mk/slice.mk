@@ -21,9 +21,15 @@ SLICE_EARLY_DB      := $(SLICE_STAGES)/6_global_place.odb
 # DFFHQx4 has no scan twin.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Wire RC: the stage scripts read SET_RC_TCL (flow/common/session.tcl), the
+# flow's own tree and global route stages LAYER_PARASITICS_FILE. Without the
+# second, those stages repaired on the platform's table, which reads the
+# slice's worst tree-stage path 52 ps better than the correlated figures
+# (run 030).
 SLICE_FLOW = TMPDIR=/tmp BUILD_ROOT=$(BUILD_ROOT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_BACKEND) WORK_HOME=$(SLICE_ORFS) NUM_CORES=$(FLOW_THREADS) \
   SET_RC_TCL=$(abspath flow/common/layer_rc.tcl) \
+  LAYER_PARASITICS_FILE=$(abspath flow/common/layer_rc.tcl) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
 # One openroad session on a stage script, in the flow's environment
@@ -110,8 +116,8 @@ $(SLICE_BUILD)/rsq_slice_placed.png: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)
 # step runs only when its stamp or its input database changes.
 SLICE_FINAL := $(SLICE_BUILD)/results
 
-$(eval $(call slice_stamp,cts,flow/common/layer_rc.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/eco_hold.tcl flow/common/repair.tcl flow/common/cts_pre.tcl flow/common/cts_post.tcl $(SLICE_BACKEND) $(SLICE_SDC)))
-$(eval $(call slice_stamp,route,flow/common/layer_rc.tcl flow/common/grt_pre.tcl $(SLICE_BACKEND)))
+$(eval $(call slice_stamp,cts,flow/common/layer_rc.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/eco_hold.tcl flow/common/repair.tcl flow/common/cts_pre.tcl flow/common/cts_post.tcl $(SLICE_BACKEND) $(SLICE_SDC),layer parasitics flow/common/layer_rc.tcl))
+$(eval $(call slice_stamp,route,flow/common/layer_rc.tcl flow/common/grt_pre.tcl $(SLICE_BACKEND),layer parasitics flow/common/layer_rc.tcl))
 $(eval $(call slice_stamp,finish,$(SLICE_BACKEND)))
 $(eval $(call slice_stamp,extract,flow/common/9_extract.tcl flow/common/eco.tcl flow/common/session.tcl))
 $(eval $(call slice_stamp,eco,flow/common/9_eco.tcl flow/common/eco.tcl flow/common/session.tcl flow/rsq_slice/eco.tcl $(SLICE_SDC)))

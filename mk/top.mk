@@ -30,9 +30,12 @@ TOP_RTL := rtl/rsq_pkg.sv \
 TOP_SDC := flow/rsq_top/func.sdc flow/rsq_top/shift.sdc flow/rsq_top/interface.sdc
 TOP_SLICE_FILES := $(addprefix $(TOP_SLICE_VIEWS)/,rsq_slice.lef rsq_slice_slow.lib rsq_slice_fast.lib)
 
+# Wire RC for the stage scripts (SET_RC_TCL) and for the flow's own tree and
+# global route stages (LAYER_PARASITICS_FILE), as in mk/slice.mk
 TOP_FLOW = TMPDIR=/tmp BUILD_ROOT=$(BUILD_ROOT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_BACKEND) WORK_HOME=$(TOP_ORFS) NUM_CORES=$(FLOW_THREADS) \
   SET_RC_TCL=$(abspath flow/common/layer_rc.tcl) \
+  LAYER_PARASITICS_FILE=$(abspath flow/common/layer_rc.tcl) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
   TOP_RTL='$(abspath $(TOP_RTL))'
 
@@ -44,12 +47,12 @@ top_run = $(TOP_FLOW) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(basename $(notdir 
 # ----------------------------------------------------------------------------
 
 # A checkout gives every file a new date, so each stage depends on a stamp
-# that holds the md5 sums of its inputs and is rewritten only when they
-# change.
+# that holds the md5 sums of its inputs, and any settings given on make's
+# command line, and is rewritten only when they change.
 define top_stamp
 $(TOP_STAMPS)/$(1).md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
+	@{ md5sum $(2); echo '$(3)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -121,8 +124,8 @@ $(TOP_BUILD)/rsq_top_placed.png: $(TOP_STAGES)/7_place.odb $(TOP_STAMPS)/picture
 TOP_FINAL := $(TOP_BUILD)/results
 TOP_INSERTION := $(TOP_SLICE_VIEWS)/rsq_slice_insertion_ps.txt
 
-$(eval $(call top_stamp,cts,flow/common/layer_rc.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/eco_hold.tcl flow/common/repair.tcl flow/rsq_top/cts_pre.tcl flow/rsq_top/cts_post.tcl $(TOP_BACKEND) $(TOP_SDC) flow/rsq_top/flow.sdc))
-$(eval $(call top_stamp,route,flow/common/layer_rc.tcl $(TOP_BACKEND) flow/common/repair.tcl flow/common/grt_pre.tcl flow/rsq_top/grt_pre.tcl))
+$(eval $(call top_stamp,cts,flow/common/layer_rc.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/eco_hold.tcl flow/common/repair.tcl flow/rsq_top/cts_pre.tcl flow/rsq_top/cts_post.tcl $(TOP_BACKEND) $(TOP_SDC) flow/rsq_top/flow.sdc,layer parasitics flow/common/layer_rc.tcl))
+$(eval $(call top_stamp,route,flow/common/layer_rc.tcl $(TOP_BACKEND) flow/common/repair.tcl flow/common/grt_pre.tcl flow/rsq_top/grt_pre.tcl,layer parasitics flow/common/layer_rc.tcl))
 $(eval $(call top_stamp,extract,flow/common/9_extract.tcl flow/common/eco.tcl flow/common/session.tcl))
 $(eval $(call top_stamp,eco,flow/common/9_eco.tcl flow/common/eco.tcl flow/common/session.tcl flow/rsq_top/eco.tcl flow/rsq_top/flow.sdc))
 $(eval $(call top_stamp,hold,flow/common/9_hold.tcl flow/common/eco.tcl flow/common/eco_hold.tcl flow/common/session.tcl flow/rsq_top/hold.tcl flow/rsq_top/flow.sdc))
