@@ -117,7 +117,7 @@ $(SLICE_BUILD)/rsq_slice_placed.png: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)
 SLICE_FINAL := $(SLICE_BUILD)/results
 
 $(eval $(call slice_stamp,cts,flow/common/layer_rc.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/eco_hold.tcl flow/common/repair.tcl flow/common/cts_pre.tcl flow/common/cts_post.tcl $(SLICE_BACKEND) $(SLICE_SDC),layer parasitics flow/common/layer_rc.tcl))
-$(eval $(call slice_stamp,route,flow/common/layer_rc.tcl flow/common/grt_pre.tcl $(SLICE_BACKEND),layer parasitics flow/common/layer_rc.tcl))
+$(eval $(call slice_stamp,route,flow/common/layer_rc.tcl flow/common/grt_pre.tcl flow/common/repair.tcl $(SLICE_BACKEND),layer parasitics flow/common/layer_rc.tcl))
 $(eval $(call slice_stamp,finish,$(SLICE_BACKEND)))
 $(eval $(call slice_stamp,extract,flow/common/9_extract.tcl flow/common/eco.tcl flow/common/session.tcl))
 $(eval $(call slice_stamp,eco,flow/common/9_eco.tcl flow/common/eco.tcl flow/common/session.tcl flow/rsq_slice/eco.tcl $(SLICE_SDC)))

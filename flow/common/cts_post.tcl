@@ -6,6 +6,7 @@ source $::env(RSQ_ROOT)/flow/common/clock.tcl
 source $::env(RSQ_ROOT)/flow/common/trunk.tcl
 source $::env(RSQ_ROOT)/flow/common/place.tcl
 source $::env(RSQ_ROOT)/flow/common/scan.tcl
+source $::env(RSQ_ROOT)/flow/common/repair.tcl
 
 set attached [attach_macro_clocks $::env(RSQ_MACRO_CLOCK_BUFFER)]
 puts "cts_post: $attached macro clock pins on the register tree"

@@ -24,3 +24,6 @@ set_global_routing_layer_adjustment \
 # on the clock layers. The leaf nets keep the signal layers.
 set_routing_layers -clock \
   $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Timing repair of the stage, setup moves bounded (flow/common/repair.tcl)
+source $::env(RSQ_ROOT)/flow/common/repair.tcl
