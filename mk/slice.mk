@@ -116,8 +116,11 @@ $(SLICE_BUILD)/rsq_slice_placed.png: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)
 # step runs only when its stamp or its input database changes.
 SLICE_FINAL := $(SLICE_BUILD)/results
 
+# Global route settings (below)
+SLICE_GRT_SETTINGS := ENABLE_RESISTANCE_AWARE=1
+
 $(eval $(call slice_stamp,cts,flow/common/layer_rc.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/eco_hold.tcl flow/common/repair.tcl flow/common/cts_pre.tcl flow/common/cts_post.tcl $(SLICE_BACKEND) $(SLICE_SDC),layer parasitics flow/common/layer_rc.tcl))
-$(eval $(call slice_stamp,route,flow/common/layer_rc.tcl flow/common/grt_pre.tcl flow/common/repair.tcl $(SLICE_BACKEND),layer parasitics flow/common/layer_rc.tcl))
+$(eval $(call slice_stamp,route,flow/common/layer_rc.tcl flow/common/grt_pre.tcl flow/common/repair.tcl $(SLICE_BACKEND),layer parasitics flow/common/layer_rc.tcl $(SLICE_GRT_SETTINGS)))
 $(eval $(call slice_stamp,finish,$(SLICE_BACKEND)))
 $(eval $(call slice_stamp,extract,flow/common/9_extract.tcl flow/common/eco.tcl flow/common/session.tcl))
 $(eval $(call slice_stamp,eco,flow/common/9_eco.tcl flow/common/eco.tcl flow/common/session.tcl flow/rsq_slice/eco.tcl $(SLICE_SDC)))
@@ -129,9 +132,12 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)/cts.md5
 	$(SLICE_FLOW) do-4_1_cts do-4_cts
 
 # The global route capacity (flow/common/grt_pre.tcl) is given here rather
-# than in the backend settings, which the placement stamps also read.
+# than in the backend settings, which the placement stamps also read. Global
+# route weighs each layer's resistance: on the slice's tree-stage database
+# of run 030 it read setup at -6.1 ps (TNS -8.1 ps) against -26.5 ps (TNS
+# -249.4 ps) without, and -7.3 ps with the placement estimate.
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route.md5
-	$(SLICE_FLOW) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(abspath flow/common/grt_pre.tcl)
+	$(SLICE_FLOW) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(abspath flow/common/grt_pre.tcl) $(SLICE_GRT_SETTINGS)
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
 	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -124,8 +124,11 @@ $(TOP_BUILD)/rsq_top_placed.png: $(TOP_STAGES)/7_place.odb $(TOP_STAMPS)/picture
 TOP_FINAL := $(TOP_BUILD)/results
 TOP_INSERTION := $(TOP_SLICE_VIEWS)/rsq_slice_insertion_ps.txt
 
+# Global route settings (below)
+TOP_GRT_SETTINGS := ENABLE_RESISTANCE_AWARE=1
+
 $(eval $(call top_stamp,cts,flow/common/layer_rc.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/eco_hold.tcl flow/common/repair.tcl flow/rsq_top/cts_pre.tcl flow/rsq_top/cts_post.tcl $(TOP_BACKEND) $(TOP_SDC) flow/rsq_top/flow.sdc,layer parasitics flow/common/layer_rc.tcl))
-$(eval $(call top_stamp,route,flow/common/layer_rc.tcl $(TOP_BACKEND) flow/common/repair.tcl flow/common/grt_pre.tcl flow/rsq_top/grt_pre.tcl,layer parasitics flow/common/layer_rc.tcl))
+$(eval $(call top_stamp,route,flow/common/layer_rc.tcl $(TOP_BACKEND) flow/common/repair.tcl flow/common/grt_pre.tcl flow/rsq_top/grt_pre.tcl,layer parasitics flow/common/layer_rc.tcl $(TOP_GRT_SETTINGS)))
 $(eval $(call top_stamp,extract,flow/common/9_extract.tcl flow/common/eco.tcl flow/common/session.tcl))
 $(eval $(call top_stamp,eco,flow/common/9_eco.tcl flow/common/eco.tcl flow/common/session.tcl flow/rsq_top/eco.tcl flow/rsq_top/flow.sdc))
 $(eval $(call top_stamp,hold,flow/common/9_hold.tcl flow/common/eco.tcl flow/common/eco_hold.tcl flow/common/session.tcl flow/rsq_top/hold.tcl flow/rsq_top/flow.sdc))
@@ -143,8 +146,10 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAGES)/7_place.odb $(TOP_STAMPS)/cts.md5
 # The stage's hook (flow/rsq_top/grt_pre.tcl) adds the global route capacity
 # to the repair settings that the backend settings name, and is given here
 # rather than there, since the placement stamps also read those settings.
+# Global route weighs each layer's resistance, as the slice's does
+# (mk/slice.mk).
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.md5
-	$(TOP_FLOW) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(abspath flow/rsq_top/grt_pre.tcl)
+	$(TOP_FLOW) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(abspath flow/rsq_top/grt_pre.tcl) $(TOP_GRT_SETTINGS)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
