@@ -92,8 +92,32 @@ if {[llength $short] || [dict size $marked] || [llength $lost]} {
   }
   global_connect
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/9_hold_drc.rpt -verbose 1 \
-    -droute_end_iter $hold_route_iterations
+  # The router can stop on a pin without an access point (DRT-1231) of a
+  # net that no new cell touches (the top's in run 025, the slice's in run
+  # 030); that net's wires go too, and the route runs again
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/9_hold_drc.rpt -verbose 1 \
+        -droute_end_iter $hold_route_iterations
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+      error $message
+    }
+    set iterm [eco_db_pin $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      error "eco: $pin_name has no routed net to route again ($message)"
+    }
+    set net [$iterm getNet]
+    puts "eco: route attempt $attempt stopped on $pin_name; net [$net getName] routed again"
+    global_route -start_incremental
+    odb::dbWire_destroy [$net getWire]
+    global_route -end_incremental
+  }
 
   # 5. Fillers and checks
   filler_placement $::env(FILL_CELLS)
