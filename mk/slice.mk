@@ -152,9 +152,18 @@ $(SLICE_STAGES)/9_extract.spef: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/ext
 $(SLICE_STAGES)/9_eco.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAGES)/9_extract.spef $(SLICE_STAMPS)/eco.md5
 	$(call slice_run,flow/common/9_eco.tcl)
 
-# Hold buffers where the flavour swaps fell short (flow/common/9_hold.tcl)
+# Hold buffers where the flavour swaps fell short (flow/common/9_hold.tcl).
+# A session whose detailed route stops on a pin without an access point
+# lists that pin's net, and the next routes it again (three sessions at most).
+SLICE_HOLD_REROUTE := $(SLICE_STAGES)/9_hold_reroute.txt
+
 $(SLICE_STAGES)/9_hold.odb: $(SLICE_STAGES)/9_eco.odb $(SLICE_STAMPS)/hold.md5
-	$(call slice_run,flow/common/9_hold.tcl)
+	rm -f $(SLICE_HOLD_REROUTE)
+	for attempt in 1 2 3; do \
+	  $(call slice_run,flow/common/9_hold.tcl) HOLD_REROUTE_NETS=$(abspath $(SLICE_HOLD_REROUTE)) && exit 0; \
+	  test -s $(SLICE_HOLD_REROUTE) || exit 1; \
+	done; \
+	exit 1
 
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_STAGES)/9_hold.odb $(SLICE_STAMPS)/finish.md5
 	cp $(SLICE_STAGES)/9_hold.odb $(SLICE_RESULTS)/6_1_fill.odb

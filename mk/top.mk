@@ -167,9 +167,18 @@ $(TOP_STAGES)/9_extract.spef: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/extract.m
 $(TOP_STAGES)/9_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAGES)/9_extract.spef $(TOP_STAMPS)/eco.md5 $(TOP_FINAL_VIEWS)
 	$(TOP_FINAL_FLOW) run RUN_SCRIPT=flow/common/9_eco.tcl RUN_LOG_NAME_STEM=9_eco
 
-# Hold buffers where the flavour swaps fell short (flow/common/9_hold.tcl)
+# Hold buffers where the flavour swaps fell short (flow/common/9_hold.tcl),
+# with the slice's retry on a pin without an access point (mk/slice.mk)
+TOP_HOLD_REROUTE := $(TOP_STAGES)/9_hold_reroute.txt
+
 $(TOP_STAGES)/9_hold.odb: $(TOP_STAGES)/9_eco.odb $(TOP_STAMPS)/hold.md5 $(TOP_FINAL_VIEWS)
-	$(TOP_FINAL_FLOW) run RUN_SCRIPT=flow/common/9_hold.tcl RUN_LOG_NAME_STEM=9_hold
+	rm -f $(TOP_HOLD_REROUTE)
+	for attempt in 1 2 3; do \
+	  $(TOP_FINAL_FLOW) run RUN_SCRIPT=flow/common/9_hold.tcl RUN_LOG_NAME_STEM=9_hold \
+	    HOLD_REROUTE_NETS=$(abspath $(TOP_HOLD_REROUTE)) && exit 0; \
+	  test -s $(TOP_HOLD_REROUTE) || exit 1; \
+	done; \
+	exit 1
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAGES)/9_hold.odb $(TOP_STAMPS)/finish.md5
 	cp $(TOP_STAGES)/9_hold.odb $(TOP_RESULTS)/6_1_fill.odb

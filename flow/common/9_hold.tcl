@@ -90,33 +90,41 @@ if {[llength $short] || [dict size $marked] || [llength $lost]} {
       }
     }
   }
+  if {[info exists ::env(HOLD_REROUTE_NETS)] && [file exists $::env(HOLD_REROUTE_NETS)]} {
+    set channel [open $::env(HOLD_REROUTE_NETS) r]
+    foreach name [split [string trim [read $channel]] "\n"] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: net $name routed again (listed by the session before)"
+      }
+    }
+    close $channel
+  }
   global_connect
   global_route -end_incremental
   # The router can stop on a pin without an access point (DRT-1231) of a
   # net that no new cell touches (the top's in run 025, the slice's in run
-  # 030); that net's wires go too, and the route runs again
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $::env(REPORTS_DIR)/9_hold_drc.rpt -verbose 1 \
-        -droute_end_iter $hold_route_iterations
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
+  # 030). A second route in the same session then starts from a broken
+  # state (run 030: 6,781 markers in its first pass), so the stage writes
+  # the pin's net to HOLD_REROUTE_NETS and stops, and the next session
+  # (mk/slice.mk, mk/top.mk) routes the nets listed there again with the
+  # buffers' nets.
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/9_hold_drc.rpt -verbose 1 \
+      -droute_end_iter $hold_route_iterations
+  } message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+      set net [[eco_db_pin $pin_name] getNet]
+      set channel [open $::env(HOLD_REROUTE_NETS) a]
+      puts $channel [$net getName]
+      close $channel
+      puts "eco: the route stopped on $pin_name; net [$net getName] is routed again in the next session"
     }
-    if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
-      error $message
-    }
-    set iterm [eco_db_pin $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-      error "eco: $pin_name has no routed net to route again ($message)"
-    }
-    set net [$iterm getNet]
-    puts "eco: route attempt $attempt stopped on $pin_name; net [$net getName] routed again"
-    global_route -start_incremental
-    odb::dbWire_destroy [$net getWire]
-    global_route -end_incremental
+    error $message
   }
 
   # 5. Fillers and checks
