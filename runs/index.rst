@@ -40,6 +40,8 @@ parasitics and ideal clocks until a clock tree exists.
    027   rsq_top    sign-off        +52.9     0         +0.89      0        0     151,127 (core) partition abstract from its outline: macros pass; top hold stage at 2 ps: hold +0.89 ps; clock slew 60.8 ps on 3 merge flops
    028   rsq_slice  global route    -21.9     -769.7    +10.1      0        n/a   25,900 (core)  release loop through a pending record: placed +8.0 ps (was -148.4) at 59.47% utilisation; sta at global route -39.6 ps from frame, decide_select, scan_index
    029   rsq_slice  placement       +6.7      0         -4.8       n/a      n/a   25,900 (core)  append valid a cycle ahead, scanner one-hot, link without the pop: same outputs (make lockstep), 59.00% at global placement
+   030   both       sign-off        -32.3     -2,475    +3.1       0        0     25,900 (core)  correlated wire RC in the flow's tree and global route stages, bounded setup repair, resistance-aware global route: slice -111.5 to -32.3 ps
+   031   rsq_slice  global route    -42.6     n/a       +10.0      0        n/a   25,900 (core)  third port-equivalent round of the release loop, worse at every stage after placement: not taken
    ===== ========== =============== ========= ========= ========== ======== ===== ============== ==========================================
 
 Area of run 001 is the synthesised cell and macro area. Runs 010, 011 and
@@ -58,4 +60,4 @@ gives the slice's sign-off (setup at SS with its TNS, hold at FF); the
 top's are in its record. Run 027 gives the top's sign-off (setup at SS,
 hold at FF) on the slice's layout of run 026. Run 028 gives the slice's
 global route stage in the flow's figures (setup at SS after its repair,
-hold after its hold repair), and run 029 the slice's placement.
+hold after its hold repair), and run 029 the slice's placement. Run 030 gives the slice's sign-off (setup at SS with its TNS, hold at FF); the top's are in its record. Run 031 gives the slice's global route stage in the flow's figures (setup after its repair, hold after its hold repair).
