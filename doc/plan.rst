@@ -1870,6 +1870,20 @@ linked anew. None changes an output of the slice in any cycle (run 029,
 ``make lockstep``), and the slice places at +6.7 ps and 59.00% at global
 placement.
 
+Laid out (run 030), the slice misses setup at SS by 32.3 ps on 201
+endpoints, from free registers that the loop reads in its append and
+decision cycles (``append_plane_bit``, ``decide_select``) to the enables of
+the contexts' clock gates, against 111.5 ps for the RTL before the record.
+Two causes outside the RTL remain: the global route estimate reads the
+slice 34 ps better than the extraction, so the repair before routing stops
+short, and the free registers' clock spreads over 84 ps at SS while the
+clock gates' pins come about 32 ps before their registers, so a path from a
+late free register to an early gate loses up to 100 ps of its period. A
+third round of the same kind (the slot request count from registered
+rises, the context reset registered a cycle ahead, the record's queue heads
+from each bank's own lookup) kept the ports and was worse after placement
+(run 031), and is not in the RTL.
+
 The sign-off's mutant scores on the RTL of Table 16 are 90% and 90% at the
 top and 100% and 95% in the slice with its directed bench, and the top
 bench alone catches 93.3% and 90% of the slice's (run 026). The static

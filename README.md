@@ -19,7 +19,7 @@ The block is delivered as one hard macro with two levels, given in Table 1.
 | `rsq_top` | 1 | 362.0 x 420.0 um | spine logic (sprayer, arrival crossbar, egress merge, configuration), 9 SRAMs, 4 partitions |
 | `rsq_slice` | 4, one layout (R0 west, MY east) | 136.0 x 194.0 um | receive banks and release loop of 32 contexts, 4 SRAMs |
 
-The routed top of run 027 (the RTL of commit 8b367a8), with its four partitions:
+The routed top of run 030 (the RTL of commit 43922d3), with its four partitions:
 
 ![rsq_top, routed](runs/rsq_top_routed.png)
 
@@ -33,48 +33,61 @@ The block is not signed off, and release 1.0 has not been made.
   scanner's select and the link's chain bit taken off the loop's paths
   (run 029). `make lockstep` runs it side by side with the RTL before the
   record (commit 492d8f1) in every bench run and directed case: 2,139,938
-  slice cycles, the same outputs in every cycle. 25 of the 26 directed cases pass; `duplicate_strands_slot`
-  fails on an open point of the rules (Specification, section 10).
-- The frozen RTL is not laid out yet. Its slice places at +6.7 ps of
-  setup at SS (the RTL of 8b367a8: -148.4 ps) and 59.00% utilisation at
-  global placement (57.93%), above the floorplan check's band of 50 to
-  58%, which the check reports as a listed miss (run 029). The record
-  alone (run 028) read -21.9 ps after the global route stage's repair
-  (run 026's RTL: -70.8 ps) and -39.6 ps in a session of `sta`, on paths
-  from the frame counter, the decision and the scanner's index, three of
-  which run 029 removes; its own global route was not run to its end.
-- Layouts of the RTL of commit 8b367a8: the slice of run 026, the top of
-  run 027 (flows of commit 492d8f1). Both routed with no router
-  violation. `rsq_slice` SIGNOFF OPEN on setup alone (-111.5 ps at SS on
-  4,066 endpoints, the release loop that the frozen RTL changes).
-  `rsq_top` SIGNOFF FAIL, 25 checks passed: clocks (60.8 ps of clock slew
-  at TT on three flops of a merge entry's 24-flop gate group, limit 60 ps;
-  the top's groups now take 20 flops, not yet laid out), and levels open
-  on the slice's run. Its setup (+52.9 ps), hold (+0.89 ps at FF, with the
-  hold stage at a margin of 2 ps), macros (the slice's abstract now
-  obstructs its whole outline, so the tree-stage and final abstracts
-  agree), IR drop, routing, deck DRC, lvs and the rest pass.
-- Own checks of runs 026 and 027: `make check-clock-tree` passes
-  (insertion 494.0 ps and skew 76.6 ps at SS, 344.7 and 54.5 ps at FF),
-  `make scan-flush` and `make latency-final` pass, and `make
-  check-flat-timing` meets every port group's budget in every partition
-  copy at both corners and fails only on the slice's loop inside each copy
-  (-110.6 ps, func SS).
-- Function, coverage and mutant figures: those of run 026 in Table 2 are
-  of the RTL of commit 8b367a8 with the testbench of commit c892963; on
-  the frozen RTL the landing checks' function runs pass on both levels,
-  and the top bench alone catches 96.7% of the slice's mutants (85% binds
-  at a release), with two checks added for the record's merges, which the
-  first sample of run 028 showed at 83.3%.
+  slice cycles, the same outputs in every cycle. 25 of the 26 directed
+  cases pass; `duplicate_strands_slot` fails on an open point of the rules
+  (Specification, section 10). A third round of the same kind (run 031)
+  was worse at every stage after placement and was not taken.
+- Run 030 lays out the frozen RTL on both levels with the flow of commit
+  27b16b4. It found that the flow's own tree and global route stages had
+  never read the correlated wire RC (they read the platform's table, 52 ps
+  optimistic on the slice's worst tree-stage path), bounded their setup
+  repair, and routes globally with each layer's resistance weighed.
+  `rsq_slice`: routed with no router violation, SIGNOFF OPEN on setup
+  alone, -32.3 ps at SS on 201 of 26,349 endpoints (run 026: -111.5 ps on
+  4,066), hold +3.1 ps at FF; every other check passes. Its paths run from
+  free registers (`append_plane_bit`, `decide_select`) to the enables of
+  the contexts' clock gates; what remains is read in run 030's record: 34
+  ps between the global route estimate and the extraction, and the free
+  registers' clock spread (230 to 314 ps at SS).
+- `rsq_top` (run 030, rebuilt from synthesis on the slice's tree-stage
+  views, gate groups of 20 flops): routed with no router violation; its
+  sign-off had passed 21 checks when this commit was made, among them
+  macros, lvs, IR drop (1.40% on VSS), power, coverage, gatesim, rtl and
+  equivalence, and fails electrical (clock slew 0.47 ns at SS on 117
+  clock gates' clock pins, limit 0.32 ns), slack (hold -6.7 ps at FF on 27
+  merge endpoints; setup passes) and clocks (port register skew 202.5 ps at
+  SS; the clock slew at the registers now passes). All three come from its
+  gated spine tree: the global route stage's repair cloned the gated root's
+  buffer onto one net that drives 117 clock gates outside the tree, and the
+  tree stage's balance put 22 delay buffers in front of the gated root
+  (run 027: 2). Its routing, deck DRC and mutant checks had not ended; run
+  027's top (RTL 8b367a8) failed only its clock slew, beside two pending
+  rows under which nothing failed.
+- Own checks on run 030: `make scan-flush` (slice 4 x 2,983, top 16 x the
+  slice's chain with its retiming flop and 4 x 1,955 or 1,956) and `make
+  latency-final` (4 to 6 cycles port to bank write in all four slices)
+  pass. `make check-clock-tree` fails on the top's registers, 288.5 to
+  901.7 ps from the corner pin at SS (insertion limit 595 ps; skew 613.1
+  ps, 372.7 ps at FF, against 100 ps), from its gated spine tree above;
+  each partition copy's registers lie within 453.1 to 538.0 ps, 75.8 ps
+  apart. `make check-flat-timing` fails in func: setup -31.3 ps at SS,
+  the slice's own paths inside each copy (-30.3 to -31.3 ps, spread 1.0
+  ps between the R0 and MY copies), u_slice1's scan input group 1.9 ps
+  short of its budget, and hold misses at the top (-21.9 ps at SS, -6.8 ps
+  at FF) behind its gated spine tree; the shift sessions had not ended
+  when this commit was made.
+- Function, coverage and mutant figures: the slice's are those of run
+  030's sign-off on the frozen RTL (coverage 100% and 98.6%, mutants 96.7%
+  and 95%, by the top bench alone 96.7% and 90%); the top's coverage is
+  run 026's (testbench of commit c892963) and its mutants those of the
+  landing checks of commit 09c06f8.
 
-Closed on the layouts of runs 026 and 027: throughput, latency on the RTL
-and on the final netlists, coverage and the mutant bars on both levels;
-the top's setup, hold, macros, IR drop, routing, deck DRC, lvs and
-equivalence; the slice's hold, clocks, IR drop, routing, deck DRC, lvs and
-equivalence; clock insertion and skew across both levels; the scan flush
-of both levels; flat timing through every port group of every partition
-copy. Open: section 4. Every figure of this README comes from the run and
-commit that its row names (runs 026 to 029).
+Closed on run 030's layouts: the slice's hold, clocks, electrical, IR drop,
+routing, deck DRC, lvs, equivalence and function checks; the top's macros,
+lvs, IR drop, power, equivalence, bench, coverage, gatesim and rtl checks;
+the scan flush and the latency of the final netlists. Open: section 4.
+Every figure of this README comes from the run and commit that its row
+names (runs 026 to 031).
 
 ## 3 Targets and results
 
@@ -83,28 +96,28 @@ measured value, with the run and the commit that the figure comes from.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup slack, top (sign-off, func SS) | >= 0 at 1.25 ns | +52.9 ps | 027 | 492d8f1 |
-| Hold slack, top (sign-off, FF) | >= 0 | +0.89 ps, with 403 hold buffers from global route and 35 from the hold stage (margin 2 ps) | 027 | 492d8f1 |
-| Setup and hold slack, slice (sign-off) | >= 0 | setup -111.5 ps (4,066 of 26,086 endpoints, the release loop), hold +8.3 ps; the frozen RTL: +6.7 ps at placement, not routed | 026, 029 | 63f8a8f, 43922d3 |
-| Flat timing, both levels (`make check-flat-timing`) | >= 0 in every copy | func SS -110.6 ps (the slice's loop inside each copy, -109.8 to -110.6 ps); every port group within its budget in every copy at both corners, worst +35.7 ps; func FF and shift pass | 027 | 492d8f1 |
-| Clock insertion from the corner pin (`make check-clock-tree`) | <= 595 ps | 494.0 ps SS, 344.7 ps FF | 027 | 492d8f1 |
-| Skew across both levels (`make check-clock-tree`) | <= 100 ps | 76.6 ps SS, 54.5 ps FF (top registers 428.3 to 494.0 ps SS; each partition copy 33.4 to 33.6 ps) | 027 | 492d8f1 |
-| Partition tree | <= 230 ps | 198.9 ps insertion of the slice's final views (slow, from the clock pin without a port driver); 227.2 ps at the tree stage | 026, 024 | 63f8a8f, 81b630c |
-| Clock slew at registers (sign-off, TT) | <= 60 ps | slice 35.8 ps (run 026); top 60.8 ps on 3 of 7,838 pins (a merge gate group of 24 flops) | 026, 027 | 63f8a8f, 492d8f1 |
+| Setup slack, top (sign-off, func SS) | >= 0 at 1.25 ns | +18.5 ps (run 027: +52.9 ps) | 030 | 27b16b4 |
+| Hold slack, top (sign-off, FF) | >= 0 | -6.7 ps on 27 of 18,801 endpoints (merge), with 492 hold buffers from global route and 304 from the hold stage; run 027: +0.89 ps | 030 | 27b16b4 |
+| Setup and hold slack, slice (sign-off) | >= 0 | setup -32.3 ps at SS (201 of 26,349 endpoints, TNS -2.475 ns; run 026: -111.5 ps on 4,066), hold +3.1 ps at FF | 030 | 27b16b4 |
+| Flat timing, both levels (`make check-flat-timing`) | >= 0 in every copy | func SS setup -31.3 ps (the slice's paths inside each copy, -30.3 to -31.3 ps), u_slice1's scan input group -1.9 ps against its budget, hold at the top -21.9 ps SS and -6.8 ps FF; shift not ended at this commit | 030 | 27b16b4 |
+| Clock insertion from the corner pin (`make check-clock-tree`) | <= 595 ps | 901.7 ps SS, 559.8 ps FF, at the top's gated registers (partition copies 538.0 ps SS at most); run 027: 494.0 ps SS | 030, 027 | 27b16b4, 492d8f1 |
+| Skew across both levels (`make check-clock-tree`) | <= 100 ps | 613.1 ps SS, 372.7 ps FF (top registers 288.5 to 901.7 ps SS; each partition copy 75.8 ps); run 027: 76.6 ps SS, 54.5 ps FF | 030, 027 | 27b16b4, 492d8f1 |
+| Partition tree | <= 230 ps | 201.5 ps insertion of the slice's final views (slow, from the clock pin without a port driver); 233.3 ps at the tree stage, now estimated with the correlated wire RC (run 024: 227.2 ps with the platform's) | 030 | 27b16b4 |
+| Clock slew at registers (sign-off, TT) | <= 60 ps | slice 35.6 ps; top within 60 ps at its registers (run 027: 60.8 ps), but 0.47 ns at SS on 117 clock gates' clock pins (electrical, limit 0.32 ns) | 030 | 27b16b4 |
 | Ingress and egress throughput | >= 500 cells/kcycle | 500 and 500 | CI | 7ea72e6 |
 | Latency per slice, RTL (`make latency`) | <= 6 cycles each way, equal | 4 to 6 (port to bank write), 5 (pick to egress), equal in all four | 016, 024 | 6e0570d |
-| Latency per slice, final netlists (`make latency-final`) | as above | 4 to 6 and 5, equal in all four slices | 026 | 63f8a8f |
+| Latency per slice, final netlists (`make latency-final`) | as above | 4 to 6 cycles port to bank write, equal in all four slices | 030 | 27b16b4 |
 | Four-state reset | no unknown control output | none from 3 cycles after `rst_n` falls (`make fourstate` on the frozen RTL) | 026 | 71b93b5 |
-| Scan chains | every chain flushes | slice 4 x 2,944 or 2,945; top 16 x the slice's chain plus its retiming flop, 4 x 1,955 or 1,956 with the retiming flop | 026 | 63f8a8f |
-| Coverage (lines, branches) | 90% | top 99.90%, 99.76%; slice 99.81%, 99.57% | 026 | c892963 |
-| Mutants (all, control) | 85% and 70% | top 93.3%, 75%; slice 96.7%, 95% with its directed bench, 96.7%, 90% by the top bench alone | CI of 09c06f8 | 43922d3 |
-| Bench time, twelve runs | < 40 s | 46.1 s at a load of about 9, 50.0 s in the slice's sign-off beside other runs (201,355 cycles); 202,029 cycles with the checks of run 028 | 026, 028 | c892963 |
-| Partition utilisation | 54% at RTL freeze | frozen RTL: 59.00% at global placement, 59.31% placed (run 029); RTL of 8b367a8: 57.93%, 58.27% placed, 61.35% routed with repair and hold buffers (runs 024, 026) | 029, 026 | 43922d3, 63f8a8f |
+| Scan chains | every chain flushes | slice 4 x 2,983; top 16 x the slice's chain plus its retiming flop, 4 x 1,955 or 1,956 with the retiming flop | 030 | 27b16b4 |
+| Coverage (lines, branches) | 90% | slice 100%, 98.6% (run 030); top 99.90%, 99.76% (run 026) | 030, 026 | 27b16b4, c892963 |
+| Mutants (all, control) | 85% and 70% | slice 96.7%, 95% with its directed bench, 96.7%, 90% by the top bench alone (run 030's sign-off); top 93.3%, 75% (CI of 09c06f8) | 030, CI | 27b16b4, 43922d3 |
+| Bench time, twelve runs | < 40 s | 44 s in run 030's sign-offs of both levels beside other runs (202,029 cycles); 46.1 s at a load of about 9 (run 026) | 030, 026 | 27b16b4, c892963 |
+| Partition utilisation | 54% at RTL freeze | 59.00% at global placement, 59.31% placed (run 029, the placement of run 030), 62.2% routed with repair and hold buffers (run 030) | 029, 030 | 43922d3, 27b16b4 |
 | Channels between partitions | <= 12 um | 9.9 um (middle), 8.1 um (south) | 016 | d9242e5 |
 | SLVT share | <= 32% | 10.1% slice, 3.0% top, 8.9% chip | 016 | d9242e5 |
-| Static IR drop | 1% slice, 2% top | slice 0.63% (run 026); top 1.40% (worst rail, 9.8 mV) | 026, 027 | 63f8a8f, 492d8f1 |
-| Power (TT, workload) | none | slice 36.6 mW; top 217.5 mW, each partition counted with the 36.6 mW of the slice's run | 026 | 63f8a8f |
-| Slice size | sign-off bar 66,000 synthesised | 52,364 synthesised, 62,190 placed | 026 | 63f8a8f |
+| Static IR drop | 1% slice, 2% top | slice 0.59% (VSS, 4.1 mV); top 1.40% (VSS, 9.8 mV) | 030 | 27b16b4 |
+| Power (TT, workload) | none | slice 36.6 mW (run 030); top 217.5 mW, each partition counted with the slice's 36.6 mW (run 026) | 030, 026 | 27b16b4, 63f8a8f |
+| Slice size | sign-off bar 66,000 synthesised | 55,726 synthesised (49,849 without buffers and ties) | 030 | 27b16b4 |
 | Top size | sign-off bar 48,000 synthesised | 29,545 synthesised, 40,214 placed | 026 | 63f8a8f |
 
 ## 4 Open items
@@ -112,20 +125,25 @@ measured value, with the run and the commit that the figure comes from.
 Every miss and every check not yet run is a row in `signoff/pending`, which
 sign-off reads. The open items of this commit are:
 
-- the layout of the frozen RTL: both levels from synthesis, with the
-  tree stage's chain ends and lost clock pins and the top's gate groups of
-  20 (not yet run); until then the slice's setup (-111.5 ps, run 026) and
-  the top's clock slew (60.8 ps, run 027) stand, and the top's sign-off
-  waits on the slice's through its levels check;
-- the partition utilisation target (54%): 59.00% at global placement on
-  the frozen RTL, above the floorplan check's band of 50 to 58%, which the
-  check reports as a listed miss; three attempts on the RTL before it did
-  not reach the target;
-- the bench time (40 s: 46.1 s) and the open point of the
-  resynchronisation rules (`duplicate_strands_slot`);
-- the release pipeline's model (`make model`, rsq_release) does not hold
-  the pending record; `make lockstep` stands in for it over the benches'
-  traffic;
+- the slice's setup at SS (-32.3 ps, run 030), on paths from free
+  registers to the contexts' clock gate enables: the global route estimate
+  reads 34 ps better than the extraction, and the free registers' clock
+  spreads over 84 ps;
+- the top's gated spine tree of run 030: the global route stage's setup
+  repair cloned its root's buffer onto 117 clock gates outside the tree,
+  and the tree stage put 22 delay buffers in front of that root, which
+  fail the top's electrical (clock slew), slack (hold -6.7 ps), clocks
+  (port register skew) and the clock tree check (insertion 901.7 ps);
+- the partition utilisation target (54%): 59.00% at global placement and
+  62.2% routed, above the floorplan check's band of 50 to 58%, which the
+  check reports as a listed miss;
+- the partition tree at the tree stage, 233.3 ps against 230 ps with the
+  correlated wire RC (201.5 ps in the final views);
+- the bench time (40 s: 44 s), the open point of the resynchronisation
+  rules (`duplicate_strands_slot`), and the release pipeline's model
+  (`make model`, rsq_release), which does not hold the pending record
+  (`make lockstep` stands in for it over the benches' traffic);
+- the Integration Notes still give the figures of runs 026 and 027;
 - release 1.0 (`make release` from an empty build folder).
 
 Beside them, both levels are about twice the plan's first cell estimate,
@@ -142,7 +160,8 @@ area and timing (commit a75903c, run 023), frozen again at commit
 8b367a8; and the release loop's pending record (commit 856e12c, run 028)
 with its second round (commit 43922d3, run 029), for the setup miss of run
 026 that three layout attempts did not close. The RTL is frozen at commit
-43922d3. The outline is fixed (Specification, Table 8a) and is a
+43922d3; a third round (run 031) was worse after placement and is not in
+the RTL. The outline is fixed (Specification, Table 8a) and is a
 goal of the sign-off limits, as Table 3 gives it.
 
 | Level | Die | Core |
