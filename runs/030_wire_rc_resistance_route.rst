@@ -1,7 +1,6 @@
-==================================================================
-Run 030: the frozen RTL laid out, with the correlated wire RC in the
-flow's own stages and a resistance-aware global route
-==================================================================
+=======================================================================================
+Run 030: the frozen RTL with the correlated wire RC and a resistance-aware global route
+=======================================================================================
 
 This run lays out the RTL frozen at commit 43922d3 on both levels, with the
 flow changes that runs 027 and 028 left unrun (the common chain ends of

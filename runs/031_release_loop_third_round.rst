@@ -1,6 +1,6 @@
-================================================================
+==================================================================
 Run 031: a third port-equivalent round of the release loop (trial)
-================================================================
+==================================================================
 
 Run 029 named two more starts of the release loop's paths that could move
 without a change at the slice's ports, and run 028's global route had a
