@@ -240,10 +240,10 @@ Top sign-off
 ============
 
 ``signoff run signoff/rsq_top.toml`` on the top's final views and the
-slice's (8 threads). When this record was written, 21 checks had passed
+slice's (8 threads). When this record was written, 22 checks had passed
 (lock, size, placement, crossings, structure, design, grid, equivalence,
 parasitics, corners, bench, macros, power, lvs, exceptions, constrained,
-sdc, coverage, IR drop 1.40% on VSS, gatesim, rtl) and routing, deck DRC
+sdc, coverage, IR drop 1.40% on VSS, gatesim, rtl, routing) and deck DRC
 and mutants had not ended. Three fail, all on the gated spine tree above:
 
 .. code-block:: text

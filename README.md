@@ -51,16 +51,16 @@ The block is not signed off, and release 1.0 has not been made.
   registers' clock spread (230 to 314 ps at SS).
 - `rsq_top` (run 030, rebuilt from synthesis on the slice's tree-stage
   views, gate groups of 20 flops): routed with no router violation; its
-  sign-off had passed 21 checks when this commit was made, among them
-  macros, lvs, IR drop (1.40% on VSS), power, coverage, gatesim, rtl and
-  equivalence, and fails electrical (clock slew 0.47 ns at SS on 117
+  sign-off had passed 22 checks when this commit was made, among them
+  macros, lvs, routing, IR drop (1.40% on VSS), power, coverage, gatesim,
+  rtl and equivalence, and fails electrical (clock slew 0.47 ns at SS on 117
   clock gates' clock pins, limit 0.32 ns), slack (hold -6.7 ps at FF on 27
   merge endpoints; setup passes) and clocks (port register skew 202.5 ps at
   SS; the clock slew at the registers now passes). All three come from its
   gated spine tree: the global route stage's repair cloned the gated root's
   buffer onto one net that drives 117 clock gates outside the tree, and the
   tree stage's balance put 22 delay buffers in front of the gated root
-  (run 027: 2). Its routing, deck DRC and mutant checks had not ended; run
+  (run 027: 2). Its deck DRC and mutant checks had not ended; run
   027's top (RTL 8b367a8) failed only its clock slew, beside two pending
   rows under which nothing failed.
 - Own checks on run 030: `make scan-flush` (slice 4 x 2,983, top 16 x the
@@ -84,7 +84,8 @@ The block is not signed off, and release 1.0 has not been made.
 
 Closed on run 030's layouts: the slice's hold, clocks, electrical, IR drop,
 routing, deck DRC, lvs, equivalence and function checks; the top's macros,
-lvs, IR drop, power, equivalence, bench, coverage, gatesim and rtl checks;
+lvs, routing, IR drop, power, equivalence, bench, coverage, gatesim and rtl
+checks;
 the scan flush and the latency of the final netlists. Open: section 4.
 Every figure of this README comes from the run and commit that its row
 names (runs 026 to 031).
