@@ -243,10 +243,14 @@ $(SLICE_VIEWS)/rsq_slice.gds: $(SLICE_RESULTS)/6_final.gds
 	cp $< $@
 
 # Views of the slice with its clock tree, before routing, so that the top
-# can start early
+# can start early. The insertion figures take the RC of the layers that
+# carry the tree's upper levels (MIN_CLK_ROUTING_LAYER in
+# flow/rsq_slice/backend.mk, up to the slice's top layer M6).
 SLICE_CTS_VIEWS := $(SLICE_BUILD)/cts_views
+SLICE_CLOCK_RC_LAYERS := M5 M6
 slice_cts_view = $(call slice_run,flow/rsq_slice/views.tcl,_cts_$(1)) VIEW_FOLDER=$(abspath $(SLICE_CTS_VIEWS)) \
-  VIEW_DATABASE=$(abspath $(SLICE_RESULTS)/4_cts.odb) VIEW_CORNER=$(1) VIEW_TREE=1
+  VIEW_DATABASE=$(abspath $(SLICE_RESULTS)/4_cts.odb) VIEW_CORNER=$(1) VIEW_TREE=1 \
+  VIEW_CLOCK_RC_LAYERS='$(SLICE_CLOCK_RC_LAYERS)'
 
 $(SLICE_CTS_VIEWS)/rsq_slice.lef $(SLICE_CTS_VIEWS)/rsq_slice_slow.lib $(SLICE_CTS_VIEWS)/rsq_slice_insertion_ps.txt &: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/views.md5
 	$(call slice_cts_view,slow)

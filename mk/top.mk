@@ -127,21 +127,20 @@ TOP_INSERTION := $(TOP_SLICE_VIEWS)/rsq_slice_insertion_ps.txt
 # Global route settings (below)
 TOP_GRT_SETTINGS := ENABLE_RESISTANCE_AWARE=1
 
-$(eval $(call top_stamp,cts,flow/common/layer_rc.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/eco_hold.tcl flow/common/repair.tcl flow/rsq_top/cts_pre.tcl flow/rsq_top/cts_post.tcl $(TOP_BACKEND) $(TOP_SDC) flow/rsq_top/flow.sdc,layer parasitics flow/common/layer_rc.tcl))
+$(eval $(call top_stamp,cts,flow/common/layer_rc.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/eco_hold.tcl flow/common/repair.tcl flow/rsq_top/cts_pre.tcl flow/rsq_top/cts_post.tcl $(TOP_BACKEND) $(TOP_SDC) flow/rsq_top/flow.sdc $(TOP_INSERTION),layer parasitics flow/common/layer_rc.tcl))
 $(eval $(call top_stamp,route,flow/common/layer_rc.tcl $(TOP_BACKEND) flow/common/repair.tcl flow/common/grt_pre.tcl flow/rsq_top/grt_pre.tcl,layer parasitics flow/common/layer_rc.tcl $(TOP_GRT_SETTINGS)))
 $(eval $(call top_stamp,extract,flow/common/9_extract.tcl flow/common/eco.tcl flow/common/session.tcl))
 $(eval $(call top_stamp,eco,flow/common/9_eco.tcl flow/common/eco.tcl flow/common/session.tcl flow/rsq_top/eco.tcl flow/rsq_top/flow.sdc))
 $(eval $(call top_stamp,hold,flow/common/9_hold.tcl flow/common/eco.tcl flow/common/eco_hold.tcl flow/common/eco_skew.tcl flow/common/session.tcl flow/rsq_top/hold.tcl flow/rsq_top/flow.sdc))
 $(eval $(call top_stamp,finish,$(TOP_BACKEND) flow/rsq_top/final_pre.tcl flow/rsq_top/8_names.tcl flow/common/session.tcl))
 
-# The partition's insertion delay measured on the views that the top is built
-# on (the clock-tree views), when they exist
-TOP_INSERTION_PS = $(if $(wildcard $(TOP_INSERTION)),RSQ_SLICE_INSERTION_PS=$$(cat $(TOP_INSERTION)))
-
-$(TOP_RESULTS)/4_cts.odb: $(TOP_STAGES)/7_place.odb $(TOP_STAMPS)/cts.md5
+# The partition's register insertion (earliest, mean and latest, in ps at
+# the slow corner) from the views that the top is built on, the clock-tree
+# views; the tree stage's balance (flow/rsq_top/cts_post.tcl) fails without it
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAGES)/7_place.odb $(TOP_STAMPS)/cts.md5 $(TOP_INSERTION)
 	cp $(TOP_STAGES)/7_place.odb $(TOP_RESULTS)/3_place.odb
 	cp flow/rsq_top/flow.sdc $(TOP_RESULTS)/3_place.sdc
-	$(TOP_FLOW) $(TOP_INSERTION_PS) do-4_1_cts do-4_cts
+	$(TOP_FLOW) RSQ_SLICE_INSERTION_PS="$$(cat $(TOP_INSERTION))" do-4_1_cts do-4_cts
 
 # The stage's hook (flow/rsq_top/grt_pre.tcl) adds the global route capacity
 # to the repair settings that the backend settings name, and is given here

@@ -48,9 +48,9 @@ export SLEW_MARGIN            = 25
 export CAP_MARGIN             = 20
 export SETUP_SLACK_MARGIN     = 10
 
-# The partition's insertion delay from its clock pin, measured on its final
-# layout at the slow corner (build/rsq_slice/views/rsq_slice_insertion_ps.txt)
-export RSQ_SLICE_INSERTION_PS ?= 250
+# The partition's register insertion from its clock pin, RSQ_SLICE_INSERTION_PS,
+# comes on the tree stage's command line from the slice's clock-tree views
+# (mk/top.mk)
 
 # The tree's upper nets (trunk, H and the spine's own upper levels) on M6
 # and M7; leaf nets take the signal layers

@@ -103,9 +103,43 @@ balance_gate_root clk_spine $::env(RSQ_DELAY_BUFFER)
 estimate_parasitics -placement
 
 # Balance: the partitions' registers are clocked at their pin's arrival plus
-# the partition's own insertion delay, measured on its final layout. A delay
-# chain before the spine's two taps, or before the H's root, brings the spine's
-# registers to the same mean arrival.
+# the partition's own insertion, which its clock-tree views give as the
+# earliest, mean and latest register (flow/common/views.tcl). The clock
+# tree check bounds the skew over every register of both levels, so the
+# spine's registers are centred on the partitions' registers: a delay chain
+# before the spine's two taps, or before the H's root, brings the midpoint
+# between the first and the last spine register to the midpoint of the
+# partitions' registers. Run 032 balanced the means, with the partition's
+# insertion from the flow's clock estimate (233.3 ps, against 201.9 ps on
+# its final extraction), and the spine's registers ended 29.3 ps late of
+# the partitions' midpoint at the slow corner (skew 101.4 ps against 100).
+proc arrival_range_ps {pins} {
+  sta::worst_slack_cmd max
+  set low ""
+  set high ""
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+      dict for {corner seconds} $corners {
+        if {$corner ne "slow"} {
+          continue
+        }
+        set arrival [expr {$seconds * 1e12}]
+        if {$low eq "" || $arrival < $low} {
+          set low $arrival
+        }
+        if {$high eq "" || $arrival > $high} {
+          set high $arrival
+        }
+      }
+    }
+  }
+  if {$low eq ""} {
+    error "arrival_range_ps: no clock arrival on [llength $pins] pins"
+  }
+  return [list $low $high]
+}
+
 proc balance_pins {} {
   set slices [get_pins {u_slice*/clk}]
   set registers {}
@@ -121,14 +155,25 @@ proc balance_pins {} {
   return [list $slices $registers]
 }
 
-set insertion $::env(RSQ_SLICE_INSERTION_PS)
+# Midpoints of the partitions' and the spine's registers, in ps
+proc balance_midpoints {insertion_low insertion_high} {
+  lassign [balance_pins] slices registers
+  lassign [arrival_range_ps $slices] pin_low pin_high
+  lassign [arrival_range_ps $registers] spine_low spine_high
+  return [list [expr {($pin_low + $insertion_low + $pin_high + $insertion_high) / 2.0}] \
+    [expr {($spine_low + $spine_high) / 2.0}]]
+}
+
+lassign $::env(RSQ_SLICE_INSERTION_PS) insertion_low insertion_mean insertion_high
+if {![string is double -strict $insertion_high] || $insertion_low > $insertion_high} {
+  error "cts_post: partition insertion '$::env(RSQ_SLICE_INSERTION_PS)' is not earliest, mean and latest in ps"
+}
+puts [format "cts_post: partition insertion %.1f to %.1f ps (mean %.1f)" $insertion_low $insertion_high $insertion_mean]
 set per_buffer 25.0
 for {set round 0} {$round < 6} {incr round} {
-  lassign [balance_pins] slices registers
-  set partitions [expr {[mean_arrival_ps $slices] + $insertion}]
-  set spine [mean_arrival_ps $registers]
+  lassign [balance_midpoints $insertion_low $insertion_high] partitions spine
   set difference [expr {$partitions - $spine}]
-  puts [format "cts_post: round %d, partitions %.1f ps, spine %.1f ps, difference %.1f ps" \
+  puts [format "cts_post: round %d, partitions' midpoint %.1f ps, spine's %.1f ps, difference %.1f ps" \
     $round $partitions $spine $difference]
   if {abs($difference) < max(10.0, 0.6 * $per_buffer)} {
     break
@@ -141,8 +186,8 @@ for {set round 0} {$round < 6} {incr round} {
     insert_delay_before clk_h_root A clk_h_delay $::env(RSQ_DELAY_BUFFER) $count
   }
   estimate_parasitics -placement
-  lassign [balance_pins] slices registers
-  set after [expr {[mean_arrival_ps $slices] + $insertion - [mean_arrival_ps $registers]}]
+  lassign [balance_midpoints $insertion_low $insertion_high] partitions spine
+  set after [expr {$partitions - $spine}]
   set per_buffer [expr {max(5.0, abs($difference - $after) / $count)}]
 }
 
