@@ -18,6 +18,12 @@ PYTHON_EXE ?= python3
 RTL   := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\?$$/\1/p' design.json)
 BENCH := tb/rsq_ref.sv tb/rsq_tb.sv
 
+# One detailed route at a time, since a route, an ECO or a hold stage of
+# either level takes about 25 GB: those stages hold this lock
+ROUTE_LOCK       = $(abspath $(BUILD_ROOT))/route.lock
+ROUTE_LOCKED     = flock $(ROUTE_LOCK) env
+ROUTE_LOCK_SHELL = exec 9>$(ROUTE_LOCK) && flock 9 || exit 1
+
 include $(wildcard mk/*.mk)
 
 .PHONY: help ci ci-flow function function-top function-slice early early-top early-slice floorplan-check
@@ -78,25 +84,36 @@ ci-flow: early floorplan-check
 # Layout, hand-off views and sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: layout views signoff signoff-slice signoff-top own-checks release
+.PHONY: layout views signoff signoff-slice own-checks release
 
-# Both levels to GDS; the top is built on the slice's clock tree views
-layout: slice-final top-final
+# Both levels to GDS. The top is built on the slice's clock-tree views, so
+# the two levels' flows run side by side from there, each stage with
+# FLOW_THREADS threads, and one detailed route at a time (ROUTE_LOCK).
+layout:
+	$(MAKE) --no-print-directory -j 2 slice-final top-final
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-views: layout
-	$(MAKE) --no-print-directory slice-views top-views
+views:
+	$(MAKE) --no-print-directory -j 2 slice-views top-views
 
-# Whole sign-off runs, the slice first, then the project's own checks. Every
-# step runs whatever the one before gave; the target fails if any did.
+# Whole sign-off runs and the project's own checks. The slice's runs as soon
+# as its views are built, beside the top's layout; the top's reads the
+# slice's report, so it follows. The own checks read both sign-off runs'
+# netlists and extractions. Every step runs whatever the one before gave;
+# the target fails if any did.
 SIGNOFF_FLAGS ?= --record
+# The top's run has the machine to itself
+SIGNOFF_TOP_THREADS ?= 8
 
-signoff: views
+signoff:
 	rc=0; \
-	signoff run signoff/rsq_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rsq_slice || rc=1; \
-	signoff run signoff/rsq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rsq_top || rc=1; \
-	$(MAKE) --no-print-directory -k own-checks || rc=1; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-slice top-views || rc=1; \
+	signoff run signoff/rsq_top.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rsq_top || rc=1; \
+	$(MAKE) --no-print-directory -j 3 -k own-checks || rc=1; \
 	exit $$rc
+
+signoff-slice: slice-views
+	signoff run signoff/rsq_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rsq_slice
 
 # The release bars on both levels, where nothing may be open, after the
 # whole sign-off and the own checks

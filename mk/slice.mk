@@ -26,7 +26,7 @@ SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # second, those stages repaired on the platform's table, which reads the
 # slice's worst tree-stage path 52 ps better than the correlated figures
 # (run 030).
-SLICE_FLOW = TMPDIR=/tmp BUILD_ROOT=$(BUILD_ROOT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SLICE_FLOW = TMPDIR=/tmp BUILD_ROOT=$(BUILD_ROOT) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_BACKEND) WORK_HOME=$(SLICE_ORFS) NUM_CORES=$(FLOW_THREADS) \
   SET_RC_TCL=$(abspath flow/common/layer_rc.tcl) \
   LAYER_PARASITICS_FILE=$(abspath flow/common/layer_rc.tcl) \
@@ -140,7 +140,7 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route.m
 	$(SLICE_FLOW) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(abspath flow/common/grt_pre.tcl) $(SLICE_GRT_SETTINGS)
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
-	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_LOCKED) $(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The scripted ECO round on the routed database (flow/common/9_eco.tcl),
 # whose database the final report takes in place of the flow's fill stage
@@ -150,7 +150,7 @@ $(SLICE_STAGES)/9_extract.spef: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/ext
 	$(call slice_run,flow/common/9_extract.tcl)
 
 $(SLICE_STAGES)/9_eco.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAGES)/9_extract.spef $(SLICE_STAMPS)/eco.md5
-	$(call slice_run,flow/common/9_eco.tcl)
+	$(ROUTE_LOCKED) $(call slice_run,flow/common/9_eco.tcl)
 
 # Hold buffers where the flavour swaps fell short (flow/common/9_hold.tcl).
 # A session whose detailed route stops on a pin without an access point
@@ -161,6 +161,7 @@ SLICE_HOLD_REROUTE := $(SLICE_STAGES)/9_hold_reroute.txt
 
 $(SLICE_STAGES)/9_hold.odb: $(SLICE_STAGES)/9_eco.odb $(SLICE_STAMPS)/hold.md5
 	rm -f $(SLICE_HOLD_REROUTE)
+	$(ROUTE_LOCK_SHELL); \
 	for attempt in 1 2 3 4 5 6; do \
 	  $(call slice_run,flow/common/9_hold.tcl) HOLD_REROUTE_NETS=$(abspath $(SLICE_HOLD_REROUTE)) && exit 0; \
 	  test -s $(SLICE_HOLD_REROUTE) || exit 1; \

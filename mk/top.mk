@@ -32,7 +32,7 @@ TOP_SLICE_FILES := $(addprefix $(TOP_SLICE_VIEWS)/,rsq_slice.lef rsq_slice_slow.
 
 # Wire RC for the stage scripts (SET_RC_TCL) and for the flow's own tree and
 # global route stages (LAYER_PARASITICS_FILE), as in mk/slice.mk
-TOP_FLOW = TMPDIR=/tmp BUILD_ROOT=$(BUILD_ROOT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = TMPDIR=/tmp BUILD_ROOT=$(BUILD_ROOT) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_BACKEND) WORK_HOME=$(TOP_ORFS) NUM_CORES=$(FLOW_THREADS) \
   SET_RC_TCL=$(abspath flow/common/layer_rc.tcl) \
   LAYER_PARASITICS_FILE=$(abspath flow/common/layer_rc.tcl) \
@@ -151,7 +151,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.md5
 	$(TOP_FLOW) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(abspath flow/rsq_top/grt_pre.tcl) $(TOP_GRT_SETTINGS)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_LOCKED) $(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The scripted ECO round on the routed database (flow/common/9_eco.tcl) and
 # the final report, which takes its database in place of the flow's fill
@@ -164,7 +164,7 @@ $(TOP_STAGES)/9_extract.spef: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/extract.m
 	$(TOP_FINAL_FLOW) run RUN_SCRIPT=flow/common/9_extract.tcl RUN_LOG_NAME_STEM=9_extract
 
 $(TOP_STAGES)/9_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAGES)/9_extract.spef $(TOP_STAMPS)/eco.md5 $(TOP_FINAL_VIEWS)
-	$(TOP_FINAL_FLOW) run RUN_SCRIPT=flow/common/9_eco.tcl RUN_LOG_NAME_STEM=9_eco
+	$(ROUTE_LOCKED) $(TOP_FINAL_FLOW) run RUN_SCRIPT=flow/common/9_eco.tcl RUN_LOG_NAME_STEM=9_eco
 
 # Hold buffers where the flavour swaps fell short (flow/common/9_hold.tcl),
 # with the slice's retry on a pin without an access point (mk/slice.mk)
@@ -172,6 +172,7 @@ TOP_HOLD_REROUTE := $(TOP_STAGES)/9_hold_reroute.txt
 
 $(TOP_STAGES)/9_hold.odb: $(TOP_STAGES)/9_eco.odb $(TOP_STAMPS)/hold.md5 $(TOP_FINAL_VIEWS)
 	rm -f $(TOP_HOLD_REROUTE)
+	$(ROUTE_LOCK_SHELL); \
 	for attempt in 1 2 3 4 5 6; do \
 	  $(TOP_FINAL_FLOW) run RUN_SCRIPT=flow/common/9_hold.tcl RUN_LOG_NAME_STEM=9_hold \
 	    HOLD_REROUTE_NETS=$(abspath $(TOP_HOLD_REROUTE)) && exit 0; \
