@@ -140,9 +140,10 @@ and 10 ns in mode ``shift``. The chip's clock ends at the corner pin. From
 there the block's own trunk runs east in the south channel to the spine and
 north to the die centre, where an H drives the four partition clock pins and
 the spine's taps. SRAM clock pins hang on the
-register trees. The spine's registers are balanced to the partition
-registers' mean arrival, which is the partition pin's arrival plus the
-insertion that the slice's views give. Insertion from the corner pin to every
+register trees. The spine's registers are centred on the partition
+registers, which are clocked at the partition pin's arrival plus the
+register insertion, earliest to latest, that the slice's clock-tree views
+give. Insertion from the corner pin to every
 register of both levels is at most 595 ps (Haguenau-RSQ Specification,
 section 5.2).
 
@@ -218,9 +219,11 @@ share one layout.
 
 Run 021 changed only the slice's tree, and the top's tree stage of that run
 reached the partition pins at the times of run 020. The slice's hand-off
-views carry its mean register insertion at the slow corner
-(``rsq_slice_insertion_ps.txt``), and the top's tree takes that figure from
-the slice's tree-stage views when it balances the spine's taps.
+views carry its register insertion at the slow corner, earliest, mean and
+latest (``rsq_slice_insertion_ps.txt``). The top's tree takes those of the
+slice's clock-tree views, measured with the RC of the slice's clock layers
+M5 and M6, and brings the midpoint of the spine's registers to the midpoint
+of the partitions' registers (Haguenau-RSQ Specification, section 5.1).
 
 3.3  Skew
 ---------
@@ -570,8 +573,9 @@ Table 13 gives the views and their files.
                                                                                              budgets and drivers written as numbers
    SDC, mode ``shift``       ``rsq_slice_shift.sdc``          ``rsq_top_shift.sdc``          as above
    port budgets              in the SDC of each mode          in the SDC of each mode        sections 7.1 and 7.2
-   clock insertion           ``rsq_slice_insertion_ps.txt``   ``rsq_top_insertion_ps.txt``   mean register insertion at the slow
-                                                                                             corner, from the level's clock pin
+   clock insertion           ``rsq_slice_insertion_ps.txt``   ``rsq_top_insertion_ps.txt``   earliest, mean and latest register
+                                                                                             insertion at the slow corner, in ps,
+                                                                                             from the level's clock pin
    ========================= ================================ ============================== ==========================================
 
 The kit has one set of extraction rules, so the three SPEF files of a level

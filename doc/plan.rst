@@ -925,11 +925,23 @@ a gate's clock pin against the registers, so a gate's registers came a gate
 delay and a tree level early, 80 ps at the top (run 017). With a tree for
 each kind, a chain of delay buffers in front of the earlier tap
 (``BUFx2_ASAP7_75t_SL`` in the partition, about 10 ps each, and
-``BUFx4_ASAP7_75t_L`` at the top) evens their mean arrival, and a chain in front of the spine's taps, or of
-the H's root, brings the spine's registers to the partitions' mean arrival,
-which is the partition pin's arrival plus the partition's insertion delay
-from its views (``rsq_slice_insertion_ps.txt``). Each chain buffer drives
-the next one alone, so it adds the same delay whatever the tap drives. The
+``BUFx4_ASAP7_75t_L`` at the top) evens their mean arrival, and a chain in
+front of the spine's taps, or of the H's root, centres the spine's
+registers on the partitions' registers: the midpoint between the spine's
+first and last register is brought to the midpoint of the partitions'
+registers, which are clocked at the partition pins' arrival plus the
+partition's register insertion, earliest to latest, from its clock-tree
+views (``rsq_slice_insertion_ps.txt``). The skew limit of section 5.3 holds
+over all registers of both levels, so the midpoints, not the means, are
+what the balance evens: the partition's registers have a late tail (mean
+201.9 ps, midpoint 218.2 ps on the final extraction of run 032). The
+clock-tree views measure the insertion with the RC of the slice's clock
+layers, M5 and M6, which read the midpoint at 216.3 ps on the tree stage of
+run 032; the flow's clock estimate there read 235.6 ps (mean 233.3 ps), and
+run 032's top, balanced by means on that figure, ended with its registers
+29.3 ps late of the partitions' midpoint and a skew of 101.4 ps. Each chain
+buffer drives the next one alone, so it adds the same delay whatever the
+tap drives. The
 partition's tree takes ``BUFx16f_ASAP7_75t_SL`` first in its buffer list,
 which saves a tree level (run 021).
 

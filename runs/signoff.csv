@@ -17,15 +17,15 @@ rsq_slice,wire_length_um,663611
 rsq_top,bench_cycles,4831
 rsq_top,bench_egress_cells_per_kcycle,500
 rsq_top,bench_ingress_cells_per_kcycle,500
-rsq_top,cell_area_um2,5645.96
+rsq_top,cell_area_um2,5631.1
 rsq_top,core_area_um2,151127
 rsq_top,die_area_um2,152040
 rsq_top,excepted_endpoints,0
 rsq_top,exceptions,2
-rsq_top,hold_slack_ns,0.001437
+rsq_top,hold_slack_ns,0.001621
 rsq_top,period_ns,1.25
-rsq_top,power_mw,217.344
-rsq_top,setup_slack_ns,0.030302
+rsq_top,power_mw,217.315
+rsq_top,setup_slack_ns,0.033753
 rsq_top,synth_cells,29545
 rsq_top,timed_endpoints,39232
-rsq_top,wire_length_um,761527
+rsq_top,wire_length_um,761258

@@ -182,9 +182,9 @@ The project needs, on PATH:
 |---|---|
 | `make ci` | landing checks, as run by `.ci/run` (about 35 minutes on 15 cores) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
-| `make layout` | both levels to GDS: the slice, its clock-tree views, the top on them, each through the ECO and hold stages (one level's detailed route at a time on a 48 GB machine) |
+| `make layout` | both levels to GDS: the slice to its clock-tree views, then both levels' flows side by side (`make -j 2`), the top on those views, each through its ECO and hold stages; one route, ECO or hold stage at a time (`build/route.lock`, about 25 GB each) |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty at three corners (one a session), netlist, SPEF by corner, SDC by mode |
-| `make signoff` | whole `signoff run` of the slice, then the top, then the project's own checks (`make own-checks`); fails if any failed |
+| `make signoff` | whole `signoff run` of the slice as soon as its views exist, beside the top's layout, then of the top (8 threads), then the project's own checks (`make own-checks`, three at a time); fails if any failed |
 | `make release` | `make signoff`, then `signoff run --release` on both levels |
 | `make latency`, `make latency-final`, `make fourstate`, `make scan-flush`, `make checks` | the project's own checks (Specification, section 9.4) |
 | `make clock-segments` | clock arrival by tree segment at the tree stage of both levels |
