@@ -170,25 +170,27 @@ estimates of the tree stage, and the final-layout figures of the release run
    H centre                                170      143.2             143.9             as run 020        not measured
    partition clock pins                    240      190.5 to 196.5    194.2 to 202.3    as run 020        246.5 to
                                                                                                           253.3
-   partition insertion, min / mean / max   230      223.8 / 251.7 /   as run 017        196.3 / 223.0 /   mean 198.9
-                                                    281.3                               243.8             (views)
-   spine registers, min / mean / max                mean 414.3        427.9 / 453.9 /   403.4 / 429.4 /   486.8 / n/a /
-                                                                      474.0             449.6             546.6
-   latest register of both levels          470      n/a               483.6             449.6             546.6 (limit
+   partition insertion, min / mean / max   230      223.8 / 251.7 /   as run 017        196.3 / 223.0 /   180.4 / 201.9
+                                                    281.3                               243.8             / 256.1 (views)
+   spine registers, min / mean / max                mean 414.3        427.9 / 453.9 /   403.4 / 429.4 /   461.4 / n/a /
+                                                                      474.0             449.6             520.2
+   latest register of both levels          470      n/a               483.6             449.6             532.0 (limit
                                                                                                           595)
-   skew across both levels                 60       n/a               65.6              59.0              101.4 (limit
+   skew across both levels                 60       n/a               65.6              59.0              88.3 (limit
                                                                                                           100)
    ======================================= ======== ================= ================= ================= ==============
 
-The final-layout column gives the partition clock pins and the partition
-insertion of run 026 (a session of ``sta`` on the top's views: netlist,
-slow SPEF, the slice's slow Liberty, mode ``func``; the insertion from the
-slice's views), which were not measured again, and the registers and skew
-of run 032 from ``make check-clock-tree`` (midway between early and late
-arrival). In run 032 the latest register comes at 546.6 ps against the
-limit of 595 ps, and the skew across both levels is 101.4 ps against 100
-(84.7 ps at the fast corner): the partition copies' registers lie at 445.2
-to 529.6 ps, each copy spanning 75.8 ps, and the top's at 486.8 to 546.6
+The final-layout column gives the partition clock pins of run 026 (a
+session of ``sta`` on the top's views: netlist, slow SPEF, the slice's slow
+Liberty, mode ``func``), which were not measured again, the partition
+insertion of the slice's final views of run 032, and the registers and
+skew of run 033 from ``make check-clock-tree`` (midway between early and
+late arrival). In run 033 the latest register comes at 532.0 ps against
+the limit of 595 ps, and the skew across both levels is 88.3 ps against
+100 (89.8 ps at the fast corner): the partition copies' registers lie at
+443.7 to 532.0 ps, each copy spanning 75.8 ps, and the top's at 461.4 to
+520.2 ps, inside them. Run 032, whose tree stage balanced the means rather
+than the midpoints (Specification, section 5.1), read 546.6 ps and 101.4
 ps. Run 026, whose copies spanned 33.5 ps each, read 494.4 ps and 74.0 ps.
 Run 025, whose clock nets were all routed on M1 to M4 (Specification,
 section 5.1), read the partition pins at 287.7 to 300.7 ps, the latest
@@ -233,11 +235,11 @@ Skew between any two registers of both levels is at most 100 ps
 share of it that Table 5 gives, and the rest is left for routing and on-chip
 variation. Paths between the spine and a partition share the tree only up to
 the die centre, so the derate of on-chip variation applies to the separate
-tree on each side. The final layouts of run 032 measure 101.4 ps of skew
-at the slow corner, 1.4 ps over the limit, and 84.7 ps at the fast corner
-(``make check-clock-tree``), with the top's own registers 486.8 to 546.6 ps
-from the corner pin and each partition copy's 75.8 ps apart (run 026: 74.0
-and 55.0 ps, copies 33.5 ps apart).
+tree on each side. The final layouts of run 033 measure 88.3 ps of skew at
+the slow corner and 89.8 ps at the fast corner (``make check-clock-tree``),
+with the top's own registers 461.4 to 520.2 ps from the corner pin at the
+slow corner and each partition copy's 75.8 ps apart (run 032: 101.4 and
+84.7 ps; run 026: 74.0 and 55.0 ps, copies 33.5 ps apart).
 
 4  Power
 ========
@@ -599,18 +601,13 @@ folder.
 The following is open, or has not been checked, on the design as delivered:
 
 - sign-off of the block as delivered: both levels read SIGNOFF PASS on the
-  layouts of run 032 (``rsq_slice`` setup +3.0 ps at SS and hold +3.2 ps
-  at FF, ``rsq_top`` +30.3 ps and +1.4 ps), but two of the project's own
-  checks miss (the two items below), so the block is not signed off, and
-  release 1.0 has not been made;
-- the skew across both levels at the slow corner, 101.4 ps against 100 ps
-  (section 3.3);
+  layouts of runs 032 and 033 (``rsq_slice`` setup +3.0 ps at SS and hold
+  +3.2 ps at FF in run 032, ``rsq_top`` +33.8 ps and +1.6 ps in run 033),
+  and the project's own clock tree and flat timing checks pass on them,
+  but those layouts were built stage by stage over several runs, and
+  release 1.0, one ``make signoff`` from an empty build folder, has not
+  been made;
 - the H centre's arrival, which is not measured on a final layout;
-- flat hold of three of the top's own paths from ``rx`` ports to the
-  arrival crossbar's registers: -11.1 ps at the slow corner and -2.2 ps at
-  the fast corner (run 032); their registers are clocked among the top's
-  latest, about 114 ps after the reference of the ports' input delay; flat
-  setup and every port budget pass in every copy;
 - latency with ``egress_ready`` low, when a cell waits in the merge's buffer;
 - the capture cycles, and the switching of ``scan_en`` between shift and
   capture;

@@ -1047,6 +1047,17 @@ clock gate enables through the sequence compares; both moved from a leaf
 at 266 ps to leaves at 222 and 232 ps (run 032). Hold on the moved
 registers' paths is the buffer round's, which follows in the same stage.
 
+The top's input port budgets count from the register nearest the mean
+clock arrival of all registers. Timed alone, the top's registers give that
+mean; timed flat with its four partitions, the whole block's registers do,
+and the partitions' registers bring it 22.0 ps earlier at the slow corner
+and later at the fast one (run 033). The top's hold stage therefore takes
+the input ports' reference with its extraction loaded, as sign-off does,
+and holds every endpoint that a data input port reaches to 30 ps on those
+paths at the slow corner: the 22.0 ps, the stage's 2 ps and 6 ps for the
+reference's move between layouts (``flow/rsq_top/hold.tcl``). The flat run
+is the check (section 9.4).
+
 6  Power
 ========
 

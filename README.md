@@ -19,16 +19,19 @@ The block is delivered as one hard macro with two levels, given in Table 1.
 | `rsq_top` | 1 | 362.0 x 420.0 um | spine logic (sprayer, arrival crossbar, egress merge, configuration), 9 SRAMs, 4 partitions |
 | `rsq_slice` | 4, one layout (R0 west, MY east) | 136.0 x 194.0 um | receive banks and release loop of 32 contexts, 4 SRAMs |
 
-The routed top of run 032 (the RTL of commit 43922d3), with its four partitions:
+The routed top of run 033 (the RTL of commit 43922d3), with its four partitions:
 
 ![rsq_top, routed](runs/rsq_top_routed.png)
 
 ## 2 Status
 
-Both levels read SIGNOFF PASS in run 032 (`rsq_slice` 28 checks, `rsq_top`
-29). The block is not yet signed off, since two of the project's own
-checks miss (the clock tree check by 1.4 ps of skew at SS, and flat hold on
-three of the top's port paths), and release 1.0 has not been made.
+Both levels read SIGNOFF PASS on their current layouts (`rsq_slice` 28
+checks in run 032, `rsq_top` 29 in run 033), and the project's own checks
+pass on them but for the partition utilisation target (62.2% routed
+against 54%, a listed miss of `make check-layout-figures`). The block is
+not yet released: those layouts were
+built stage by stage over runs 030 to 033, and release 1.0, one `make
+signoff` from an empty build folder, has not been made.
 
 - RTL: frozen at commit 43922d3, with the resynchronisation rules of the
   Specification, section 3.7, the release loop's write-back through a
@@ -38,50 +41,35 @@ three of the top's port paths), and release 1.0 has not been made.
   record (commit 492d8f1) in every bench run and directed case: 2,139,938
   slice cycles, the same outputs in every cycle. 25 of the 26 directed
   cases pass; `duplicate_strands_slot` fails on an open point of the rules
-  (Specification, section 10). A third round of the same kind (run 031)
-  was worse at every stage after placement and was not taken.
-- Run 032 (flow of commit 0909521) takes run 030's layouts of the frozen
-  RTL on from two stages. `rsq_slice`, from its ECO database: every setup
-  path still failing after the ECO (205 endpoints, -32.4 ps) started at one
-  of two registers, `append_plane_bit[3]` and `[2]`, clocked at 266 ps
-  while their own inputs kept 649 ps; the hold stage now gives such a
-  register useful skew, moving its clock pin to a nearby, earlier leaf of
-  its tree (Specification, section 5.3). Sign-off: SIGNOFF PASS, 28 checks,
-  setup +3.0 ps at SS, hold +3.2 ps at FF, clock slew 35.6 ps at TT, port
-  register skew 53.5 ps, IR drop 0.59%, mutants 96.7% and 90% by the top
-  bench alone.
-- `rsq_top`, from its tree stage: run 030's broken gated spine tree was the
-  tree builder's own clock gate cloning (a clone of the gated root's driver
-  for the merge's 117 gates, with no tree below it), not the repair; both
-  spine taps are now fixed before the builder runs (Specification, section
-  5.1). Routed with no router violation; SIGNOFF PASS, 29 checks: setup
-  +30.3 ps at SS, hold +1.4 ps at FF, clock slew 40.4 ps at TT, port
-  register skew 33.2 ps, IR drop 1.40% (VSS), coverage 100% and 99.2%,
-  mutants 93.3% and 75%, deck DRC, lvs, routing, equivalence, gatesim,
-  rtl, levels. The three pending rows under which nothing failed any more
-  left `signoff/pending`.
-- Own checks on run 032: `make scan-flush` (slice 4 x 2,983, top 16 x the
-  slice's chain with its retiming flop and 4 x 1,955 or 1,956) and `make
-  latency-final` (4 to 6 cycles port to bank write in all four slices)
-  pass. `make check-clock-tree`: insertion 546.6 ps at SS (limit 595) and
-  skew 84.7 ps at FF pass, skew 101.4 ps at SS misses the 100 ps limit by
-  1.4 ps (top registers 486.8 to 546.6 ps, partition copies 445.2 to 529.6
-  ps). `make check-flat-timing`: setup passes in every copy (+4.0 to +4.9
-  ps, spread 0.9 ps), every port group meets its budget in every copy, and
-  hold misses on three of the top's own paths from `rx` ports to the
-  arrival crossbar's registers (-11.1 ps at SS, -2.2 ps at FF), whose
-  clock comes among the top's latest.
-- Function, coverage and mutant figures: the slice's are those of run
-  032's sign-off on the frozen RTL (coverage 100% and 98.6%, mutants 96.7%
-  and 95%, by the top bench alone 96.7% and 90%); the top's are those of
-  its sign-off of run 032 (coverage 100% and 99.2%, mutants 93.3% and
-  75%).
+  (Specification, section 10).
+- `rsq_slice`, run 032 (flow of commit 0909521, from run 030's ECO
+  database): the hold stage gives the two late launching registers of the
+  slice's last setup miss useful skew (Specification, section 5.3).
+  SIGNOFF PASS, 28 checks: setup +3.0 ps at SS, hold +3.2 ps at FF, clock
+  slew 35.6 ps at TT, port register skew 53.5 ps, IR drop 0.59%, coverage
+  100% and 98.6%, mutants 96.7% and 95%, by the top bench alone 96.7% and
+  90%.
+- `rsq_top`, run 033 (flow of commit 5e4d0ba, from run 032's placement):
+  the tree stage centres the spine's registers on the partitions'
+  registers by their midpoints, with the partition's insertion range
+  measured on the RC of its clock layers (Specification, section 5.1), and
+  the hold stage holds the input ports' paths at the slow corner to the
+  reference of the flat run. SIGNOFF PASS, 29 checks: setup +33.8 ps at
+  SS, hold +1.6 ps at FF, clock slew 39.9 ps at TT, port register skew
+  32.5 ps, IR drop 1.40% (VSS), coverage 100% and 99.2%, mutants 93.3% and
+  75%, deck DRC, lvs, routing, equivalence, gatesim, rtl, levels.
+- Own checks on those layouts (run 033): `make check-clock-tree`, skew
+  88.3 ps at SS and 89.8 ps at FF (limit 100; run 032: 101.4 ps at SS),
+  insertion 532.0 ps (limit 595); `make check-flat-timing`, setup +3.3 ps
+  at SS (+3.3 to +4.6 ps in the copies), hold +8.0 ps at SS, every port
+  group within its budget in every copy (run 032: hold -11.1 ps); `make
+  scan-flush` and `make latency-final` (4 to 6 cycles port to bank write
+  and 5 pick to egress in all four slices).
 
-Closed on run 032's layouts: every check of both levels' sign-offs; the scan flush, the latency of the
-final netlists, the clock insertion and the fast-corner skew, the flat
-setup and every port budget in every copy. Open: section 4. Every figure of
-this README comes from the run and commit that its row names (runs 026 to
-032).
+Closed on these layouts: every check of both levels' sign-offs, the clock
+tree, flat timing, scan flush and final-netlist latency checks. Open:
+section 4. Every figure of this README comes from the run
+and commit that its row names (runs 026 to 033).
 
 ## 3 Targets and results
 
@@ -90,27 +78,27 @@ measured value, with the run and the commit that the figure comes from.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup slack, top (sign-off, func SS) | >= 0 at 1.25 ns | +30.3 ps (run 030: +18.5 ps) | 032 | 0909521 |
-| Hold slack, top (sign-off, FF) | >= 0 | +1.4 ps (u_sprayer.park_cell to store_cell), with 195 hold buffers from global route and 22 endpoints buffered by the hold stage; run 030: -6.7 ps | 032 | 0909521 |
+| Setup slack, top (sign-off, func SS) | >= 0 at 1.25 ns | +33.8 ps (run 032: +30.3 ps) | 033 | 5e4d0ba |
+| Hold slack, top (sign-off, FF) | >= 0 | +1.6 ps (u_merge.egress_data to skid_data), with 196 hold buffers from global route and 7 endpoints buffered by the hold stage; run 032: +1.4 ps | 033 | 5e4d0ba |
 | Setup and hold slack, slice (sign-off) | >= 0 | setup +3.0 ps at SS (run 030: -32.3 ps on 201 endpoints), hold +3.2 ps at FF; SIGNOFF PASS | 032 | 0909521 |
-| Flat timing, both levels (`make check-flat-timing`) | >= 0 in every copy | setup +4.0 ps at SS (+4.0 to +4.9 ps in the copies), every port group within its budget in every copy; hold -11.1 ps at SS and -2.2 ps at FF on three of the top's rx port paths to the crossbar | 032 | 0909521 |
-| Clock insertion from the corner pin (`make check-clock-tree`) | <= 595 ps | 546.6 ps SS, 390.7 ps FF (run 030: 901.7 ps SS) | 032 | 0909521 |
-| Skew across both levels (`make check-clock-tree`) | <= 100 ps | 101.4 ps SS (a listed miss), 84.7 ps FF (top registers 486.8 to 546.6 ps SS; each partition copy 75.8 ps); run 027: 76.6 ps SS | 032, 027 | 0909521, 492d8f1 |
-| Partition tree | <= 230 ps | 201.5 ps insertion of the slice's final views (slow, from the clock pin without a port driver); 233.3 ps at the tree stage, now estimated with the correlated wire RC (run 024: 227.2 ps with the platform's) | 030 | 27b16b4 |
-| Clock slew at registers (sign-off, TT) | <= 60 ps | slice 35.6 ps, top 40.4 ps (run 030: 0.47 ns at SS on 117 clock gates behind the clone) | 032 | 0909521 |
+| Flat timing, both levels (`make check-flat-timing`) | >= 0 in every copy | setup +3.3 ps at SS (+3.3 to +4.6 ps in the copies, spread 1.2 ps), hold +8.0 ps at SS, every port group within its budget in every copy; run 032: hold -11.1 ps on three rx port paths | 033 | 5e4d0ba |
+| Clock insertion from the corner pin (`make check-clock-tree`) | <= 595 ps | 532.0 ps SS, 392.8 ps FF (run 032: 546.6 ps SS) | 033 | 5e4d0ba |
+| Skew across both levels (`make check-clock-tree`) | <= 100 ps | 88.3 ps SS, 89.8 ps FF (top registers 461.4 to 520.2 ps SS, inside the copies' 443.7 to 532.0 ps; each copy 75.8 ps); run 032: 101.4 ps SS | 033 | 5e4d0ba |
+| Partition tree | <= 230 ps | 201.9 ps mean insertion of the slice's final views (slow, from the clock pin without a port driver; 180.4 to 256.1 ps); 216.8 ps at the tree stage with the RC of the slice's clock layers, 233.3 ps with the flow's clock estimate | 032, 033 | 0909521, 5e4d0ba |
+| Clock slew at registers (sign-off, TT) | <= 60 ps | slice 35.6 ps (run 032), top 39.9 ps (run 033) | 032, 033 | 0909521, 5e4d0ba |
 | Ingress and egress throughput | >= 500 cells/kcycle | 500 and 500 | CI | 7ea72e6 |
 | Latency per slice, RTL (`make latency`) | <= 6 cycles each way, equal | 4 to 6 (port to bank write), 5 (pick to egress), equal in all four | 016, 024 | 6e0570d |
-| Latency per slice, final netlists (`make latency-final`) | as above | 4 to 6 cycles port to bank write, equal in all four slices | 032 | 0909521 |
+| Latency per slice, final netlists (`make latency-final`) | as above | 4 to 6 cycles port to bank write, 5 pick to egress, equal in all four slices | 033 | 5e4d0ba |
 | Four-state reset | no unknown control output | none from 3 cycles after `rst_n` falls (`make fourstate` on the frozen RTL) | 026 | 71b93b5 |
-| Scan chains | every chain flushes | slice 4 x 2,983; top 16 x the slice's chain plus its retiming flop, 4 x 1,955 or 1,956 with the retiming flop | 032 | 0909521 |
-| Coverage (lines, branches) | 90% | slice 100%, 98.6%; top 100%, 99.2% | 032 | 0909521 |
-| Mutants (all, control) | 85% and 70% | slice 96.7%, 95% with its directed bench, 96.7%, 90% by the top bench alone (run 032's sign-off); top 93.3%, 75% (run 032's sign-off) | 032 | 0909521 |
-| Bench time, twelve runs | < 40 s | 47.6 s in the top's and 56.9 s in the slice's sign-off of run 032, each beside other runs (202,029 cycles); 46.1 s at a load of about 9 (run 026) | 032, 026 | 0909521, c892963 |
+| Scan chains | every chain flushes | slice 4 x 2,983; top 16 x the slice's chain plus its retiming flop, 4 x 1,955 or 1,956 with the retiming flop | 033 | 5e4d0ba |
+| Coverage (lines, branches) | 90% | slice 100%, 98.6% (run 032); top 100%, 99.2% (run 033) | 032, 033 | 0909521, 5e4d0ba |
+| Mutants (all, control) | 85% and 70% | slice 96.7%, 95% with its directed bench, 96.7%, 90% by the top bench alone (run 032's sign-off); top 93.3%, 75% (run 033's sign-off) | 032, 033 | 0909521, 5e4d0ba |
+| Bench time, twelve runs | < 40 s | 54.7 s in the top's sign-off of run 033 and 56.9 s in the slice's of run 032, each beside other runs (202,029 cycles); 46.1 s at a load of about 9 (run 026) | 033, 032, 026 | 5e4d0ba, 0909521, c892963 |
 | Partition utilisation | 54% at RTL freeze | 59.00% at global placement, 59.31% placed (run 029, the placement of run 030), 62.2% routed with repair and hold buffers (run 030) | 029, 030 | 43922d3, 27b16b4 |
 | Channels between partitions | <= 12 um | 9.9 um (middle), 8.1 um (south) | 016 | d9242e5 |
 | SLVT share | <= 32% | 10.1% slice, 3.0% top, 8.9% chip | 016 | d9242e5 |
-| Static IR drop | 1% slice, 2% top | slice 0.59% (VSS, 4.1 mV); top 1.40% (VSS, 9.8 mV) | 032 | 0909521 |
-| Power (TT, workload) | none | slice 36.6 mW; top 217.3 mW, each partition counted with the slice's 36.6 mW | 032 | 0909521 |
+| Static IR drop | 1% slice, 2% top | slice 0.59% (VSS, 4.1 mV, run 032); top 1.40% (VSS, 9.8 mV, run 033) | 032, 033 | 0909521, 5e4d0ba |
+| Power (TT, workload) | none | slice 36.6 mW (run 032); top 217.3 mW (run 033), each partition counted with the slice's 36.6 mW | 032, 033 | 0909521, 5e4d0ba |
 | Slice size | sign-off bar 66,000 synthesised | 55,726 synthesised (49,849 without buffers and ties) | 030 | 27b16b4 |
 | Top size | sign-off bar 48,000 synthesised | 29,545 synthesised, 40,214 placed | 026 | 63f8a8f |
 
@@ -119,23 +107,17 @@ measured value, with the run and the commit that the figure comes from.
 Every miss and every check not yet run is a row in `signoff/pending`, which
 sign-off reads. The open items of this commit are:
 
-- the clock skew across both levels at SS, 101.4 ps against 100 ps (run
-  032): the partition copies span 75.8 ps each since run 030's slice tree,
-  whose free registers spread over 84 ps, and the top's latest registers
-  come 17 ps after the copies' latest;
-- flat hold at the top's `rx` port paths to the arrival crossbar (-11.1 ps
-  at SS, -2.2 ps at FF), whose registers are among the top's latest;
+- release 1.0: one `make release` from a clean checkout with an empty
+  build folder, which rebuilds both levels' layouts in one run (about six
+  hours with the two flows side by side) and records its verdicts;
 - the partition utilisation target (54%): 59.00% at global placement and
   62.2% routed, above the floorplan check's band of 50 to 58%, which the
   check reports as a listed miss;
-- the partition tree at the tree stage, 233.3 ps against 230 ps with the
-  correlated wire RC (201.5 ps in the final views);
-- the bench time (40 s: 48 s beside other runs), the open point of the
-  resynchronisation rules (`duplicate_strands_slot`), and the release
+- the bench time (40 s: 55 to 57 s beside other runs), the open point of
+  the resynchronisation rules (`duplicate_strands_slot`), and the release
   pipeline's model (`make model`, rsq_release), which does not hold the
   pending record (`make lockstep` stands in for it over the benches'
-  traffic);
-- release 1.0 (`make release` from an empty build folder).
+  traffic).
 
 Beside them, both levels are about twice the plan's first cell estimate,
 which the revised plan accepts.
