@@ -37,8 +37,8 @@ help:
 	@echo "early             signoff --early on both levels"
 	@echo "layout            both levels to GDS (slice, its views, then the top)"
 	@echo "views             hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC)"
-	@echo "signoff           whole sign-off runs of both levels and the project's own checks"
-	@echo "release           signoff, then signoff run --release on both levels"
+	@echo "signoff           whole sign-off runs and release bars of both levels, and the own checks"
+	@echo "release           the same as signoff (release 1.0 is one clean make signoff)"
 	@echo "cases             directed resynchronisation cases (outside CI; listed misses)"
 	@echo "clock-segments    clock arrival by tree segment at the tree stage, both levels"
 	@echo "latency           latency per slice on the RTL; latency-final on the final netlists of the views"
@@ -84,7 +84,7 @@ ci-flow: early floorplan-check
 # Layout, hand-off views and sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: layout views signoff signoff-slice own-checks release
+.PHONY: layout views signoff signoff-slice own-checks release release-slice release-top
 
 # Both levels to GDS. The top is built on the slice's clock-tree views, so
 # the two levels' flows run side by side from there, each stage with
@@ -96,32 +96,39 @@ layout:
 views:
 	$(MAKE) --no-print-directory -j 2 slice-views top-views
 
-# Whole sign-off runs and the project's own checks. The slice's runs as soon
-# as its views are built, beside the top's layout; the top's reads the
-# slice's report, so it follows. The own checks read both sign-off runs'
-# netlists and extractions. Every step runs whatever the one before gave;
-# the target fails if any did.
+# Whole sign-off runs, the release bars and the project's own checks. The
+# slice's sign-off runs as soon as its views are built, beside the top's
+# layout, and its release bars follow it there; the top's sign-off reads the
+# slice's report, so it follows, and the top's release bars run beside the
+# own checks, which read both sign-off runs' netlists and extractions. A
+# release run compares its figures with runs/signoff.csv, which the sign-off
+# run before it records, so each level's release follows its own sign-off.
+# Release runs write under build/release, apart from the sign-off reports
+# that the top's levels check reads. Every step runs whatever the one before
+# gave; the target fails if any did.
 SIGNOFF_FLAGS ?= --record
 # The top's run has the machine to itself
 SIGNOFF_TOP_THREADS ?= 8
 
 signoff:
 	rc=0; \
-	$(MAKE) --no-print-directory -j 2 -k signoff-slice top-views || rc=1; \
+	$(MAKE) --no-print-directory -j 2 -k release-slice top-views || rc=1; \
 	signoff run signoff/rsq_top.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rsq_top || rc=1; \
-	$(MAKE) --no-print-directory -j 3 -k own-checks || rc=1; \
+	$(MAKE) --no-print-directory -j 4 -k release-top own-checks || rc=1; \
 	exit $$rc
 
 signoff-slice: slice-views
 	signoff run signoff/rsq_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rsq_slice
 
-# The release bars on both levels, where nothing may be open, after the
-# whole sign-off and the own checks
+# The release bars on both levels, where nothing may be open
+release-slice: signoff-slice
+	signoff run signoff/rsq_slice.toml -j $(THREADS) --release --out build/release/rsq_slice
+
+release-top:
+	signoff run signoff/rsq_top.toml -j $(THREADS) --release --out build/release/rsq_top
+
+# Release 1.0 is the whole sign-off with its release bars
 release: signoff
-	rc=0; \
-	signoff run signoff/rsq_slice.toml -j $(THREADS) --release --out build/signoff/release-slice || rc=1; \
-	signoff run signoff/rsq_top.toml -j $(THREADS) --release --out build/signoff/release-top || rc=1; \
-	exit $$rc
 
 # The project's own checks on the frozen RTL and the final layout
 OWN_CHECKS ?= latency latency-final fourstate scan-flush checks
