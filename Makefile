@@ -84,7 +84,7 @@ ci-flow: early floorplan-check
 # Layout, hand-off views and sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: layout views signoff signoff-slice own-checks release release-slice release-top
+.PHONY: layout views signoff signoff-slice signoff-top own-checks own-checks-final release release-slice release-top
 
 # Both levels to GDS. The top is built on the slice's clock-tree views, so
 # the two levels' flows run side by side from there, each stage with
@@ -96,36 +96,49 @@ layout:
 views:
 	$(MAKE) --no-print-directory -j 2 slice-views top-views
 
-# Whole sign-off runs, the release bars and the project's own checks. The
-# slice's sign-off runs as soon as its views are built, beside the top's
-# layout, and its release bars follow it there; the top's sign-off reads the
-# slice's report, so it follows, and the top's release bars run beside the
-# own checks, which read both sign-off runs' netlists and extractions. A
-# release run compares its figures with runs/signoff.csv, which the sign-off
-# run before it records, so each level's release follows its own sign-off.
-# Release runs write under build/release, apart from the sign-off reports
-# that the top's levels check reads. Every step runs whatever the one before
-# gave; the target fails if any did.
+# Whole sign-off runs, the release bars and the project's own checks, as
+# one make with these steps:
+#   signoff-slice  as soon as the slice's views are built, beside the top's
+#                  layout;
+#   release-slice  the slice's release bars, after its sign-off;
+#   signoff-top    after the slice's sign-off, whose report the top's levels
+#                  check reads, and the top's views;
+#   release-top    the top's release bars, after its sign-off;
+#   own-checks     after the top's sign-off, whose netlist and extraction
+#                  the clock tree and flat timing checks read.
+# A release run compares its figures with runs/signoff.csv, which the level's
+# sign-off run records just before. Release runs write under build/release,
+# apart from the sign-off reports that the top's levels check reads. Within
+# make signoff a failed step leaves a mark and the steps after it still run;
+# the target fails at the end if any step failed.
 SIGNOFF_FLAGS ?= --record
-# The top's run has the machine to itself
+# The top's sign-off, beside the slice's release bars at most
 SIGNOFF_TOP_THREADS ?= 8
+SIGNOFF_FAILED := $(abspath $(BUILD_ROOT))/signoff.failed
+signoff_step = $(if $(SIGNOFF_KEEP_GOING),{ $(1) || { mkdir -p $(dir $(SIGNOFF_FAILED)); echo '$@' >> $(SIGNOFF_FAILED); }; },$(1))
 
 signoff:
-	rc=0; \
-	$(MAKE) --no-print-directory -j 2 -k release-slice top-views || rc=1; \
-	signoff run signoff/rsq_top.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rsq_top || rc=1; \
-	$(MAKE) --no-print-directory -j 4 -k release-top own-checks || rc=1; \
+	@rm -f $(SIGNOFF_FAILED)
+	@rc=0; \
+	$(MAKE) --no-print-directory -j 4 -k SIGNOFF_KEEP_GOING=1 release-slice release-top own-checks-final || rc=1; \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed steps: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; rc=1; fi; \
 	exit $$rc
 
 signoff-slice: slice-views
-	signoff run signoff/rsq_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rsq_slice
+	$(call signoff_step,signoff run signoff/rsq_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rsq_slice)
+
+signoff-top: signoff-slice top-views
+	$(call signoff_step,signoff run signoff/rsq_top.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rsq_top)
 
 # The release bars on both levels, where nothing may be open
 release-slice: signoff-slice
-	signoff run signoff/rsq_slice.toml -j $(THREADS) --release --out build/release/rsq_slice
+	$(call signoff_step,signoff run signoff/rsq_slice.toml -j $(THREADS) --release --out build/release/rsq_slice)
 
-release-top:
-	signoff run signoff/rsq_top.toml -j $(THREADS) --release --out build/release/rsq_top
+release-top: signoff-top
+	$(call signoff_step,signoff run signoff/rsq_top.toml -j $(THREADS) --release --out build/release/rsq_top)
+
+own-checks-final: signoff-top
+	$(call signoff_step,$(MAKE) --no-print-directory -j 3 -k own-checks)
 
 # Release 1.0 is the whole sign-off with its release bars
 release: signoff

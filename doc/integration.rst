@@ -20,9 +20,10 @@ arrival crossbar, egress merge and configuration) and nine SRAMs. Each slice
 holds the receive banks and release loop of 32 contexts (16 sources by 2
 classes) in four SRAMs, and the same layout is placed in all four places.
 The levels are given in Table 1. The outlines are fixed (Haguenau-RSQ
-Specification, Table 8a), and the cell counts are those of the current
-netlists after placement (run 020). The final layouts of the release run
-give the counts that go with the views.
+Specification, Table 8a), and the cell counts are those of the final
+layouts of release 1.0 (run 034), which go with the views: synthesised
+cells as sign-off counts them, placed cells without taps and fill, and
+flip-flops of the final netlist.
 
 .. table:: Table 1. Levels
 
@@ -30,14 +31,15 @@ give the counts that go with the views.
    Level      Instances Die (um)       Core (um)            SRAMs                        Synthesised Placed   Flip-flops
                                                                                          cells       cells
    ========== ========= ============== ==================== ============================ =========== ======== ==========
-   rsq_top    1         362.0 x 420.0  360.882 x 418.770,   1 ``fakeram7_256x32``,       29,695      33,547   7,834
+   rsq_top    1         362.0 x 420.0  360.882 x 418.770,   1 ``fakeram7_256x32``,       29,545      39,206   7,838
                                        from (0.54, 0.54)    8 ``fakeregfile_64x64``
-   rsq_slice  4         136.0 x 194.0  134.352 x 192.780,   4 ``fakeram7_64x256``        48,383      50,669   11,212
+   rsq_slice  4         136.0 x 194.0  134.352 x 192.780,   4 ``fakeram7_64x256``        55,726      63,590   11,932
                                        from (0.54, 0.54)
    ========== ========= ============== ==================== ============================ =========== ======== ==========
 
-The top's counts leave out the slices, so the block holds 25 SRAMs and about
-236,000 placed cells. The SRAMs are the kit's ``fakeram7`` and ``fakeregfile``
+The top's counts leave out the slices, so the block holds 25 SRAMs and
+293,566 placed cells. The top's flip-flops are its 7,818 synthesised ones
+and the 20 retiming flops of its scan outputs (section 5.1). The SRAMs are the kit's ``fakeram7`` and ``fakeregfile``
 models, which have timing views at the typical corner only and no layout.
 
 The block is not signed off. What was not checked is listed in section 10.
@@ -52,7 +54,8 @@ The four partitions stand two on each side of a vertical spine. The west pair
 is placed R0 and the east pair MY (mirrored about the vertical axis), so that
 the slice's east edge, which carries every slice pin, faces the spine in all
 four places. Table 2 gives the places, with the lower-left corner of each
-placed outline in the final layout of run 011.
+placed outline in the final layout of run 034 (as in every layout since
+run 011).
 
 .. table:: Table 2. Partition places
 
@@ -79,7 +82,8 @@ and the transmit output registers, the eight transmit store SRAMs in one
 column, the receive broadcast trunk with its stations, the sequence SRAM
 with the sprayer header stage, the configuration unit and the merge, and the
 ingress and egress registers at the south edge. The channels around the
-partitions are given in Table 3.
+partitions are given in Table 3, with the widths that ``make
+check-layout-figures`` measured on the final layout of run 034.
 
 .. table:: Table 3. Channels around the partitions
 
@@ -87,14 +91,14 @@ partitions are given in Table 3.
    Channel                Place                    Floorplan   Measured     Use
    ====================== ======================== =========== ============ ========================================
    middle                 between the north and    10 um       9.90 um      clock and repair buffers, at most
-                          south partitions, each               (run 016)    12 um by the specification
+                          south partitions, each               (run 034)    12 um by the specification
                           side of the spine
    south                  under the south          8 um        8.06 um      clock trunk from the corner pin to the
-                          partitions                           (run 016)    spine, clock and repair buffers
+                          partitions                           (run 034)    spine, clock and repair buffers
    west and east margins  outside the partitions   5 um        5.00 um      clock and repair buffers
-                                                               (run 008)
+                                                               (run 034)
    north strip            above the north          14 um       14.03 um     clock and repair buffers
-                          partitions                           (run 008)
+                          partitions                           (run 034)
    ====================== ======================== =========== ============ ========================================
 
 A soft blockage over every channel and margin keeps the placer's logic out
@@ -158,21 +162,21 @@ against the tree-stage measurements of runs 017, 020 and 021
 the partition insertion, which counts from the slice's clock pin without a
 port driver, as the top's H drives it. Run 017 built the top's tree on the
 placed database of run 011, which holds the netlist of the RTL freeze. Runs
-020 and 021 used the current netlists of both levels. These figures are
-estimates of the tree stage, and the final-layout figures of the release run
-(``make check-clock-tree``) replace them.
+020 and 021 used the netlists of both levels of that time. These figures
+are estimates of the tree stage; the last column gives the final layouts of
+release 1.0 (run 034).
 
 .. table:: Table 5. Clock tree at the tree stage, slow corner (ps)
 
    ======================================= ======== ================= ================= ================= ==============
    Figure                                  Budget   Run 017           Run 020           Run 021           Final layout
    ======================================= ======== ================= ================= ================= ==============
-   H centre                                170      143.2             143.9             as run 020        not measured
-   partition clock pins                    240      190.5 to 196.5    194.2 to 202.3    as run 020        246.5 to
-                                                                                                          253.3
+   H centre                                170      143.2             143.9             as run 020        212.1
+   partition clock pins                    240      190.5 to 196.5    194.2 to 202.3    as run 020        275.0 to
+                                                                                                          286.4
    partition insertion, min / mean / max   230      223.8 / 251.7 /   as run 017        196.3 / 223.0 /   180.4 / 201.9
                                                     281.3                               243.8             / 256.1 (views)
-   spine registers, min / mean / max                mean 414.3        427.9 / 453.9 /   403.4 / 429.4 /   461.4 / n/a /
+   spine registers, min / mean / max                mean 414.3        427.9 / 453.9 /   403.4 / 429.4 /   461.4 / 493.9 /
                                                                       474.0             449.6             520.2
    latest register of both levels          470      n/a               483.6             449.6             532.0 (limit
                                                                                                           595)
@@ -180,16 +184,21 @@ estimates of the tree stage, and the final-layout figures of the release run
                                                                                                           100)
    ======================================= ======== ================= ================= ================= ==============
 
-The final-layout column gives the partition clock pins of run 026 (a
-session of ``sta`` on the top's views: netlist, slow SPEF, the slice's slow
-Liberty, mode ``func``), which were not measured again, the partition
-insertion of the slice's final views of run 032, and the registers and
-skew of run 033 from ``make check-clock-tree`` (midway between early and
-late arrival). In run 033 the latest register comes at 532.0 ps against
+The final-layout column gives the H centre and the partition clock pins
+from a session of ``sta`` on the top's views (netlist, slow SPEF, the
+slice's slow Liberty, mode ``func``), the partition insertion of the
+slice's final views, the mean of the spine's registers from the top's
+insertion file (``rsq_top_insertion_ps.txt``), and the registers and skew
+from ``make check-clock-tree`` (midway between early and late arrival),
+all of run 034. The H centre and the partition pins lie 68 to 84 ps after
+their tree-stage figures, which is the allowance for routing and the late
+derate that the budget leaves (Specification, section 5.2). In run 034 the
+latest register comes at 532.0 ps against
 the limit of 595 ps, and the skew across both levels is 88.3 ps against
 100 (89.8 ps at the fast corner): the partition copies' registers lie at
 443.7 to 532.0 ps, each copy spanning 75.8 ps, and the top's at 461.4 to
-520.2 ps, inside them. Run 032, whose tree stage balanced the means rather
+520.2 ps, inside them. These are the figures of run 033, whose layout
+run 034 rebuilt. Run 032, whose tree stage balanced the means rather
 than the midpoints (Specification, section 5.1), read 546.6 ps and 101.4
 ps. Run 026, whose copies spanned 33.5 ps each, read 494.4 ps and 74.0 ps.
 Run 025, whose clock nets were all routed on M1 to M4 (Specification,
@@ -211,12 +220,12 @@ share one layout.
 
    ========== ====== ================================= ==============
    Instance   Place  Tree stage, run 020 (ps)          Final layout,
-                                                       run 026 (ps)
+                                                       run 034 (ps)
    ========== ====== ================================= ==============
-   u_slice0   NW     202.3                             253.3
-   u_slice1   NE     194.2                             252.3
-   u_slice2   SW     200.2                             246.5
-   u_slice3   SE     195.2                             249.8
+   u_slice0   NW     202.3                             286.4
+   u_slice1   NE     194.2                             279.7
+   u_slice2   SW     200.2                             275.0
+   u_slice3   SE     195.2                             278.2
    ========== ====== ================================= ==============
 
 Run 021 changed only the slice's tree, and the top's tree stage of that run
@@ -235,7 +244,7 @@ Skew between any two registers of both levels is at most 100 ps
 share of it that Table 5 gives, and the rest is left for routing and on-chip
 variation. Paths between the spine and a partition share the tree only up to
 the die centre, so the derate of on-chip variation applies to the separate
-tree on each side. The final layouts of run 033 measure 88.3 ps of skew at
+tree on each side. The final layouts of run 034 measure 88.3 ps of skew at
 the slow corner and 89.8 ps at the fast corner (``make check-clock-tree``),
 with the top's own registers 461.4 to 520.2 ps from the corner pin at the
 slow corner and each partition copy's 75.8 ps apart (run 032: 101.4 and
@@ -268,8 +277,9 @@ Specification, section 6, Table 10c, for the top).
    ========== ================== =========================================================== ========================
 
 Power at the typical corner with the activity of the testbench's sustained
-workload is 33.1 mW for a slice and 203.0 mW for the whole block with its
-four slices (run 016). These figures are estimates, because the SRAMs' power
+workload is 36.6 mW for a slice and 217.3 mW for the whole block, which
+counts each of its four slices with the slice's 36.6 mW (sign-off's
+``power`` check, run 034). These figures are estimates, because the SRAMs' power
 is only what their models and the figures of section 4.2 state.
 
 4.2  IR drop
@@ -287,15 +297,15 @@ drop so far.
    ========== ====== ===================== ================================================== ===========================
    Level      Share  Measured drop         Analysis                                           Layout
    ========== ====== ===================== ================================================== ===========================
-   rsq_slice  1%     0.59%, worst rail     sign-off's ``ir`` check on the final layout        run 032, RTL of commit
+   rsq_slice  1%     0.59%, worst rail     sign-off's ``ir`` check on the final layout        run 034, RTL of commit
                                                                                               43922d3
-   rsq_top    2%     1.40%, worst rail     sign-off's ``ir`` check on the final layout        run 032, RTL of commit
+   rsq_top    2%     1.40%, worst rail     sign-off's ``ir`` check on the final layout        run 034, RTL of commit
                                                                                               43922d3
    ========== ====== ===================== ================================================== ===========================
 
-The two levels' worst rails add to 1.99%, within the limit of 3%, by
-sign-off on the layouts of run 032 (VSS in both levels; VDD 0.55% and
-1.29%). The figures are estimates, because the SRAM power is the
+The two levels' worst rails add to 1.98% (0.586% and 1.399%), within the
+limit of 3%, by sign-off on the layouts of run 034 (VSS in both levels;
+VDD 0.55% and 1.29%). The figures are estimates, because the SRAM power is the
 assumed figure above.
 
 5  Scan
@@ -327,14 +337,14 @@ gives the chains.
    Chain                      Input                  Path                                       Output                  Length (flops)
    ========================== ====================== ========================================== ======================= ==========================
    top 4k + j (k, j = 0 to 3) ``scan_in[4k + j]``    chain j of slice k, then the retiming flop ``scan_out[4k + j]``    2,984 with the retiming
-                                                                                                                        flop (run 032)
+                                                                                                                        flop (run 034)
    top 16 to 19               ``scan_in[16]`` to     the top's own flops, then the retiming     ``scan_out[16]`` to     1,955 or 1,956 with the
-                              ``scan_in[19]``        flop                                       ``scan_out[19]``        retiming flop (run 032)
-   slice j (j = 0 to 3)       slice ``scan_in[j]``   the slice's flops                          slice ``scan_out[j]``   2,983 (run 032)
+                              ``scan_in[19]``        flop                                       ``scan_out[19]``        retiming flop (run 034)
+   slice j (j = 0 to 3)       slice ``scan_in[j]``   the slice's flops                          slice ``scan_out[j]``   2,983 (run 034)
    ========================== ====================== ========================================== ======================= ==========================
 
 The scan flush simulation (``make scan-flush``) traced and flushed every
-chain of both final netlists of run 032: the slice's 11,932 scan flops in
+chain of both final netlists of run 034: the slice's 11,932 scan flops in
 four chains, and the top's 20 chains, each through its retiming flop. On
 run 025's netlists the top's four own chains bypassed their retiming flops,
 which the tree stage had left on no chain; the top's tree stage now ends
@@ -346,8 +356,9 @@ those chains at them (run 026).
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree of
 its own at each level. The loads stand in compact groups of at most 24 within
 40 um, with a ``BUFx4`` at the centre of each group, and those buffers in
-groups of three times the span, each with a ``BUFx8``. The trees have 525
-buffers in the slice and 384 at the top (run 020). ``scan_en`` is held
+groups of three times the span, each with a ``BUFx8``. The trees had 525
+buffers in the slice and 384 at the top at placement (run 020); the final
+layouts' counts, with the buffers of repair, are not given here. ``scan_en`` is held
 constant in each mode, so no timing path from it is checked at the top.
 Scan shift leaves the state undefined, so every return to mode ``func`` is
 followed by a reset (section 6).
@@ -374,8 +385,8 @@ A reset takes the whole block. ``rst_n`` is registered at the top, and each
 slice registers the top's reset again at its edge, so a slice leaves reset
 one cycle after the spine. The gated outputs are known from the cycle in
 which ``rst_n`` falls, and ``egress_first`` and every ``tx{p}_first`` from
-3 cycles after it (runs 006 and 016, four-state simulation of the RTL from
-an unknown state). The port behaviour during reset is given in the
+3 cycles after it (``make fourstate``, four-state simulation of the frozen
+RTL from an unknown state, run 034). The port behaviour during reset is given in the
 Haguenau-RSQ Interface, section 8.1.
 
 6.2  Initialisation
@@ -478,27 +489,30 @@ ports, and they hold in both modes except where the table says otherwise.
 The flat check (``make check-flat-timing``) times both levels together,
 with the four copies of the one slice layout in their places, and reads the
 worst slack through each copy's pins of each port group, outside the slice.
-Table 11a gives the figures of run 032 at the slow corner in mode
-``func``, where the margins are smallest; the fast corner and mode
-``shift`` meet every budget as well.
+Table 11a gives the figures of run 034 at the slow corner in mode
+``func``, where the setup margins are smallest; the hold margins are
+smaller at the fast corner (38.4 ps at least, on ``u_slice2``'s
+out/slot/cfg/rst_n group), and the fast corner and mode ``shift`` meet
+every budget as well.
 
-.. table:: Table 11a. Worst setup and hold slack through the slice port groups by copy, run 032, func, slow corner (ps)
+.. table:: Table 11a. Worst setup and hold slack through the slice port groups by copy, run 034, func, slow corner (ps)
 
    ==================== ====== ================ ================ ================ ================
    Group                Budget u_slice0 (R0)    u_slice1 (MY)    u_slice2 (R0)    u_slice3 (MY)
                                 setup / hold     setup / hold     setup / hold     setup / hold
    ==================== ====== ================ ================ ================ ================
-   ``rx``               750    526.6 / 102.1    541.9 / 95.0     320.8 / 192.5    324.4 / 224.5
-   out/slot/cfg/rst_n   700    425.0 / 97.1     477.2 / 79.7     540.3 / 37.3     557.5 / 44.1
-   scan                 700    61.8 / 211.4     36.0 / 257.3     214.8 / 84.3     136.3 / 119.0
+   ``rx``               750    491.1 / 132.5    541.2 / 118.5    333.2 / 172.9    351.3 / 204.8
+   out/slot/cfg/rst_n   700    413.8 / 132.4    477.2 / 116.2    579.2 / 60.5     600.3 / 73.9
+   scan                 700    78.7 / 183.3     26.0 / 263.1     169.0 / 107.9    142.6 / 114.5
    ==================== ====== ================ ================ ================ ================
 
 Every group meets its budget in every place. The same run's worst path
 inside each copy, from the release unit's ``reload_select[27]`` to a
-context's clock gate enable, reads +4.0, +4.0, +4.5 and +4.9 ps in the
-four copies, 0.9 ps apart, so the one layout times alike in all four
-places. The flat run's only misses are hold on three of the top's own
-paths from ``rx`` ports to the arrival crossbar (section 10).
+context's clock gate enable, reads +3.3, +4.1, +4.6 and +4.2 ps in the
+four copies, 1.2 ps apart, so the one layout times alike in all four
+places. The flat run has no miss in either mode at either corner: its
+worst hold is +8.0 ps at the slow corner, on the top's path from
+``rx2_data[12]`` to the arrival crossbar, and +1.6 ps at the fast corner.
 
 8  Latency per slice
 ====================
@@ -518,7 +532,7 @@ the figures.
 
    ================================== ====== ====== ================ ================
    Path                               Slice  Limit  RTL probe        Final netlist
-                                                    (runs 006, 016)  probe (run 032)
+                                                    (run 034)        probe (run 034)
    ================================== ====== ====== ================ ================
    plane receive port to bank write   0      6      4 to 6           4 to 6
    plane receive port to bank write   1      6      4 to 6           4 to 6
@@ -540,7 +554,7 @@ pins and the pick through the release unit's decision register. On the
 netlists of run 023, of the RTL before the resynchronisation rules, it
 gave 4 to 6 and 5 cycles in all four slices, equal line for line to the RTL
 probe of that RTL (run 024). On the final netlists of the frozen RTL (run
-032) it gives the figures of Table 12's last column, 4 to 6 and 5 cycles in
+034) it gives the figures of Table 12's last column, 4 to 6 and 5 cycles in
 all four slices, equal to the RTL probe, and reports LATENCY PASS.
 
 9  Hand-off views

@@ -166,8 +166,8 @@ The project needs, on PATH:
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make layout` | both levels to GDS: the slice to its clock-tree views, then both levels' flows side by side (`make -j 2`), the top on those views, each through its ECO and hold stages; one route, ECO or hold stage at a time (`build/route.lock`, about 25 GB each) |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty at three corners (one a session), netlist, SPEF by corner, SDC by mode |
-| `make signoff` | whole `signoff run` of the slice as soon as its views exist, beside the top's layout, then of the top (8 threads), then the project's own checks (`make own-checks`, three at a time); fails if any failed |
-| `make release` | `make signoff`, then `signoff run --release` on both levels |
+| `make signoff` | the whole sign-off in one make (four steps at a time): the slice's `signoff run` as soon as its views exist, beside the top's layout, then its release bars (`--release`); the top's run (8 threads) after the slice's, then its release bars beside the project's own checks (`make own-checks`); release runs write under `build/release`; a failed step does not stop the others, and the target fails at the end if any failed |
+| `make release` | the same as `make signoff`: release 1.0 is one clean `make signoff` |
 | `make latency`, `make latency-final`, `make fourstate`, `make scan-flush`, `make checks` | the project's own checks (Specification, section 9.4) |
 | `make clock-segments` | clock arrival by tree segment at the tree stage of both levels |
 | `make slice-place`, `make top-place` | synthesis to placement of each level |
