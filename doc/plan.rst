@@ -1310,8 +1310,8 @@ results are given in Table 13.
    ============================== ============================================== ========= ========= =======
    Model                          Size                                           Result    States    Time
    ============================== ============================================== ========= ========= =======
-   ``model/rsq_release.m``        2 contexts, 4 banks x 2 slots, seq mod 8,      pass      1,422,520 148 s
-                                  W = 3
+   ``model/rsq_release.m``        2 contexts, 4 banks x 2 slots, seq mod 8,      pass      1,422,520 214 s
+                                  W = 3, with the pending record
    ``model/rsq_messages.m``       5 cells, two sprayer restarts or one restart   pass      2,789,760 128 s
                                   and one slice or context reset, seq mod 16,
                                   W = 5, 2 slots per bank, 1 slot of other
@@ -1405,6 +1405,33 @@ loss wait on a cell W or more ahead and the check marks are not reached,
 and the marks are left out. It takes WAIT_LIMIT as long enough, so it does not show that
 egress stalls shorter than WAIT_LIMIT never reach it. The directed cases
 of section 9.2 cover what it leaves out.
+
+``rsq_release`` holds the release loop's pending record of section 3.5:
+the decision of d+1 writes the new E, the expired flag and each queue's
+head and non-empty flag into the record, every reader of the decided
+context in d+2 (the pick, the slot requests, the append, the timers and
+the sender's window) takes the record, a writer of that context in d+1 or
+d+2 writes the record as well, and the record reaches the context at the
+end of d+2. Besides slot ownership, data and order, it checks that a
+record is pending only in the cycle after its decision, and that a context
+stays eligible from its slot request to its pick. At its size (W = 3) no
+append or timer write of the decided context falls in d+1 or d+2, so the
+record's merges and the priority of the writers of d+2 are modelled but
+not reached; ``make lockstep`` covers them over the benches' traffic. Two
+deliberately wrong rules are caught, as Table 13b gives; the number of
+states at the failure depends on the threads' order. The model's figures in
+Tables 13 and 13b come from run 034, on a machine loaded by that run's
+layouts.
+
+.. table:: Table 13b. Wrong rules caught by the release model
+
+   ====================== ============================================= ============================================ ==========
+   Constant               Wrong rule                                    Failure                                      States
+   ====================== ============================================= ============================================ ==========
+   ``MUTATE: 1``          a released slot is freed after its row 0 read assertion: row 1 read before it was written  under 1,100
+   ``MUTATE_RECORD: 1``   the pick and the slot requests of d+2 take    invariant: a context stays eligible from its under 700
+                          the stored state, not the pending record      slot request to its pick
+   ====================== ============================================= ============================================ ==========
 
 9.2  Directed cases
 -------------------

@@ -6,9 +6,17 @@
 --   One rule firing is one clock cycle of one slice. Two contexts, four
 --   banks of SLOTS slots, sequence numbers modulo SEQ. The cycle holds the
 --   bank frame, the receive rows and the fixed append cycle per plane, the
---   pick with its phase mask, the state read and write-back in d+1, the
---   row reads in d+1 and d+2, the free lists, the slot requests and the
---   merge's counts and grants with the spare slot.
+--   pick with its phase mask, the state read and decision in d+1, the
+--   pending record written in d+2, the row reads in d+1 and d+2, the free
+--   lists, the slot requests and the merge's counts and grants with the
+--   spare slot.
+--
+--   The decision writes the new E, the expired flag and each queue's head
+--   and non-empty flag into the pending record, not into the context. A
+--   writer of the decided context in d+1 or d+2 (an append or a timer)
+--   writes the record as well, so it merges in d+1 and wins in d+2. Every
+--   reader in d+2 takes the record, which is written into the context at
+--   the end of d+2. The stored state is stale until then.
 --
 -- Left out
 --   Restart marks, resynchronisation and slice reset (the message model
@@ -23,15 +31,25 @@
 --   every cell within W of E. Context 0 sends CELLS0 cells and context 1
 --   CELLS1, so sequence numbers do not wrap. Other slices and the configuration unit are
 --   one environment that may take any slot.
+--
+--   The record holds only the fields that the model keeps, so not M,
+--   the resynchronisation state, LOSS[c] or the wait start. The tail is
+--   not in it, since only an append writes the tail. With W = 3 only cells
+--   E and E + 1 are in flight, and no append of the decided context falls
+--   in d+1 or d+2. No timer write changes the record either. So the
+--   record's merges and the priority of the writers of d+2 are modelled
+--   but not reached, and the model checks the record's readers and its
+--   write-back.
 
 const
-  SEQ:     8;
-  W:       3;
-  SLOTS:   2;
-  CTXS:    2;
-  CELLS0:  6;   -- cells that context 0 sends or loses
-  CELLS1:  3;   -- cells that context 1 sends
-  MUTATE:  0;   -- 1: deliberately free a released slot after its row 0 read
+  SEQ:            8;
+  W:              3;
+  SLOTS:          2;
+  CTXS:           2;
+  CELLS0:         6;   -- cells that context 0 sends or loses
+  CELLS1:         3;   -- cells that context 1 sends
+  MUTATE:         0;   -- 1: deliberately free a released slot after its row 0 read
+  MUTATE_RECORD:  0;   -- 1: the pick and slot requests of d+2 take the stored state
 
 type
   seq_t:    0..SEQ-1;
@@ -65,6 +83,15 @@ type
     read:  boolean;
   end;
 
+  pending_record_t: record
+    valid:       boolean;
+    ctx:         ctx_t;
+    expected:    seq_t;
+    expired:     boolean;
+    filled:      array [plane_t] of boolean;
+    head:        array [plane_t] of slot_t;
+  end;
+
 var
   frame:        frame_t;
 
@@ -90,8 +117,9 @@ var
   rx:           array [plane_t] of rx_t;
 
   -- release pipeline
-  decide:       stage_t;
-  second:       read_t;
+  decide:         stage_t;
+  second:         read_t;
+  pending_record: pending_record_t;
 
   -- slot requests and merge
   pending:      array [phase_t] of 0..CTXS;
@@ -126,21 +154,92 @@ begin
   endswitch;
 end;
 
-function phase_of(c: ctx_t): phase_t;
+-- state that the readers see: the pending record in place of its
+-- context's fields
+function pending_for(c: ctx_t): boolean;
 begin
-  return expected[c] % 2;
+  return pending_record.valid & pending_record.ctx = c;
+end;
+
+function seen_expected(c: ctx_t): seq_t;
+begin
+  if pending_record.valid & pending_record.ctx = c then return pending_record.expected; end;
+  return expected[c];
+end;
+
+function seen_expired(c: ctx_t): boolean;
+begin
+  if pending_record.valid & pending_record.ctx = c then return pending_record.expired; end;
+  return expired[c];
+end;
+
+function seen_filled(c: ctx_t; p: plane_t): boolean;
+begin
+  if pending_record.valid & pending_record.ctx = c then return pending_record.filled[p]; end;
+  return filled[c][p];
+end;
+
+function seen_head(c: ctx_t; p: plane_t): slot_t;
+begin
+  if pending_record.valid & pending_record.ctx = c then return pending_record.head[p]; end;
+  return head[c][p];
+end;
+
+-- a queue of the context holds a cell
+function holds_cells(c: ctx_t): boolean;
+begin
+  if pending_record.valid & pending_record.ctx = c then
+    return exists p: plane_t do pending_record.filled[p] endexists;
+  end;
+  return exists p: plane_t do filled[c][p] endexists;
 end;
 
 -- a linked cell ahead of E: the model has no late cells, so M is not kept
 function wait_runs(c: ctx_t): boolean;
 begin
+  if pending_record.valid & pending_record.ctx = c then
+    return !pending_record.filled[pending_record.expected % 4]
+           & (exists p: plane_t do pending_record.filled[p] endexists);
+  end;
   return !filled[c][expected[c] % 4]
          & (exists p: plane_t do filled[c][p] endexists);
 end;
 
 function eligible(c: ctx_t): boolean;
 begin
+  if pending_record.valid & pending_record.ctx = c then
+    return !in_flight[c]
+           & (pending_record.filled[pending_record.expected % 4] | pending_record.expired);
+  end;
   return !in_flight[c] & (filled[c][expected[c] % 4] | expired[c]);
+end;
+
+-- eligibility and phase that the pick and the slot requests take
+function pick_eligible(c: ctx_t): boolean;
+begin
+  if pending_record.valid & pending_record.ctx = c & MUTATE_RECORD != 1 then
+    return !in_flight[c]
+           & (pending_record.filled[pending_record.expected % 4] | pending_record.expired);
+  end;
+  return !in_flight[c] & (filled[c][expected[c] % 4] | expired[c]);
+end;
+
+function pick_phase(c: ctx_t): phase_t;
+begin
+  if pending_record.valid & pending_record.ctx = c & MUTATE_RECORD != 1 then
+    return pending_record.expected % 2;
+  end;
+  return expected[c] % 2;
+end;
+
+-- A writer of the decided context writes its record as well. In d+1 that
+-- merges the write into the record, and in d+2 the writer wins over it.
+procedure write_expired(c: ctx_t; value: boolean);
+begin
+  expired[c] := value;
+  if pending_record.valid & pending_record.ctx = c then
+    pending_record.expired := value;
+  end;
 end;
 
 function has_free(p: plane_t): boolean;
@@ -152,7 +251,7 @@ function quiet(): boolean;
 begin
   return !decide.valid & !second.valid
          & (forall p: plane_t do !rx[p].busy endforall)
-         & (forall c: ctx_t do forall p: plane_t do !filled[c][p] endforall endforall);
+         & (forall c: ctx_t do !holds_cells(c) endforall);
 end;
 
 -- ============================================================================
@@ -199,6 +298,8 @@ begin
   undefine second.ctx;
   undefine second.seq;
   undefine second.read;
+  undefine pending_record;
+  pending_record.valid := false;
   for ph: phase_t do
     pending[ph] := 0;
     sent[ph] := false;
@@ -221,8 +322,8 @@ ruleset arrival: 0..CTXS+1; expire: 0..1; take: boolean; pick: ctx_t do
 rule "clock"
   -- inputs that change nothing in this cycle are not enumerated
   (!take | frame = 1 | frame = 3)
-  & (pick = 0 | (grant_slice & (frame = 1 | frame = 3) & eligible(0) & eligible(1)))
-  & (expire = 0 | (wait_runs(expire - 1) & !in_flight[expire - 1] & !expired[expire - 1]))
+  & (pick = 0 | (grant_slice & (frame = 1 | frame = 3) & pick_eligible(0) & pick_eligible(1)))
+  & (expire = 0 | (wait_runs(expire - 1) & !in_flight[expire - 1] & !seen_expired(expire - 1)))
 ==>
 var
   f:          frame_t;
@@ -233,6 +334,9 @@ var
   d:          seq_t;
   ph:         phase_t;
   elig:       array [ctx_t] of boolean;
+  elig_phase: array [ctx_t] of phase_t;
+  carried:    boolean;
+  linked:     boolean;
   new_second: read_t;
   new_decide: stage_t;
   freed:      boolean;
@@ -243,7 +347,12 @@ var
   pop_q:      plane_t;
 begin
   f := frame;
-  for i: ctx_t do elig[i] := eligible(i); endfor;
+  for i: ctx_t do
+    elig[i] := pick_eligible(i);
+    elig_phase[i] := pick_phase(i);
+  endfor;
+  -- a record from the last cycle: this cycle is its d+2
+  carried := pending_record.valid;
   freed := false;
   popped := false;
   undefine freed_p;
@@ -256,7 +365,7 @@ begin
     c := arrival - 1;
     q := next_seq[c] % 4;
     if (forall p: plane_t do !rx[p].busy endforall)
-       & has_free(q) & dist(next_seq[c], expected[c]) < W - 1
+       & has_free(q) & dist(next_seq[c], seen_expected(c)) < W - 1
        & next_seq[c] < (c = 0 ? CELLS0 : CELLS1) then
       s := 0;
       while !free[q][s] do s := s + 1; end;
@@ -275,7 +384,7 @@ begin
     end;
   elsif arrival > CTXS then
     c := arrival - CTXS - 1;
-    if dist(next_seq[c], expected[c]) < W - 1 & next_seq[c] < CELLS0 then
+    if dist(next_seq[c], seen_expected(c)) < W - 1 & next_seq[c] < CELLS0 then
       next_seq[c] := (next_seq[c] + 1) % SEQ;
     end;
   end;
@@ -297,9 +406,18 @@ begin
   end;
   new_second.valid := false;
 
-  -- d+1: state read, decision, write-back, row 0 read
+  -- d+1: state read, decision into the pending record, row 0 read
   if decide.valid then
     c := decide.ctx;
+    assert !carried "decision in the cycle of a pending record";
+    pending_record.valid := true;
+    pending_record.ctx := c;
+    pending_record.expected := expected[c];
+    pending_record.expired := expired[c];
+    for p: plane_t do
+      pending_record.filled[p] := filled[c][p];
+      if filled[c][p] then pending_record.head[p] := head[c][p]; end;
+    endfor;
     q := expected[c] % 4;
     assert !write_cycle(q, f) "row 0 read outside a read cycle";
     if filled[c][q] then
@@ -330,26 +448,26 @@ begin
         end;
       end;
       if d < W then
-        expected[c] := (expected[c] + 1) % SEQ;
-        expired[c] := false;
+        pending_record.expected := (expected[c] + 1) % SEQ;
+        pending_record.expired := false;
       end;
     else
       assert expired[c] "picked context has neither a head nor an expired timer";
-      expected[c] := (expected[c] + 1) % SEQ;
-      expired[c] := false;
+      pending_record.expected := (expected[c] + 1) % SEQ;
+      pending_record.expired := false;
     end;
+    -- the in-flight mark clears at the end of d+1
     in_flight[c] := false;
   end;
 
-  -- pop of the head (write-back of d+1)
+  -- pop of the head, into the record
   if popped then
     h := head[pop_c][pop_q];
     if tail[pop_c][pop_q] = h then
-      filled[pop_c][pop_q] := false;
-      undefine head[pop_c][pop_q];
-      undefine tail[pop_c][pop_q];
+      pending_record.filled[pop_q] := false;
+      undefine pending_record.head[pop_q];
     else
-      head[pop_c][pop_q] := next[pop_q][h];
+      pending_record.head[pop_q] := next[pop_q][h];
     end;
     undefine next[pop_q][h];
   end;
@@ -370,15 +488,20 @@ begin
         slot_ctx[p][s] := c;
         assert owner[p][s] = TAKEN "appended slot is not taken";
         owner[p][s] := LINKED;
-        if filled[c][p] then
+        -- the queue as the readers see it, after a pop of this cycle
+        linked := seen_filled(c, p);
+        if linked then
           next[p][tail[c][p]] := s;
-          tail[c][p] := s;
         else
-          filled[c][p] := true;
           head[c][p] := s;
-          tail[c][p] := s;
         end;
-        if p = expected[c] % 4 then expired[c] := false; end;
+        filled[c][p] := true;
+        tail[c][p] := s;
+        if pending_for(c) then
+          pending_record.filled[p] := true;
+          if !linked then pending_record.head[p] := s; end;
+        end;
+        if p = seen_expected(c) % 4 then write_expired(c, false); end;
         rx[p].busy := false;
         undefine rx[p].ctx;
         undefine rx[p].seq;
@@ -408,10 +531,11 @@ begin
     -- TIMEOUT is far longer than the receive stations
     if expire = i + 1 & wait_runs(i) & !in_flight[i]
        & !(exists p: plane_t do rx[p].busy & rx[p].ctx = i endexists) then
-      expired[i] := true;
+      write_expired(i, true);
     end;
-    if !wait_runs(i) & !filled[i][expected[i] % 4] then
-      expired[i] := false;
+    -- no wait runs and queue E mod 4 is empty, so no queue holds a cell
+    if !holds_cells(i) then
+      write_expired(i, false);
     end;
   endfor;
 
@@ -422,8 +546,8 @@ begin
     ph := (f - 1) / 2;
     -- round robin: the chosen context if it is eligible, else the other one
     c := pick;
-    if !(elig[c] & phase_of(c) = ph) then c := (pick + 1) % CTXS; end;
-    if elig[c] & phase_of(c) = ph then
+    if !(elig[c] & elig_phase[c] = ph) then c := (pick + 1) % CTXS; end;
+    if elig[c] & elig_phase[c] = ph then
       in_flight[c] := true;
       new_decide.valid := true;
       new_decide.ctx := c;
@@ -433,8 +557,8 @@ begin
   -- slot requests: one pulse per rising eligibility, sent one per cycle
   for i: ctx_t do
     if elig[i] & !eligible_q[i] then
-      assert pending[phase_of(i)] < CTXS "slot request queue overflow";
-      pending[phase_of(i)] := pending[phase_of(i)] + 1;
+      assert pending[elig_phase[i]] < CTXS "slot request queue overflow";
+      pending[elig_phase[i]] := pending[elig_phase[i]] + 1;
     end;
     eligible_q[i] := elig[i];
   endfor;
@@ -473,6 +597,24 @@ begin
     end;
   end;
 
+  -- d+2: the record into its context
+  if carried then
+    c := pending_record.ctx;
+    expected[c] := pending_record.expected;
+    expired[c] := pending_record.expired;
+    for p: plane_t do
+      filled[c][p] := pending_record.filled[p];
+      if filled[c][p] then
+        head[c][p] := pending_record.head[p];
+      else
+        undefine head[c][p];
+        undefine tail[c][p];
+      end;
+    endfor;
+    undefine pending_record;
+    pending_record.valid := false;
+  end;
+
   decide := new_decide;
   second := new_second;
   if !second.valid then
@@ -490,6 +632,8 @@ endruleset;
 -- Properties
 -- ============================================================================
 
+-- Invariants read the state that the readers see, with the pending record
+-- in place of its context's fields
 invariant "a slot is free, in one place, or read, never two"
   forall p: plane_t do
     forall s: slot_t do
@@ -497,34 +641,47 @@ invariant "a slot is free, in one place, or read, never two"
       & (owner[p][s] = TAKEN -> (rx[p].busy & rx[p].slot = s))
       -- with two slots per bank a linked slot is the head or the tail of its queue
       & (owner[p][s] = LINKED ->
-           (filled[slot_ctx[p][s]][p]
-            & (head[slot_ctx[p][s]][p] = s | tail[slot_ctx[p][s]][p] = s)))
+           (seen_filled(slot_ctx[p][s], p)
+            & (seen_head(slot_ctx[p][s], p) = s | tail[slot_ctx[p][s]][p] = s)))
     endforall
   endforall;
 
 invariant "queues are well formed"
   forall c: ctx_t do
     forall p: plane_t do
-      filled[c][p] ->
-        (owner[p][head[c][p]] = LINKED & owner[p][tail[c][p]] = LINKED
-         & slot_ctx[p][head[c][p]] = c & slot_ctx[p][tail[c][p]] = c
-         & (head[c][p] = tail[c][p] | next[p][head[c][p]] = tail[c][p]))
+      seen_filled(c, p) ->
+        (owner[p][seen_head(c, p)] = LINKED & owner[p][tail[c][p]] = LINKED
+         & slot_ctx[p][seen_head(c, p)] = c & slot_ctx[p][tail[c][p]] = c
+         & (seen_head(c, p) = tail[c][p] | next[p][seen_head(c, p)] = tail[c][p]))
     endforall
   endforall;
 
 invariant "a queue holds its plane's cells"
   forall c: ctx_t do
     forall p: plane_t do
-      filled[c][p] -> (slot_seq[p][head[c][p]] % 4 = p & written[p][head[c][p]][1])
+      seen_filled(c, p) -> (slot_seq[p][seen_head(c, p)] % 4 = p & written[p][seen_head(c, p)][1])
     endforall
   endforall;
 
 invariant "no slot in two queues"
   forall p: plane_t do
     forall s: slot_t do
-      !(filled[0][p] & filled[1][p]
-        & (head[0][p] = s | tail[0][p] = s) & (head[1][p] = s | tail[1][p] = s))
+      !(seen_filled(0, p) & seen_filled(1, p)
+        & (seen_head(0, p) = s | tail[0][p] = s) & (seen_head(1, p) = s | tail[1][p] = s))
     endforall
+  endforall;
+
+-- Written at the end of d+2, the next pick cycle, so a record never
+-- outlives that cycle or meets a decision
+invariant "a record is pending only in the cycle after its decision"
+  pending_record.valid ->
+    (!decide.valid & (frame = 1 | frame = 3) & !in_flight[pending_record.ctx]);
+
+-- A request is raised on the eligibility that the requests saw, and only a
+-- pick ends the eligibility, so a request never follows a stale state
+invariant "a context stays eligible from its slot request to its pick"
+  forall c: ctx_t do
+    eligible_q[c] -> (eligible(c) | in_flight[c])
   endforall;
 
 liveness "every linked cell is released or dropped"
