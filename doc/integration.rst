@@ -21,9 +21,9 @@ holds the receive banks and release loop of 32 contexts (16 sources by 2
 classes) in four SRAMs, and the same layout is placed in all four places.
 The levels are given in Table 1. The outlines are fixed (Haguenau-RSQ
 Specification, Table 8a), and the cell counts are those of the final
-layouts of release 1.0 (run 034), which go with the views: synthesised
-cells as sign-off counts them, placed cells without taps and fill, and
-flip-flops of the final netlist.
+layouts, the slice's of run 032 and the top's of run 033, which go with the
+views: synthesised cells as sign-off counts them, placed cells without taps
+and fill, and flip-flops of the final netlist.
 
 .. table:: Table 1. Levels
 
@@ -54,7 +54,7 @@ The four partitions stand two on each side of a vertical spine. The west pair
 is placed R0 and the east pair MY (mirrored about the vertical axis), so that
 the slice's east edge, which carries every slice pin, faces the spine in all
 four places. Table 2 gives the places, with the lower-left corner of each
-placed outline in the final layout of run 034 (as in every layout since
+placed outline in the final layout of run 033 (as in every layout since
 run 011).
 
 .. table:: Table 2. Partition places
@@ -83,7 +83,7 @@ column, the receive broadcast trunk with its stations, the sequence SRAM
 with the sprayer header stage, the configuration unit and the merge, and the
 ingress and egress registers at the south edge. The channels around the
 partitions are given in Table 3, with the widths that ``make
-check-layout-figures`` measured on the final layout of run 034.
+check-layout-figures`` measured on the final layouts of run 033.
 
 .. table:: Table 3. Channels around the partitions
 
@@ -91,14 +91,14 @@ check-layout-figures`` measured on the final layout of run 034.
    Channel                Place                    Floorplan   Measured     Use
    ====================== ======================== =========== ============ ========================================
    middle                 between the north and    10 um       9.90 um      clock and repair buffers, at most
-                          south partitions, each               (run 034)    12 um by the specification
+                          south partitions, each               (run 033)    12 um by the specification
                           side of the spine
    south                  under the south          8 um        8.06 um      clock trunk from the corner pin to the
-                          partitions                           (run 034)    spine, clock and repair buffers
+                          partitions                           (run 033)    spine, clock and repair buffers
    west and east margins  outside the partitions   5 um        5.00 um      clock and repair buffers
-                                                               (run 034)
+                                                               (run 033)
    north strip            above the north          14 um       14.03 um     clock and repair buffers
-                          partitions                           (run 034)
+                          partitions                           (run 033)
    ====================== ======================== =========== ============ ========================================
 
 A soft blockage over every channel and margin keeps the placer's logic out
@@ -164,7 +164,7 @@ port driver, as the top's H drives it. Run 017 built the top's tree on the
 placed database of run 011, which holds the netlist of the RTL freeze. Runs
 020 and 021 used the netlists of both levels of that time. These figures
 are estimates of the tree stage; the last column gives the final layouts of
-release 1.0 (run 034).
+runs 032 (slice) and 033 (top).
 
 .. table:: Table 5. Clock tree at the tree stage, slow corner (ps)
 
@@ -190,15 +190,15 @@ slice's slow Liberty, mode ``func``), the partition insertion of the
 slice's final views, the mean of the spine's registers from the top's
 insertion file (``rsq_top_insertion_ps.txt``), and the registers and skew
 from ``make check-clock-tree`` (midway between early and late arrival),
-all of run 034. The H centre and the partition pins lie 68 to 84 ps after
-their tree-stage figures, which is the allowance for routing and the late
-derate that the budget leaves (Specification, section 5.2). In run 034 the
+on those layouts. The H centre comes 68 ps and the partition pins 75 to 86
+ps after their tree-stage figures of run 020, against the about 70 ps that
+the budget leaves for routing and the late derate (Specification, section
+5.2); the latest register stays 63 ps inside its limit. In run 033 the
 latest register comes at 532.0 ps against
 the limit of 595 ps, and the skew across both levels is 88.3 ps against
 100 (89.8 ps at the fast corner): the partition copies' registers lie at
 443.7 to 532.0 ps, each copy spanning 75.8 ps, and the top's at 461.4 to
-520.2 ps, inside them. These are the figures of run 033, whose layout
-run 034 rebuilt. Run 032, whose tree stage balanced the means rather
+520.2 ps, inside them. Run 032, whose tree stage balanced the means rather
 than the midpoints (Specification, section 5.1), read 546.6 ps and 101.4
 ps. Run 026, whose copies spanned 33.5 ps each, read 494.4 ps and 74.0 ps.
 Run 025, whose clock nets were all routed on M1 to M4 (Specification,
@@ -220,7 +220,7 @@ share one layout.
 
    ========== ====== ================================= ==============
    Instance   Place  Tree stage, run 020 (ps)          Final layout,
-                                                       run 034 (ps)
+                                                       run 033 (ps)
    ========== ====== ================================= ==============
    u_slice0   NW     202.3                             286.4
    u_slice1   NE     194.2                             279.7
@@ -244,7 +244,7 @@ Skew between any two registers of both levels is at most 100 ps
 share of it that Table 5 gives, and the rest is left for routing and on-chip
 variation. Paths between the spine and a partition share the tree only up to
 the die centre, so the derate of on-chip variation applies to the separate
-tree on each side. The final layouts of run 034 measure 88.3 ps of skew at
+tree on each side. The final layouts of run 033 measure 88.3 ps of skew at
 the slow corner and 89.8 ps at the fast corner (``make check-clock-tree``),
 with the top's own registers 461.4 to 520.2 ps from the corner pin at the
 slow corner and each partition copy's 75.8 ps apart (run 032: 101.4 and
@@ -277,9 +277,9 @@ Specification, section 6, Table 10c, for the top).
    ========== ================== =========================================================== ========================
 
 Power at the typical corner with the activity of the testbench's sustained
-workload is 36.6 mW for a slice and 217.3 mW for the whole block, which
-counts each of its four slices with the slice's 36.6 mW (sign-off's
-``power`` check, run 034). These figures are estimates, because the SRAMs' power
+workload is 36.6 mW for a slice (run 032) and 217.3 mW for the whole block
+(run 033), which counts each of its four slices with the slice's 36.6 mW
+(sign-off's ``power`` check). These figures are estimates, because the SRAMs' power
 is only what their models and the figures of section 4.2 state.
 
 4.2  IR drop
@@ -297,14 +297,14 @@ drop so far.
    ========== ====== ===================== ================================================== ===========================
    Level      Share  Measured drop         Analysis                                           Layout
    ========== ====== ===================== ================================================== ===========================
-   rsq_slice  1%     0.59%, worst rail     sign-off's ``ir`` check on the final layout        run 034, RTL of commit
+   rsq_slice  1%     0.59%, worst rail     sign-off's ``ir`` check on the final layout        run 032, RTL of commit
                                                                                               43922d3
-   rsq_top    2%     1.40%, worst rail     sign-off's ``ir`` check on the final layout        run 034, RTL of commit
+   rsq_top    2%     1.40%, worst rail     sign-off's ``ir`` check on the final layout        run 033, RTL of commit
                                                                                               43922d3
    ========== ====== ===================== ================================================== ===========================
 
 The two levels' worst rails add to 1.98% (0.586% and 1.399%), within the
-limit of 3%, by sign-off on the layouts of run 034 (VSS in both levels;
+limit of 3%, by sign-off on the layouts of runs 032 and 033 (VSS in both levels;
 VDD 0.55% and 1.29%). The figures are estimates, because the SRAM power is the
 assumed figure above.
 
@@ -337,14 +337,14 @@ gives the chains.
    Chain                      Input                  Path                                       Output                  Length (flops)
    ========================== ====================== ========================================== ======================= ==========================
    top 4k + j (k, j = 0 to 3) ``scan_in[4k + j]``    chain j of slice k, then the retiming flop ``scan_out[4k + j]``    2,984 with the retiming
-                                                                                                                        flop (run 034)
+                                                                                                                        flop (run 033)
    top 16 to 19               ``scan_in[16]`` to     the top's own flops, then the retiming     ``scan_out[16]`` to     1,955 or 1,956 with the
-                              ``scan_in[19]``        flop                                       ``scan_out[19]``        retiming flop (run 034)
-   slice j (j = 0 to 3)       slice ``scan_in[j]``   the slice's flops                          slice ``scan_out[j]``   2,983 (run 034)
+                              ``scan_in[19]``        flop                                       ``scan_out[19]``        retiming flop (run 033)
+   slice j (j = 0 to 3)       slice ``scan_in[j]``   the slice's flops                          slice ``scan_out[j]``   2,983 (run 033)
    ========================== ====================== ========================================== ======================= ==========================
 
 The scan flush simulation (``make scan-flush``) traced and flushed every
-chain of both final netlists of run 034: the slice's 11,932 scan flops in
+chain of both final netlists in run 033: the slice's 11,932 scan flops in
 four chains, and the top's 20 chains, each through its retiming flop. On
 run 025's netlists the top's four own chains bypassed their retiming flops,
 which the tree stage had left on no chain; the top's tree stage now ends
@@ -489,13 +489,13 @@ ports, and they hold in both modes except where the table says otherwise.
 The flat check (``make check-flat-timing``) times both levels together,
 with the four copies of the one slice layout in their places, and reads the
 worst slack through each copy's pins of each port group, outside the slice.
-Table 11a gives the figures of run 034 at the slow corner in mode
+Table 11a gives the figures of run 033 at the slow corner in mode
 ``func``, where the setup margins are smallest; the hold margins are
 smaller at the fast corner (38.4 ps at least, on ``u_slice2``'s
 out/slot/cfg/rst_n group), and the fast corner and mode ``shift`` meet
 every budget as well.
 
-.. table:: Table 11a. Worst setup and hold slack through the slice port groups by copy, run 034, func, slow corner (ps)
+.. table:: Table 11a. Worst setup and hold slack through the slice port groups by copy, run 033, func, slow corner (ps)
 
    ==================== ====== ================ ================ ================ ================
    Group                Budget u_slice0 (R0)    u_slice1 (MY)    u_slice2 (R0)    u_slice3 (MY)
@@ -532,7 +532,7 @@ the figures.
 
    ================================== ====== ====== ================ ================
    Path                               Slice  Limit  RTL probe        Final netlist
-                                                    (run 034)        probe (run 034)
+                                                    (run 034)        probe (run 033)
    ================================== ====== ====== ================ ================
    plane receive port to bank write   0      6      4 to 6           4 to 6
    plane receive port to bank write   1      6      4 to 6           4 to 6
@@ -554,7 +554,7 @@ pins and the pick through the release unit's decision register. On the
 netlists of run 023, of the RTL before the resynchronisation rules, it
 gave 4 to 6 and 5 cycles in all four slices, equal line for line to the RTL
 probe of that RTL (run 024). On the final netlists of the frozen RTL (run
-034) it gives the figures of Table 12's last column, 4 to 6 and 5 cycles in
+033) it gives the figures of Table 12's last column, 4 to 6 and 5 cycles in
 all four slices, equal to the RTL probe, and reports LATENCY PASS.
 
 9  Hand-off views
@@ -605,9 +605,10 @@ the four slice netlists under the top's with the extracted parasitics of
 each level. The top's own layout is built earlier on the slice's tree-stage
 views (``build/rsq_slice/cts_views/``), so that both levels can route side by
 side, and the LEF abstract of the final slice equals that of those views
-(run 010). ``make views`` built the views of both levels from the layouts
-of run 032, and the release run builds them again from an empty build
-folder.
+(run 010). ``make views`` built the views of the slice from the layout of
+run 032 and those of the top from the layout of run 033. Run 034, the
+release run, built them again from an empty build folder: the same files
+but for dates.
 
 10  Not checked
 ===============
@@ -617,11 +618,22 @@ The following is open, or has not been checked, on the design as delivered:
 - sign-off of the block as delivered: both levels read SIGNOFF PASS on the
   layouts of runs 032 and 033 (``rsq_slice`` setup +3.0 ps at SS and hold
   +3.2 ps at FF in run 032, ``rsq_top`` +33.8 ps and +1.6 ps in run 033),
-  and the project's own clock tree and flat timing checks pass on them,
-  but those layouts were built stage by stage over several runs, and
-  release 1.0, one ``make signoff`` from an empty build folder, has not
-  been made;
-- the H centre's arrival, which is not measured on a final layout;
+  and the project's own clock tree and flat timing checks pass on them;
+  run 034 rebuilt those layouts from an empty build folder, but its
+  sign-off runs, release bars and own checks have not run, so release 1.0
+  has not been made;
+- the partition utilisation target of 54% at RTL freeze: the slice routes
+  at 62.21%, above the floorplan check's band of 50 to 58%, and ``make
+  check-layout-figures`` fails on it (Haguenau-RSQ Specification, section
+  10);
+- the bench time: the testbench's twelve runs take 55 to 57 s in sign-off
+  against the specification's 40 s;
+- the Murphi models' limits: the release pipeline's model holds the
+  pending record of the release loop (Haguenau-RSQ Specification, section
+  3.5) but does not reach a writer of the decided context in the record's
+  cycles, and the message model does not reach a duplicated cell;
+- the H centre's arrival on the final layout from the ``sta`` session of
+  section 3.2 only (212.1 ps), not from a check of the project;
 - latency with ``egress_ready`` low, when a cell waits in the merge's buffer;
 - the capture cycles, and the switching of ``scan_en`` between shift and
   capture;

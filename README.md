@@ -29,9 +29,13 @@ Both levels read SIGNOFF PASS on their current layouts (`rsq_slice` 28
 checks in run 032, `rsq_top` 29 in run 033), and the project's own checks
 pass on them but for the partition utilisation target (62.2% routed
 against 54%, a listed miss of `make check-layout-figures`). The block is
-not yet released: those layouts were
-built stage by stage over runs 030 to 033, and release 1.0, one `make
-signoff` from an empty build folder, has not been made.
+not yet released. Those layouts were built stage by stage over runs 030 to
+033; run 034, the release run (one `make signoff` from a clean checkout
+of commit 292d9b5 with an empty build folder), rebuilt both of them and
+their views in its first sitting, the same files but for dates (its
+record, Table 1). Its
+sign-off runs, release bars and own checks, about 3.5 hours more on this
+machine, did not fit in that sitting, so release 1.0 has not been made.
 
 - RTL: frozen at commit 43922d3, with the resynchronisation rules of the
   Specification, section 3.7, the release loop's write-back through a
@@ -69,7 +73,7 @@ signoff` from an empty build folder, has not been made.
 Closed on these layouts: every check of both levels' sign-offs, the clock
 tree, flat timing, scan flush and final-netlist latency checks. Open:
 section 4. Every figure of this README comes from the run
-and commit that its row names (runs 026 to 033).
+and commit that its row names (runs 026 to 034).
 
 ## 3 Targets and results
 
@@ -87,37 +91,40 @@ measured value, with the run and the commit that the figure comes from.
 | Partition tree | <= 230 ps | 201.9 ps mean insertion of the slice's final views (slow, from the clock pin without a port driver; 180.4 to 256.1 ps); 216.8 ps at the tree stage with the RC of the slice's clock layers, 233.3 ps with the flow's clock estimate | 032, 033 | 0909521, 5e4d0ba |
 | Clock slew at registers (sign-off, TT) | <= 60 ps | slice 35.6 ps (run 032), top 39.9 ps (run 033) | 032, 033 | 0909521, 5e4d0ba |
 | Ingress and egress throughput | >= 500 cells/kcycle | 500 and 500 | CI | 7ea72e6 |
-| Latency per slice, RTL (`make latency`) | <= 6 cycles each way, equal | 4 to 6 (port to bank write), 5 (pick to egress), equal in all four | 016, 024 | 6e0570d |
+| Latency per slice, RTL (`make latency`) | <= 6 cycles each way, equal | 4 to 6 (port to bank write), 5 (pick to egress), equal in all four | 034 | 73d7050 |
 | Latency per slice, final netlists (`make latency-final`) | as above | 4 to 6 cycles port to bank write, 5 pick to egress, equal in all four slices | 033 | 5e4d0ba |
-| Four-state reset | no unknown control output | none from 3 cycles after `rst_n` falls (`make fourstate` on the frozen RTL) | 026 | 71b93b5 |
+| Four-state reset | no unknown control output | none from 3 cycles after `rst_n` falls (`make fourstate` on the frozen RTL) | 034 | 73d7050 |
 | Scan chains | every chain flushes | slice 4 x 2,983; top 16 x the slice's chain plus its retiming flop, 4 x 1,955 or 1,956 with the retiming flop | 033 | 5e4d0ba |
 | Coverage (lines, branches) | 90% | slice 100%, 98.6% (run 032); top 100%, 99.2% (run 033) | 032, 033 | 0909521, 5e4d0ba |
 | Mutants (all, control) | 85% and 70% | slice 96.7%, 95% with its directed bench, 96.7%, 90% by the top bench alone (run 032's sign-off); top 93.3%, 75% (run 033's sign-off) | 032, 033 | 0909521, 5e4d0ba |
 | Bench time, twelve runs | < 40 s | 54.7 s in the top's sign-off of run 033 and 56.9 s in the slice's of run 032, each beside other runs (202,029 cycles); 46.1 s at a load of about 9 (run 026) | 033, 032, 026 | 5e4d0ba, 0909521, c892963 |
 | Partition utilisation | 54% at RTL freeze | 59.00% at global placement, 59.31% placed (run 029, the placement of run 030), 62.2% routed with repair and hold buffers (run 030) | 029, 030 | 43922d3, 27b16b4 |
-| Channels between partitions | <= 12 um | 9.9 um (middle), 8.1 um (south) | 016 | d9242e5 |
-| SLVT share | <= 32% | 10.1% slice, 3.0% top, 8.9% chip | 016 | d9242e5 |
+| Channels between partitions | <= 12 um | 9.90 um (middle), 8.06 um (south), 5.00 um (west and east margins), `make check-layout-figures` | 033 | 5e4d0ba |
+| SLVT share | <= 32% | 16.24% slice, 5.70% top, 14.83% chip with four slices (`make check-layout-figures`) | 033 | 5e4d0ba |
 | Static IR drop | 1% slice, 2% top | slice 0.59% (VSS, 4.1 mV, run 032); top 1.40% (VSS, 9.8 mV, run 033) | 032, 033 | 0909521, 5e4d0ba |
 | Power (TT, workload) | none | slice 36.6 mW (run 032); top 217.3 mW (run 033), each partition counted with the slice's 36.6 mW | 032, 033 | 0909521, 5e4d0ba |
-| Slice size | sign-off bar 66,000 synthesised | 55,726 synthesised (49,849 without buffers and ties) | 030 | 27b16b4 |
-| Top size | sign-off bar 48,000 synthesised | 29,545 synthesised, 40,214 placed | 026 | 63f8a8f |
+| Slice size | sign-off bar 66,000 synthesised | 55,726 synthesised (49,849 without buffers and ties), 63,590 placed | 032 | 0909521 |
+| Top size | sign-off bar 48,000 synthesised | 29,545 synthesised, 39,206 placed | 033 | 5e4d0ba |
 
 ## 4 Open items
 
 Every miss and every check not yet run is a row in `signoff/pending`, which
 sign-off reads. The open items of this commit are:
 
-- release 1.0: one `make release` from a clean checkout with an empty
-  build folder, which rebuilds both levels' layouts in one run (about six
-  hours with the two flows side by side) and records its verdicts;
+- release 1.0: the second sitting of run 034, whose `make signoff`, in the
+  same checkout and build folder, runs both levels' sign-off and release
+  bars and the own checks on the layouts that its first sitting rebuilt
+  (the whole make takes about eight and a half hours on this machine, longer than one
+  sitting);
 - the partition utilisation target (54%): 59.00% at global placement and
   62.2% routed, above the floorplan check's band of 50 to 58%, which the
   check reports as a listed miss;
 - the bench time (40 s: 55 to 57 s beside other runs), the open point of
   the resynchronisation rules (`duplicate_strands_slot`), and the release
-  pipeline's model (`make model`, rsq_release), which does not hold the
-  pending record (`make lockstep` stands in for it over the benches'
-  traffic).
+  pipeline's model (`make model`, rsq_release), which holds the pending
+  record since run 034 but at its size never meets a writer of the
+  decided context in the record's cycles (`make lockstep` stands in for
+  those over the benches' traffic).
 
 Beside them, both levels are about twice the plan's first cell estimate,
 which the revised plan accepts.
