@@ -232,19 +232,23 @@ top-final: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.gds
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_SPEF  := $(TOP_RESULTS)/6_final.spef
 
-$(eval $(call top_stamp,views,flow/rsq_top/views.tcl flow/common/session.tcl flow/common/views.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,views,flow/rsq_top/views.tcl flow/common/session.tcl flow/common/views.tcl $(TOP_SDC) flow/rsq_top/flow.sdc))
 
+# The timing views and the insertion file read the flow's constraints,
+# which leave scan_en free, so the views hold its arcs and those of both
+# modes; the mode files hold it by case analysis
 top_view = $(TOP_FINAL_FLOW) run RUN_SCRIPT=flow/rsq_top/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
   VIEW_FOLDER=$(abspath $(TOP_VIEWS)) VIEW_DATABASE=$(abspath $(TOP_RESULTS)/6_final.odb) VIEW_SPEF=$(abspath $(TOP_SPEF))
+top_timing_view = $(call top_view,$(1)) SDC_FILE=$(abspath flow/rsq_top/flow.sdc)
 
 $(TOP_VIEWS)/rsq_top.lef $(TOP_VIEWS)/rsq_top_slow.lib $(TOP_VIEWS)/rsq_top.v $(TOP_VIEWS)/rsq_top_insertion_ps.txt &: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/views.md5
-	$(call top_view,slow) VIEW_CORNER=slow
+	$(call top_timing_view,slow) VIEW_CORNER=slow
 
 $(TOP_VIEWS)/rsq_top_fast.lib: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/views.md5
-	$(call top_view,fast) VIEW_CORNER=fast
+	$(call top_timing_view,fast) VIEW_CORNER=fast
 
 $(TOP_VIEWS)/rsq_top_typical.lib: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/views.md5
-	$(call top_view,typical) VIEW_CORNER=typical
+	$(call top_timing_view,typical) VIEW_CORNER=typical
 
 $(TOP_VIEWS)/rsq_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/views.md5
 	$(call top_view,sdc_$*) VIEW_MODE=$* VIEW_SDC=$(abspath flow/rsq_top/$*.sdc)

@@ -199,6 +199,7 @@ module rsq_slice
   logic [1:0]           reload_bank;
   logic [SLOT_BITS-1:0] reload_slot [4];
   logic [SEQ_BITS-3:0]  reload_seq;
+  logic [SEQ_BITS-3:0]  reload_heads [4];
   logic                 free_valid;
   logic [1:0]           free_bank;
   logic [SLOT_BITS-1:0] free_slot;
@@ -236,6 +237,7 @@ module rsq_slice
     .reload_bank       (reload_bank),
     .reload_slot       (reload_slot),
     .reload_seq        (reload_seq),
+    .reload_heads      (reload_heads),
     .bank_full         (bank_full),
     .free_count        (free_count),
     .rx_credit         (rx_credit)
@@ -296,6 +298,7 @@ module rsq_slice
     .reload_bank       (reload_bank),
     .reload_slot       (reload_slot),
     .reload_seq        (reload_seq),
+    .reload_heads      (reload_heads),
     .free_valid        (free_valid),
     .free_bank         (free_bank),
     .free_slot         (free_slot),

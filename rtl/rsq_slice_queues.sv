@@ -44,10 +44,12 @@ module rsq_slice_queues
   output logic [1:0]              lookup_next_epoch,
 
   // Sequence number of a head of each bank: a marked head in a decision
-  // cycle, the new head of queue E mod 4 in the cycle after
+  // cycle, the new heads in the cycle after, that of queue E mod 4 on
+  // reload_seq
   input  logic [1:0]              reload_bank,
   input  logic [SLOT_BITS-1:0]    reload_slot [4],
   output logic [SEQ_BITS-3:0]     reload_seq,
+  output logic [SEQ_BITS-3:0]     reload_heads [4],
 
   // Status
   output logic [3:0]              bank_full,
@@ -199,5 +201,6 @@ module rsq_slice_queues
   assign {lookup_next_epoch, lookup_next} = lookup_word[lookup_bank];
   assign lookup_next_valid = lookup_valid_bank[lookup_bank];
   assign reload_seq = reload_word[reload_bank];
+  assign reload_heads = reload_word;
 
 endmodule

@@ -41,10 +41,11 @@ module rsq_slice_release
   input  logic                    lookup_next_valid,
   input  logic [1:0]              lookup_next_epoch,
 
-  // Head sequence number: a marked head at d+1, the new head at d+2
+  // Head sequence number: a marked head at d+1, the new heads at d+2
   output logic [1:0]              reload_bank,
   output logic [SLOT_BITS-1:0]    reload_slot [4],
   input  logic [SEQ_BITS-3:0]     reload_seq,
+  input  logic [SEQ_BITS-3:0]     reload_heads [4],
 
   // Slot return after the row 1 read
   output logic                    free_valid,
@@ -159,6 +160,7 @@ module rsq_slice_release
   logic [1:0]           pending_queue_epoch [4];
   logic [SLOT_BITS-1:0] pending_queue_head [4];
   logic [3:0]           pending_head_write;
+  logic [3:0]           pending_pop_kept;
 
   // Terms of the pending context, from the same logic as every context's.
   // No decision falls in d+2, so its decision status is left open.
@@ -929,6 +931,52 @@ module rsq_slice_release
     end
   end
 
+  // Tick time at which the slice last held a head that a pick acts on: a
+  // stale or marked head, or the head of queue E mod 4 of a following
+  // context or of a resynchronising one that still holds a head of run C.
+  // Such a head leaves or is dropped as soon as egress gives its slot, so a
+  // wait that it holds back is not one that WAIT_LIMIT breaks. Taken from
+  // the context registers, one cycle late.
+  logic heads_held;
+  logic slice_quiet;
+
+  always_ff @(posedge clk) begin
+    logic any;
+    any = 1'b0;
+    for (int c = 0; c < C; c++) begin
+      any = any | (|stale[c]) | (|marked[c]) | (synced[c] & current_valid[c] & (!resync[c] | old_any[c]));
+    end
+    heads_held <= rst_n && any;
+  end
+
+  logic [TIME_BITS-1:0] held_time;
+  logic [TIME_BITS-1:0] quiet_time;
+  logic                 quiet_hold;
+  logic                 held_gclk;
+
+  assign quiet_time = now - held_time;
+  assign quiet_hold = rst_n && quiet_time[TIME_BITS-1] && !heads_held;
+
+  rsq_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (heads_held || quiet_hold || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (held_gclk)
+  );
+
+  always_ff @(posedge held_gclk) begin
+    held_time <= {now[TIME_BITS-1] ^ quiet_hold, now[TIME_BITS-2:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_quiet <= 1'b0;
+    end else begin
+      slice_quiet <= !heads_held &&
+                     (quiet_time[TIME_BITS-1] || (quiet_time[15:0] >= wait_limit));
+    end
+  end
+
   // Scanner
   logic [C-1:0]            scan_select;
   logic                    scan_pending;
@@ -975,13 +1023,14 @@ module rsq_slice_release
   end
 
   // The loss wait watches bank E mod 4, the resync wait the banks of the
-  // planes not in S. T_free passes TIMEOUT when the wait and every watched
-  // bank's free time do.
+  // planes not in S. A wait passes TIMEOUT when it and every watched bank's
+  // free time do, and WAIT_LIMIT when it and the slice's time without a
+  // head that a pick acts on do.
   assign s_watch = s_following ? (4'b0001 << s_plane) : ~s_seen;
   assign s_elapsed = now - s_start;
   assign s_hold = s_elapsed[TIME_BITS-1];
-  assign s_expired = s_hold || (s_elapsed[15:0] >= wait_limit) ||
-                     ((s_elapsed[15:0] >= timeout) && (&(bank_over | ~s_watch)));
+  assign s_expired = ((s_hold || (s_elapsed[15:0] >= wait_limit)) && slice_quiet) ||
+                     ((s_hold || (s_elapsed[15:0] >= timeout)) && (&(bank_over | ~s_watch)));
 
   // ==========================================================================
   // Pending record (d+1)
@@ -1152,10 +1201,32 @@ module rsq_slice_release
     pending_queue_valid <= next_queue_valid;
     pending_queue_check <= next_queue_check;
     pending_head_write <= next_head_write;
+    pending_pop_kept <= pop_planes & ~empty_planes;
     for (int p = 0; p < 4; p++) begin
       pending_queue_epoch[p] <= next_queue_epoch[p];
       pending_queue_head[p] <= next_queue_head[p];
     end
+  end
+
+  // ==========================================================================
+  // Check marks of popped queues (d+2)
+  // ==========================================================================
+
+  // A pop that leaves a head of run C behind the new E in a queue other
+  // than that of plane E mod 4 marks the queue, so the head is dropped as
+  // late at a pick in its plane's phase. Only a duplicate of a released
+  // cell, linked while that cell was queued, is left so. The head's
+  // sequence number is read from its slot in d+2.
+  logic [3:0] pop_mark;
+
+  for (genvar p = 0; p < 4; p++) begin : g_pop_mark
+    logic [SEQ_BITS-1:0] pop_distance;
+
+    assign pop_distance = {reload_heads[p], 2'(p)} - pending_expected;
+    assign pop_mark[p] = pending_valid && pending_pop_kept[p] && pending_synced &&
+                         (pending_expected[1:0] != 2'(p)) &&
+                         (pending_queue_epoch[p] == pending_run_epoch) &&
+                         pop_distance[SEQ_BITS-1];
   end
 
   // ==========================================================================
@@ -1249,7 +1320,7 @@ module rsq_slice_release
     assign expired_visible = pending_here ? pending_expired : expired[c];
     assign parked_visible = pending_here ? pending_parked : parked[c];
     assign queue_valid_visible = pending_here ? pending_queue_valid : queue_valid[c];
-    assign queue_check_visible = pending_here ? pending_queue_check : queue_check[c];
+    assign queue_check_visible = pending_here ? (pending_queue_check | pop_mark) : queue_check[c];
 
     assign restart = (append_here && a_restart) || reset_here;
     assign running = pending_here ? pending_running :
@@ -1451,7 +1522,8 @@ module rsq_slice_release
         end
       end
 
-      // Check marks are set and cleared only by decisions
+      // Check marks are set and cleared only by decisions, through the
+      // pending record and the marks of popped queues
       always_ff @(posedge clk) begin
         if (!rst_n || reset_here) begin
           queue_check[c][p] <= 1'b0;

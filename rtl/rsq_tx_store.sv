@@ -109,8 +109,11 @@ module rsq_tx_store
 
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
-      credit_next[p] = ((credit_write && (credit_write_plane == 2'(p))) ? credit_write_value : credit_count[p])
-                       + 8'(credit_in[p]) - 8'(start[p]);
+      // A start spends a credit of the count before a write in its cycle,
+      // so a written value takes only that cycle's credit
+      credit_next[p] = (credit_write && (credit_write_plane == 2'(p))) ?
+                       (credit_write_value + 8'(credit_in[p])) :
+                       (credit_count[p] + 8'(credit_in[p]) - 8'(start[p]));
       stall_set[p] = (credit_count[p] == 8'd0) & (queued[p] != 5'd0) & (stall_limit != 16'd0)
                      & (stall_count[p] >= stall_limit - 16'd1);
     end

@@ -19,9 +19,13 @@ set typical_only [get_lib_cells {*/fakeram7_256x32 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late  1.10 -cell_delay $typical_only
 
-# Port electrical
+# Port electrical. RSQ_TIMING_VIEW leaves the drivers out: the Liberty
+# view of the level would otherwise count a port's driver into its arcs and
+# the clock port's driver into the insertion.
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists ::env(RSQ_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Port groups
 set plane_inputs   [get_ports {rx*_valid rx*_first rx*_data[*] tx*_credit}]
