@@ -408,7 +408,9 @@ The packet processor and the fabric links must do the following:
   differs from CARD_ID;
 - on the receive side of each plane, clear the credit counts for sending to
   the block at its reset, start from zero, and send a cell on plane p to
-  slice k only while holding a credit for (p, k), 32 at most;
+  slice k only while holding a credit for (p, k), 32 at most, and keep a
+  separate queue per slice, so that a cell for a slice without a credit
+  holds back no cell for another slice;
 - on the transmit side of each plane, cancel pending credit returns at the
   block's reset, then return one credit for each free buffer, starting after
   the first ``rx{p}_credit`` pulse from the block, and never hold more than

@@ -165,7 +165,8 @@ CONTEXT_RESET (section 8.2).
 
 A beat moves at a rising edge where ``ingress_valid`` and ``ingress_ready``
 are both high, and ``ingress_first`` marks beat 0. A cell is beat 0 followed
-by beat 1, and the source may pause between them. ``ingress_ready`` is the
+by beat 1, and the source may pause between them. The source may lower
+``ingress_valid`` before its beat moves. ``ingress_ready`` is the
 registered ready ANDed with ``rst_n`` at the port, so no beat moves at an edge
 where ``rst_n`` is low.
 
@@ -206,8 +207,9 @@ plane s mod 4.
 
 With TX_STALL_LIMIT above zero, a plane whose credit count has stayed at zero
 with cells waiting for TX_STALL_LIMIT consecutive cycles discards its waiting
-cells and every new data cell for it, counted in TX_DISCARD{p}, until a credit
-for it arrives. The discarded cells keep their sequence numbers.
+cells and every new data cell for it, counted in TX_DISCARD{p}, until its
+credit count rises above zero, by a credit or a TX_CREDIT write. The
+discarded cells keep their sequence numbers.
 
 5.4  Plane receive
 ------------------
@@ -226,16 +228,20 @@ cycle are counted at the top and driven as separate pulses, so none is lost.
 
 .. table:: Table 4. Receive drops
 
-   ========================================== ========== ============== ===============================
-   Cell or beat                               Dropped at Counted in     Credit of (p, k)
-   ========================================== ========== ============== ===============================
-   beat with first low that continues no cell crossbar   XBAR_STRAY     none
-   dest differs from CARD_ID                  crossbar   XBAR_MISROUTED returned
-   cut short (new first beat or missing beat) slice      DROP_SHORT     returned when its slot frees
-   no free slot in bank p                     slice      DROP_NO_SLOT   none, the cell came without one
-   seq[1:0] differs from p                    slice      DROP_PLANE     returned, no slot taken
-   class 2 or 3                               slice      DROP_CLASS     returned
-   ========================================== ========== ============== ===============================
+   ============================================================== ========== ============== ===============================
+   Cell or beat                                                   Dropped at Counted in     Credit of (p, k)
+   ============================================================== ========== ============== ===============================
+   beat with first low that continues no cell (a gap ends a cell) crossbar   XBAR_STRAY     none
+   dest differs from CARD_ID                                      crossbar   XBAR_MISROUTED returned
+   cut short (new first beat or missing beat)                     slice      DROP_SHORT     returned when its slot frees
+   no free slot in bank p                                         slice      DROP_NO_SLOT   none, the cell came without one
+   seq[1:0] differs from p                                        slice      DROP_PLANE     returned, no slot taken
+   class 2 or 3                                                   slice      DROP_CLASS     returned
+   ============================================================== ========== ============== ===============================
+
+A cell with several faults is counted once, by the first that applies of
+XBAR_MISROUTED, DROP_CLASS, DROP_PLANE and DROP_SHORT, and its credit is
+returned once.
 
 6  Configuration
 ================
@@ -307,7 +313,7 @@ the width read 0.
    0x020     INGRESS_CELLS     RW counter 0          32    complete data cells taken on ingress
    0x021     EGRESS_CELLS      RW counter 0          32    data cells sent on egress
    0x022     INGRESS_ERRORS    RW counter 0          16    ingress beats and cells discarded
-   0x023     SEQ_PARITY_ERRORS RW counter 0          16    sequence words read with bad parity
+   0x023     SEQ_PARITY_ERRORS RW counter 0          16    sequence words read with bad parity by stamped cells
    0x024     XBAR_MISROUTED    RW counter 0          16    cells for another card
    0x025     XBAR_STRAY        RW counter 0          16    stray plane beats
    0x030 + p TX_DISCARD0..3    RW counter 0          16    data cells discarded on stalled plane p
@@ -364,7 +370,7 @@ The registers behave as follows:
   is dropped with the queued cells as well. A decision in that cycle still
   releases or drops its cell, and the reset wins over its write-back, so
   the context is unsynchronised and not parked.
-  CONTEXT_RESET reads 0;
+  CONTEXT_RESET reads 0, and the reply to a write carries 0;
 - unlisted addresses answer with status 1.
 
 8  Reset and initialisation
@@ -491,6 +497,9 @@ resource, or states that the order is free.
    cells of different slices and configuration replies on egress          the order is free (round robin of the merge), and cells of one context leave in
                                                                           sequence order
    SEQ_INJECT armed and a cell of another flow                            only the next write-back of the named flow is corrupted
+   SEQ_INJECT write and a cell of the named flow in the header stage      that cell's write-back or the next one is corrupted, the order is free
+   CARD_ID write and cells in flight                                      a cell near the write is stamped or checked with the old or the new value, the
+                                                                          order is free
    CONTEXT_RESET write and an append to one of its contexts               the cell is classified by the state before the write and, when linked, is dropped
                                                                           with the queued cells and counted in LATE
    CONTEXT_RESET write and a decision of one of its contexts              never in one cycle, since writes are carried out in odd frame cycles and decisions
