@@ -358,8 +358,11 @@ its own at each level. The loads stand in compact groups of at most 24 within
 40 um, with a ``BUFx4`` at the centre of each group, and those buffers in
 groups of three times the span, each with a ``BUFx8``. The trees had 525
 buffers in the slice and 384 at the top at placement (run 020); the final
-layouts' counts, with the buffers of repair, are not given here. ``scan_en`` is held
-constant in each mode, so no timing path from it is checked at the top.
+layouts' counts, with the buffers of repair, are not given here. The SDC
+of each mode holds ``scan_en`` constant, so sign-off checks no timing path
+from it. The Liberty views of both levels are written from the flows'
+constraints, which leave it free, so they carry its arcs for a chip-level
+run that times its distribution into the block.
 Scan shift leaves the state undefined, so every return to mode ``func`` is
 followed by a reset (section 6).
 
@@ -580,7 +583,8 @@ Table 13 gives the views and their files.
                                                                                              layout in it, the SRAMs without one
    LEF abstract              ``rsq_slice.lef``                ``rsq_top.lef``                final layout
    Liberty, slow corner      ``rsq_slice_slow.lib``           ``rsq_top_slow.lib``           timing model of the final layout with its
-                                                                                             extraction, one corner a session
+                                                                                             extraction, one corner a session, without
+                                                                                             port drivers and with ``scan_en`` free
    Liberty, typical corner   ``rsq_slice_typical.lib``        ``rsq_top_typical.lib``        as above
    Liberty, fast corner      ``rsq_slice_fast.lib``           ``rsq_top_fast.lib``           as above
    netlist                   ``rsq_slice.v``                  ``rsq_top.v``                  final layout
@@ -593,7 +597,8 @@ Table 13 gives the views and their files.
    port budgets              in the SDC of each mode          in the SDC of each mode        sections 7.1 and 7.2
    clock insertion           ``rsq_slice_insertion_ps.txt``   ``rsq_top_insertion_ps.txt``   earliest, mean and latest register
                                                                                              insertion at the slow corner, in ps,
-                                                                                             from the level's clock pin
+                                                                                             from the level's clock pin without a
+                                                                                             port driver
    ========================= ================================ ============================== ==========================================
 
 The kit has one set of extraction rules, so the three SPEF files of a level
@@ -633,16 +638,14 @@ The following is open, or has not been checked, on the design as delivered:
 - the Murphi models' limits: the release pipeline's model holds the
   pending record of the release loop (Haguenau-RSQ Specification, section
   3.5) but does not reach a writer of the decided context in the record's
-  cycles, and the message model does not reach a duplicated cell;
+  cycles, nor hold the check mark that d+2 sets on a popped queue, and the
+  message model does not reach a duplicated cell and counts every tick of a
+  wait toward WAIT_LIMIT (Specification, section 9.1);
 - the H centre's arrival on the final layout from the ``sta`` session of
   section 3.2 only (212.1 ps), not from a check of the project;
 - latency with ``egress_ready`` low, when a cell waits in the merge's buffer;
 - the capture cycles, and the switching of ``scan_en`` between shift and
   capture;
-- the open point of the resynchronisation rules (Haguenau-RSQ
-  Specification, section 10): a duplicate linked behind its still queued
-  cell holds its slot and receive credit while its flow is idle, and the
-  directed case ``duplicate_strands_slot`` fails;
 - the SRAMs at any corner other than typical, their layout, and their power
   beyond the assumed figures, so every figure that rests on them is an
   estimate;

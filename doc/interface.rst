@@ -189,6 +189,10 @@ both high, and ``egress_first`` marks beat 0. Once ``egress_valid`` is high it
 stays high with stable data until the beat moves, and the two beats of a cell
 always leave in order. Data cells and configuration replies share the stream.
 The sustained rate is one cell every two cycles while ``egress_ready`` is high.
+``egress_ready`` may stay low for any number of cycles, or rise only now
+and then. While egress holds the block back, no wait of a slice ends on
+WAIT_LIMIT, so no cell that can leave is counted lost for the time that it
+waits for egress (Haguenau-RSQ Specification, section 3.8).
 
 5.3  Plane transmit
 -------------------
@@ -197,8 +201,12 @@ A cell moves as four beats in four consecutive cycles with ``tx{p}_valid``
 high and ``tx{p}_first`` high on beat 0. The block keeps a transmit credit
 count per plane (TX_CREDIT0..3). It starts a cell on plane p only while the
 count is above zero and decrements it at the start, and each cycle with
-``tx{p}_credit`` high adds one credit. The count is 8 bits wide, so the link
-partner must never hold more than 255 of its buffers open to the block.
+``tx{p}_credit`` high adds one credit. A configuration write to TX_CREDITp
+sets the count to the written value plus that cycle's credit, and a start
+in the cycle of the write spends a credit of the count before the write, so
+the count never goes below zero (Table 11). The count is 8 bits wide, so
+the link partner must never hold more than 255 of its buffers open to the
+block.
 
 A plane starts a cell only in every fourth cycle, at a phase fixed from reset.
 Plane 1 starts three cycles, plane 2 two cycles and plane 3 one cycle after a
@@ -349,7 +357,8 @@ The registers behave as follows:
 - a counter counts its events, wraps at its width, and takes any written
   value;
 - a TX_CREDIT register gains one for each cycle of ``tx{p}_credit`` high and
-  loses one at each cell start on plane p, and takes any written value;
+  loses one at each cell start on plane p, and a write sets it to the
+  written value plus that cycle's credit (Table 11);
 - SEQ_INJECT with bit 8 set stores the next write-back of flow 7:0 with
   inverted parity, so the flow's next cell reads a parity error, and bit 8
   then clears itself;
@@ -481,8 +490,11 @@ resource, or states that the order is free.
    slot grant and pick                                                    a grant at the slice port in cycle t is used by the pick in t + 1, a slot without an
                                                                           eligible context or without a cell leaves empty, and an eligible context without
                                                                           a grant waits for the next grant of its phase
-   configuration write and hardware update of one counter or credit count the register takes the written value plus the increments of that cycle, less its
-                                                                          decrements, so no event is lost
+   configuration write and hardware update of one counter                 the register takes the written value plus the increments of that cycle, so no
+                                                                          event is lost
+   configuration write to TX_CREDITp and a credit or a cell start on      the register takes the written value plus that cycle's ``tx{p}_credit`` pulse; a
+   plane p                                                                start in that cycle spends a credit of the count before the write, so the count
+                                                                          never goes below zero, and the write's reply carries the new count
    configuration read and hardware update of one register                 the read returns the value before the update
    two configuration accesses                                             never, accesses are carried out one at a time in arrival order
    write to TIMEOUT or WAIT_LIMIT while a wait runs                       the new value applies to a context at its next scan visit, at most 32 cycles later,

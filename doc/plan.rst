@@ -294,8 +294,8 @@ The loop is given in Table 6, counted from the pick in cycle d.
    d+1    Context state read and decision. The new values of E, the queues
           and the timers go into the pending record. Speculative read of
           row 0 of the head slot of queue (c, E mod 4).
-   d+2    Pending record written into the context. Row 0 into the slice
-          output register, read of row 1.
+   d+2    Pending record written into the context, with the check marks of
+          popped queues. Row 0 into the slice output register, read of row 1.
    d+3    Beat 0 at the slice port and into the merge input register. Beat 1
           into the slice output register.
    d+4    Beat 0 into the egress output register.
@@ -327,6 +327,8 @@ writers of d+2 win over the record, since they act after the decision:
   runs, the restart and the expired flag cleared when a wait stops, and the
   scan's expiry;
 - a configuration write of LOSS[c];
+- the check mark of a popped queue whose new head is behind E (section
+  3.6);
 - a slice reset, wherever it writes, as it did over a write-back in d+1. A
   context reset takes effect only in a decision cycle (section 3.10), never
   in d+2.
@@ -334,8 +336,9 @@ writers of d+2 win over the record, since they act after the decision:
 Every reader of the context in d+2 takes the record's fields in place of the
 stored ones: the eligibility of the pick in d+2 and of the slot requests, the
 classification of an append, the timer terms and the scan, a configuration
-read of LOSS[c], and the reload of the head sequence number with the head of
-queue E mod 4. The eligibility of the decided context is formed from the
+read of LOSS[c], the reload of the head sequence number with the head of
+queue E mod 4, and the read of the new head of a popped queue for its check
+mark. The eligibility of the decided context is formed from the
 record by the same terms as every other context's and takes the place of the
 context's own through its in-flight gate, so the pick's path keeps its
 length. The row 1 read of d+2 is no such reader: it takes the slot of the
@@ -459,12 +462,15 @@ Every other step of E passes only the number E itself. Its queue is then
 empty, holds a head ahead of E, or holds a duplicate of the cell just
 released. Apart from such a duplicate, only the jump, or a cell linked in the
 cycle of a step (section 3.5), leaves a head behind E, and both set the mark.
-An idle flow therefore holds no head behind E, with one exception. A
-duplicate of cell h that was linked while h was still queued becomes a head
-behind E once h is released. It carries no mark, and Tables 7 to 7b decide
-it only when E comes back to its plane, so an idle flow can hold its slot
-and receive credit. This is an open point of section 10, shown by the case
-``duplicate_strands_slot`` of section 9.2.
+A pop that leaves a head of epoch C behind the new E in a queue other than
+queue E mod 4 sets that queue's mark as well: in d+2 the new head's
+sequence number is read from its slot and compared with the new E
+(section 3.5). This takes the duplicate of cell h that was linked while h
+was still queued, which becomes a head behind E once h is released, so it
+is dropped as late at the next pick in its plane's phase. A head behind E
+in queue E mod 4 needs no mark, since Table 7 drops it at the next pick of
+its context. An idle flow therefore holds no head behind E, and every slot
+that its cells took frees, with its receive credit.
 
 3.7  Resynchronisation
 ----------------------
@@ -690,8 +696,12 @@ resynchronisation wait runs while the context gathers or resynchronises.
 
 A tick occurs every TICK_PRESCALE + 1 cycles, and each slice keeps a 17-bit
 tick time, now. Each context keeps the tick time at which its wait started
-and an expired flag, and each bank keeps the tick time at which it last
-became non-full. A context's start time is taken again in every cycle in
+and an expired flag, each bank keeps the tick time at which it last
+became non-full, and the slice keeps the tick time at which it last held a
+head that a pick acts on: a stale or marked head, or the head of queue
+E mod 4 of a context that follows, or that resynchronises while a head of
+epoch C remains (section 3.5). That last time is taken from the context
+registers a cycle late. A context's start time is taken again in every cycle in
 which no wait runs, when E moves while the loss wait runs, when queue
 E mod 4 of a context that is synchronised and not resynchronising becomes
 non-empty, on entry into gathering or resynchronising, when the
@@ -700,7 +710,9 @@ since E says nothing about the new run before the fire.
 
 Two elapsed times follow from these:
 
-- T_wait = now - start, compared with WAIT_LIMIT;
+- T_wait, compared with WAIT_LIMIT, which is 0 while the slice holds a head
+  that a pick acts on, and otherwise now minus the later of the start time
+  and the last tick at which the slice held one;
 - T_free, compared with TIMEOUT, which is 0 while a watched bank of the
   slice is full, and otherwise now minus the latest of the start time and
   the non-full times of the watched banks. The loss wait watches bank
@@ -725,6 +737,24 @@ block's own credits, so T_free only counts while the bank has room, and it
 counts from zero again when a slot frees. WAIT_LIMIT only breaks a wait
 across full shared banks, where cells that wait on one plane hold back
 another plane's credits.
+
+A head that a pick acts on leaves or is dropped as soon as egress gives
+its context a slot, and its slot's credit then lets the fabric send the
+next cell of that bank, so a wait that such heads hold up is not one that
+WAIT_LIMIT breaks. While egress holds the block back, whether
+``egress_ready`` stays low or rises only now and then, the slice keeps
+such heads, so no wait ends on WAIT_LIMIT: a loss wait ends only on
+TIMEOUT, with its bank free for that long, and a cell that waits in the
+fabric behind cells held by egress is not counted lost. Across full banks
+of waiting cells the slice soon holds no such head, since every flow
+sprays its cells over all four planes and so stops at its next cell for a
+full bank, and WAIT_LIMIT then breaks the wait as before. The rule holds
+for the slice as a whole, so the cells that the first skip of such a group
+lets go are heads that a pick acts on, and the group's other waits count
+toward WAIT_LIMIT again from the last of them, or end on TIMEOUT once slots
+free: in the directed case ``wait_limit_full_banks`` (section 9.2), with
+WAIT_LIMIT at 1,500 ticks, the first wait ends after 1,515 cycles and the
+last after about 2,750.
 
 3.9  Egress merge
 -----------------
@@ -1402,9 +1432,11 @@ checked. Two sprayer restarts together with a slice reset are not
 explored. With five cells a run has no burst of W lost cells and no cell
 W or more behind E, so the far-ahead and half-turn rules of Table 7, the
 loss wait on a cell W or more ahead and the check marks are not reached,
-and the marks are left out. It takes WAIT_LIMIT as long enough, so it does not show that
-egress stalls shorter than WAIT_LIMIT never reach it. The directed cases
-of section 9.2 cover what it leaves out.
+and the marks are left out. It takes WAIT_LIMIT as long enough, and its
+WAIT_LIMIT counts every tick of a wait, so it does not hold the rule of
+section 3.8 that a wait counts toward WAIT_LIMIT only while the slice holds
+no head that a pick acts on, nor show that egress stalls never reach
+WAIT_LIMIT. The directed cases of section 9.2 cover what it leaves out.
 
 ``rsq_release`` holds the release loop's pending record of section 3.5:
 the decision of d+1 writes the new E, the expired flag and each queue's
@@ -1417,7 +1449,8 @@ record is pending only in the cycle after its decision, and that a context
 stays eligible from its slot request to its pick. At its size (W = 3) no
 append or timer write of the decided context falls in d+1 or d+2, so the
 record's merges and the priority of the writers of d+2 are modelled but
-not reached; ``make lockstep`` covers them over the benches' traffic. Two
+not reached; ``make lockstep`` covers them over the benches' traffic. The
+check mark that d+2 sets on a popped queue (section 3.6) is not modelled. Two
 deliberately wrong rules are caught, as Table 13b gives; the number of
 states at the failure depends on the threads' order. The model's figures in
 Tables 13 and 13b come from run 034, on a machine loaded by that run's
@@ -1523,16 +1556,42 @@ are given in Table 14.
    ``runs_lost_on_planes``     fifth review case F2 within the limits of use: synchronised   pass
                                at E = 100, runs 1 and 2 are lost on the planes, and cells
                                102 to 107 of run 3, three epochs ahead, must all leave
-   ``duplicate_strands_slot``  synchronised at E = 9, cell 10 and a duplicate of it are      fail
-                               linked on plane 2 before cell 9 arrives on plane 1, cells 9
-                               and 10 leave and the flow goes idle, and the duplicate must
-                               be dropped (LATE = 1) with bank 2 free again
+   ``duplicate_strands_slot``  synchronised at E = 9, cell 10 and a duplicate of it are      pass
+                               linked on plane 2, cell 9 arrives on plane 1 about 100
+                               cycles later, cells 9 and 10 leave and the flow goes idle,
+                               and the duplicate must be dropped (LATE + 1) at a pick in
+                               plane 2's phase, its credit of (2, k) returned a multiple
+                               of 4 cycles after that of cell 10, with bank 2 free again
+   ``tx_credit_write_start``   on each plane, with no credit returned by the partner, 200    pass
+                               written to TX_CREDITp and 16 cells queued, then a write of
+                               0 moved one cycle per try over the four start phases: every
+                               reply carries 0, no cell starts after the write, and a later
+                               read gives 0 (Interface, section 5.3)
+   ``egress_stall_wait``       TIMEOUT 1,000, WAIT_LIMIT 2,000; the 32 contexts of slice 1   pass
+                               synchronised at E on plane 0; with ``egress_ready`` low, 31
+                               contexts get E and 24 of them four more cells, so bank 0 is
+                               full and plane-0 cells wait at the partner; context A's E
+                               waits behind them and E + 1 is linked in bank 1; egress
+                               stays low for 6,300 cycles: every cell leaves in order and
+                               no loss or late counter moves (section 3.8)
+   ``egress_slow_wait``        as ``egress_stall_wait``, with ``egress_ready`` high one      pass
+                               cycle in 16 and 47 plane-0 cells ahead of A's E
+   ``egress_stall_short``      as ``egress_stall_wait``, with egress low for 1,500 cycles,   pass
+                               below WAIT_LIMIT
+   ``wait_limit_full_banks``   TIMEOUT 600, WAIT_LIMIT 1,500; 16 contexts fill bank 0        pass
+                               while they wait for E on plane 1 and 16 fill bank 1 while
+                               they wait for E on plane 0, and no E comes: the first wait
+                               ends on WAIT_LIMIT after 1,500 cycles and none before, each
+                               context skips E once and every cell leaves
    =========================== ============================================================= ======
 
-Every case passes on the current RTL except ``duplicate_strands_slot``,
-which is run only by ``+test=cases`` and ``make cases``. Cells 9 and 10
-leave, but the duplicate of cell 10 stays queued behind E and FREE_SLOTS2
-reads 31 against 32, the open point of sections 3.6 and 10. On the RTL
+Every case passes on the current RTL. On the RTL before the mends of run
+035 (the mark of a popped queue, section 3.6; WAIT_LIMIT, section 3.8; a
+TX_CREDIT write, Haguenau-RSQ Interface, section 5.3),
+``duplicate_strands_slot`` left the duplicate queued behind E with
+FREE_SLOTS2 at 31, ``tx_credit_write_start`` read replies of 255 with cells
+started after the write, and ``egress_stall_wait`` and ``egress_slow_wait``
+saw A skip E on WAIT_LIMIT and drop it as late. On the RTL
 before the changes of section 10, which carried a restart mark in header
 bit 30, twenty of the first twenty-one cases failed. ``far_ahead_idle``
 passed on the earlier rules as well, since they also moved E to a cell W or
@@ -1571,7 +1630,7 @@ cycle of one context, timed from the frame cycles of Table 4 and section
                             to 47 of a new run                                            leave
    ``stale_head_fire``      after a slice reset, cell 6 of run 0 on plane 2, then run 1   cell 6 and cells 99  pass
                             from 99 with 102 first on plane 2, while cells 99 to 101 are  to 101 are dropped
-                            held until the fire on WAIT_LIMIT, then cells 500 to 503 of   (LATE = 4), cells
+                            held until the fire on TIMEOUT, then cells 500 to 503 of      (LATE = 4), cells
                             run 2, one per plane, with the fire due in phase {1, 3}       102 and 500 to 503
                                                                                           leave
    ======================== ============================================================= ==================== ======
@@ -1603,9 +1662,10 @@ from the ports that its stimulus met the decision cycle, as follows:
 - ``stale_head_fire`` asserts that FREE_SLOTS2 reads 29 with run 2 queued,
   so cells 6, 102 and 502 are in bank 2 and the fire came with cell 6 still
   queued. It holds cells 99 to 101 back in the bench's fabric, with TIMEOUT
-  at 4000 ticks above WAIT_LIMIT at 600, and holds egress with the merge's
-  buffer full of another slice's cells, so that no pick is made until the
-  fire is due. This differs from the case as planned, which held the cells
+  at 600 ticks and WAIT_LIMIT at 4000, so that the fire is due on TIMEOUT
+  (a stale head keeps a wait from WAIT_LIMIT, section 3.8), and holds egress
+  with the merge's buffer full of another slice's cells, so that no pick is
+  made until the fire is due. This differs from the case as planned, which held the cells
   with banks 3, 0 and 1 full. Egress then lets one cell go, at another of
   the four offsets in the frame on each try and with a reset before each
   try, until one try gives that reading.
@@ -1623,7 +1683,7 @@ A reference model in the testbench (``rsq_ref``) gives the expected egress
 stream, counters and credits for any traffic. The self-checking top-level
 testbench is written from this specification and the Haguenau-RSQ Interface,
 independently of the RTL. It has the runs of Table 15,
-each selected by ``+test=NAME``. Five runs take directed cases of section
+each selected by ``+test=NAME``. Seven runs take directed cases of section
 9.2 after their own traffic, and ``+test=cases`` runs every case alone.
 Every run checks that ``ingress_ready`` is low at each edge with ``rst_n``
 low, so that no beat moves then (review finding L6). Every run passes on
@@ -1634,7 +1694,10 @@ section 3.7 with a cell left behind the gap and with one ahead of it, and
 the run ``resync`` ends with the planes O of Table 7a checked from the top
 ports in every context. Table 15's times were measured before these two
 checks; the mutant check's run of the bench with them took 18.6 s for
-``loss`` and 31.7 s for ``resync`` against 11.3 s and 26.8 s without.
+``loss`` and 31.7 s for ``resync`` against 11.3 s and 26.8 s without. The
+cases added in run 035 lengthen ``idle`` from 5,889 to about 28,600
+cycles and ``credits`` from 10,707 to about 17,200, about 25 to 30 s more
+in all.
 
 .. table:: Table 15. Testbench runs
 
@@ -1655,11 +1718,13 @@ checks; the mutant check's run of the bench with them took 18.6 s for
    loss         lost cells skipped by mismatch and by timeout, late cells after    8.8
                 the skip, duplicates, counters; then the cases
                 ``late_strands_slot``, ``far_behind``, ``far_ahead_idle``,
-                ``far_jump_behind`` and ``plane_loss_skew``
+                ``far_jump_behind``, ``plane_loss_skew`` and
+                ``duplicate_strands_slot``
    idle         a duplicate and a late cell into idle flows with no loss           2.7
                 counted, then ``egress_ready`` low for ten TIMEOUT periods until
                 every bank is full, with no loss, and the drain rate after the
-                stall
+                stall; then the cases ``egress_stall_wait``,
+                ``egress_slow_wait`` and ``egress_stall_short``
    resync       sender restarts with a new run on four planes, a restart whose     21.1
                 first cells miss the expected plane, sequence wrap, a far jump
                 to a cell of the same run 2,000 ahead, an injected parity error
@@ -1680,7 +1745,8 @@ checks; the mutant check's run of the bench with them took 18.6 s for
                 returned
    credits      transmit credits withheld on one plane until a cell parks and a    4.8
                 read passes it, the TX_STALL_LIMIT discard, every plane withheld
-                in turn under egress back-pressure, full receive banks
+                in turn under egress back-pressure, full receive banks; then the
+                case ``tx_credit_write_start``
    config       reset values, widths, write replies, status codes, back-to-back    9.5
                 accesses and counters written while they count, TX_CREDIT
                 writes, and LOSS accesses in both frame parities; then, after a
@@ -1693,10 +1759,12 @@ checks; the mutant check's run of the bench with them took 18.6 s for
                 initialisation
    timers       new runs that fire on four planes long before their timers, with   14.7
                 the lowest cell on each plane in turn, losses and a fire timed
-                on every plane with prescaled ticks, a full bank held to
-                WAIT_LIMIT, and a cell sent without a credit; then the cases
-                ``fire_before_drain``, ``second_mark``, ``resync_full_bank``,
-                ``older_run_late``, ``gather_phase`` and ``stale_head_fire``
+                on every plane with prescaled ticks, a full bank whose waits
+                end on TIMEOUT after the fired cells free its slots, and a cell
+                sent without a credit; then the cases ``fire_before_drain``,
+                ``second_mark``, ``resync_full_bank``, ``older_run_late``,
+                ``gather_phase``, ``stale_head_fire`` and
+                ``wait_limit_full_banks``
    ============ ================================================================== ========
 
 The workload run prints ``FIGURE ingress_cells_per_kcycle`` and ``FIGURE
@@ -1851,25 +1919,6 @@ carries: 52,368 cells synthesised (13,598 um2), 55,328 placed, 7,870
 buffers. The partition's utilisation target of 54% at RTL freeze is
 therefore missed with the outline fixed; equal variants of the RTL swing
 about 0.4% at placement, so the figure is that of this RTL and flow only.
-
-One case of the rules is open. A duplicate of cell h that is linked while
-h is still queued becomes a head behind E once h is released. It carries no
-check mark, and Tables 7 to 7b decide it only when E comes back to its
-plane, so an idle flow can hold its slot and receive credit (section 3.6).
-The case ``duplicate_strands_slot`` of Table 14 shows it: at E = 9, cell 10
-and its duplicate are linked on plane 2 and cell 9 on plane 1, cells 9 and
-10 leave, the flow goes idle, and FREE_SLOTS2 reads 31 against 32. The
-message model's planes lose cells but never duplicate them, so the model
-does not reach the case.
-
-A candidate rule was tried on a copy of the RTL. A context that is
-synchronised and not resynchronising, with M not ahead of E, that is with
-(M - E) mod 2^16 outside 1 to 2^15 - 1, treats the heads of its queues
-other than queue E mod 4 as check-marked. The rule needs no new state, every
-testbench run passed with it, and the workload stayed at 500 cells per
-kcycle. It is not adopted, because it needs a review of the rules and of
-the message model, and because the context would be picked again and again
-if the state on which the rule relies were ever false.
 
 The release loop misses setup on the layout of this RTL. On run 025 the
 slice's sign-off reads -85.8 ps at the slow corner, and a session of

@@ -1,5 +1,5 @@
 # ============================================================================
-# cases.mk: directed resynchronisation cases of rsq_top
+# cases.mk: directed cases of rsq_top
 # ============================================================================
 
 # The cases are runs of the top testbench (+test=cases, and parts of the
@@ -13,7 +13,8 @@ CASES_NAMES   := fire_before_drain second_mark old_cell_unsynchronised \
                  gather_phase far_ahead_idle far_jump_behind context_reset \
                  newest_run_order plane_loss_skew runs_lost_on_planes \
                  skip_append jump_append reset_decision stale_head_fire \
-                 duplicate_strands_slot
+                 duplicate_strands_slot tx_credit_write_start egress_stall_wait \
+                 egress_slow_wait egress_stall_short wait_limit_full_banks
 CASES_RTL     := rtl/rsq_pkg.sv $(filter-out rtl/rsq_pkg.sv,$(wildcard rtl/*.sv))
 
 .PHONY: cases

@@ -398,9 +398,13 @@ package rsq_ref;
       late[c / 64]++;
     endfunction
 
-    // Egress carries bits 31:30 as 0 on a data cell
+    // Egress carries bits 31:30 as 0 on a data cell. A duplicate of the
+    // released cell, linked while the cell was queued, is then a head of
+    // run C behind the new E, and the pop marks its queue, so it is dropped
+    // as late at the next pick of its plane's phase.
     function void release_head(int c, int plane);
       cell_t head;
+      logic [15:0] d;
       head = queue[c][plane][0];
       pop_head(c, plane);
       head[31:30] = 2'b00;
@@ -408,6 +412,10 @@ package rsq_ref;
       released[c / 64]++;
       total_released++;
       step(c);
+      if (sync[c] && epoch_head(c, plane)) begin
+        d = cell_seq(queue[c][plane][0]) - expected[c];
+        if (d[15]) check_mark[c][plane] = 1'b1;
+      end
     endfunction
 
     // A step of E restarts the loss wait

@@ -191,6 +191,7 @@ module rsq_tb;
   longint   in_data_cells;
   longint   in_config_cells;
   longint   ingress_errors_expected;
+  longint   cfg_accept_cycle;
 
   // Configuration
   typedef struct {
@@ -221,6 +222,8 @@ module rsq_tb;
   int     partner_pace [4];
   longint partner_next [4];
   int     partner_paced [4];
+  bit     partner_mute [4];
+  longint tx_start_cycle [4];
   bit     spurious_tx_credit;
   bit     loopback;
   longint tx_last_activity;
@@ -259,6 +262,7 @@ module rsq_tb;
 
   // Egress sink
   int     egress_ready_pct;
+  int     egress_ready_period;
   bit     egress_hold_low;
   int     eg_beat;
   cell_t  eg_cell;
@@ -308,6 +312,8 @@ module rsq_tb;
   int         case_unchecked_key;
   bit         case_record_tx;
   cell_t      case_tx_cells [$];
+  bit         case_record_credits;
+  longint     case_credit_at [4][4][$];
   int         case_frame [4];
 
   // ==========================================================================
@@ -423,6 +429,7 @@ module rsq_tb;
         if (meas_in_first < 0) meas_in_first = cyc;
         meas_in_last = cyc;
       end
+      if (in_beat == 0 && item.data[31]) cfg_accept_cycle = cyc;
       if (in_beat == last_beat) begin
         void'(in_q.pop_front());
         in_beat = 0;
@@ -523,6 +530,7 @@ module rsq_tb;
             if (dut_tx_credit[p] <= 0) fail($sformatf("plane %0d started a cell_data without a credit", p));
             dut_tx_credit[p]--;
             tx_started[p]++;
+            tx_start_cycle[p] = cyc;
             tx_cell[p][127:0] = tx_data[p];
             tx_beat[p] = 1;
           end else if (tx_beat[p] == 0) begin
@@ -546,14 +554,14 @@ module rsq_tb;
         cell_t cell_data;
         cell_data = partner_buffer[p].pop_front();
         void'(partner_ready[p].pop_front());
-        partner_pending[p]++;
+        if (!partner_mute[p]) partner_pending[p]++;
         if (loopback) loop_back(p, cell_data);
       end
 
       // Partner credit returns
       if (in_reset) begin
         drive_tx_credit[p] <= spurious_tx_credit ? 1'($urandom) : 1'b0;
-      end else if (partner_armed && partner_pending[p] > 0 && !partner_withhold[p] && cyc >= partner_next[p]) begin
+      end else if (partner_armed && partner_pending[p] > 0 && !partner_withhold[p] && !partner_mute[p] && cyc >= partner_next[p]) begin
         drive_tx_credit[p] <= 1'b1;
         partner_pending[p]--;
 
@@ -582,6 +590,7 @@ module rsq_tb;
           end else begin
             fab_credit[p][k]++;
             last_activity = cyc;
+            if (case_record_credits) case_credit_at[p][k].push_back(cyc);
             if (!partner_armed) begin
               partner_armed = 1;
               for (int q = 0; q < 4; q++) partner_pending[q] = 32 - partner_buffer[q].size();
@@ -819,7 +828,8 @@ module rsq_tb;
       eg_waiting = 0;
     end
     if (in_reset) eg_waiting = 0;
-    drive_egress_ready <= (!egress_hold_low || cyc >= egress_open_from && cyc < egress_open_until) && int'($urandom % 100) < egress_ready_pct;
+    drive_egress_ready <= (!egress_hold_low || cyc >= egress_open_from && cyc < egress_open_until) && int'($urandom % 100) < egress_ready_pct &&
+                          (egress_ready_period == 0 || cyc % egress_ready_period == 0);
   endfunction
 
   // ==========================================================================
@@ -1076,7 +1086,9 @@ module rsq_tb;
     longint period;
     ticks = wait_ticks < timeout_ticks ? wait_ticks : timeout_ticks;
 
-    // T_free stands still while a bank is full, so a wait can then run to WAIT_LIMIT
+    // T_free stands still while a bank is full, so a wait can then run to
+    // WAIT_LIMIT, which counts from the last head that a pick acts on, and
+    // such a head leaves or is dropped with activity at the ports
     for (int k = 0; k < 4; k++) begin
       for (int p = 0; p < 4; p++) begin
         if (rsq.occupancy[k][p] >= SLOTS) ticks = wait_ticks;
@@ -1575,8 +1587,8 @@ module rsq_tb;
       end
     end
 
-    // A duplicate linked behind its original stays queued until E comes
-    // back to its plane (Table 7), so four more cells of each context
+    // Four more cells of each context, so that E passes every plane after
+    // the last duplicate
     for (int i = 0; i < 12; i++) for (int n = 0; n < 4; n++) void'(remote_send(keys[i], 60, 0));
     check_all("duplicates", 600);
     jump_marks_sweep();
@@ -1795,8 +1807,11 @@ module rsq_tb;
     // 128 on plane 0 and 125 and 126 on planes 1 and 2, and its plane 3
     // cell comes after the fire. T_free stands still while a watched bank
     // is full: the loss wait watches bank 0 and the held context's wait the
-    // banks of planes 0, 2 and 3, so both end on WAIT_LIMIT (500 ticks). The
-    // other waits watch banks with room and end on TIMEOUT (300 ticks).
+    // banks of planes 0, 2 and 3. The other waits watch banks with room and
+    // end on TIMEOUT (300 ticks), and the fires leave heads that a pick acts
+    // on, from which WAIT_LIMIT (500 ticks) counts, and free bank 0. The
+    // first context and the held context therefore end on TIMEOUT counted
+    // from the first free slot of bank 0, which the first fired cell gives.
     reset_dut(16);
     wait_init();
     set_card(int'(card_id));
@@ -1859,12 +1874,38 @@ module rsq_tb;
       void'(remote_send(last_key, 0, 0));
       tm.remote_seq[last_key] = 16'(4 * (16 * CLASSES) + 1);
       check_point("full bank", 100);
-      expect_latency("first context, loss with bank 0 full", gap_next, 500, 580);
-      expect_latency("held context, fire with bank 0 full", held_cell, 500, 580);
       first_fire = 1000000;
-      foreach (first_cells[i]) begin
-        if (release_latency.exists(longint'(first_cells[i][63:32])) && release_latency[longint'(first_cells[i][63:32])] < first_fire) begin
-          first_fire = release_latency[longint'(first_cells[i][63:32])];
+      begin
+        longint freed;
+        cell_t  bank_waits [2];
+        string  bank_names [2] = '{"first context, loss with bank 0 full", "held context, fire with bank 0 full"};
+        freed = -1;
+        foreach (first_cells[i]) begin
+          longint serial;
+          serial = longint'(first_cells[i][63:32]);
+          if (release_latency.exists(serial)) begin
+            if (release_latency[serial] < first_fire) first_fire = release_latency[serial];
+            if (freed < 0 || case_arrival[serial] + release_latency[serial] < freed) freed = case_arrival[serial] + release_latency[serial];
+          end
+        end
+
+        // The first fired cell frees its slot of bank 0 just before its beat
+        // 0 reaches the egress port. TIMEOUT counts from then, the scanner
+        // sees the expiry within 32 cycles, and the skip or fire and the
+        // release of the next cell take two picks and the loop to the port
+        bank_waits[0] = gap_next;
+        bank_waits[1] = held_cell;
+        foreach (bank_waits[i]) begin
+          longint serial;
+          longint left;
+          serial = longint'(bank_waits[i][63:32]);
+          if (!release_latency.exists(serial) || freed < 0) begin
+            fail($sformatf("%s: not released", bank_names[i]));
+          end else begin
+            left = case_arrival[serial] + release_latency[serial] - freed;
+            $display("WINDOW %s: %0d cycles after the first fired cell (window 290 to 380)", bank_names[i], left);
+            if (left < 290 || left > 380) fail($sformatf("%s: left %0d cycles after the first fired cell, outside 290 to 380", bank_names[i], left));
+          end
         end
       end
       $display("WINDOW first fire beside the full bank: %0d cycles (window 300 to 400)", first_fire);
@@ -2827,14 +2868,16 @@ module rsq_tb;
     "parity_epoch", "third_run", "older_run_late", "older_after_reset", "far_behind",
     "gather_phase", "far_ahead_idle", "far_jump_behind", "context_reset", "newest_run_order",
     "plane_loss_skew", "runs_lost_on_planes", "skip_append", "jump_append", "reset_decision",
-    "stale_head_fire", "duplicate_strands_slot"};
+    "stale_head_fire", "duplicate_strands_slot", "tx_credit_write_start", "egress_stall_wait",
+    "egress_slow_wait", "egress_stall_short", "wait_limit_full_banks"};
   string case_runs [$] = '{
     "timers", "timers", "resync", "resync",
     "timers", "loss", "resync", "resync", "resync",
     "config", "resync", "timers", "resync", "loss",
     "timers", "loss", "loss", "config", "resync",
     "loss", "resync", "reorder", "reorder", "config",
-    "timers", ""};
+    "timers", "loss", "credits", "idle",
+    "idle", "idle", "timers"};
 
   longint case_arrival [longint];
   longint egress_open_from;
@@ -3420,7 +3463,7 @@ module rsq_tb;
   endtask
 
   // After a slice reset, run 0's cell 6 on plane 2, then run 1 from 99 with
-  // 102 first on plane 2. No pick is made until the fire on WAIT_LIMIT,
+  // 102 first on plane 2. No pick is made until the fire on TIMEOUT,
   // because egress is held with the merge's buffer full of another slice's
   // cells, and run 1's cells 99 to 101 stay in the fabric. Egress then lets
   // one cell go, so the slot after it fires the context while 6 is still
@@ -3445,7 +3488,9 @@ module rsq_tb;
     w = case_key(18, 0);
     for (int offset = 0; offset < 4; offset++) begin
       if (offset > 0) case_start();
-      set_timers(4000, 600, 0);
+      // The stale head is one that a pick acts on, so WAIT_LIMIT does not
+      // count while it waits for a pick, and the fire comes on TIMEOUT
+      set_timers(600, 4000, 0);
       case_synchronise(z, 0, 3);
       case_synchronise(w, 0, 3);
       if (case_failed) return;
@@ -3965,32 +4010,55 @@ module rsq_tb;
     if (value != 3 && !case_failed) case_fail($sformatf("LATE of slice 0 reads %0d, expected 3", value));
   endtask
 
-  // Synchronised at E = 9, cell 10 and a duplicate of it are linked on
-  // plane 2 before cell 9 arrives. Releases of 9 and 10 leave the duplicate
-  // as the head of plane 2 behind E = 11, and the flow goes idle. The
-  // Specification, section 3.6, holds that an idle flow never keeps a head
-  // behind E, so the duplicate must be dropped and its slot freed.
+  // Synchronised at E = 9 with cells 1 to 8 left, cell 10 and a duplicate
+  // of it are linked on plane 2, and cell 9 arrives on plane 1 about 100
+  // cycles later, with TIMEOUT above that. Releases of 9 and 10 leave the
+  // duplicate as the head of plane 2 behind E = 11, and the flow goes idle.
+  // The pop of 10 marks the queue (Specification, section 3.6), so the
+  // duplicate must be dropped as late at a pick in the phase of plane 2:
+  // its slot frees and the credit of (2, 0) returns a multiple of 4 cycles
+  // after that of cell 10, since both are freed at the same point after a
+  // pick of that phase, and FREE_SLOTS2 reads 32 again.
   task automatic case_duplicate_strands_slot();
     int x;
     int mark;
+    longint at;
     logic [31:0] value;
+    logic [31:0] late;
     cell_t ten;
     cell_t wanted [$];
     x = case_key(1, 0);
+    set_timers(1000, CASE_WAIT_LIMIT, 0);
     case_synchronise(x, 1, 8);
     if (case_failed) return;
+    case_cfg(0, 16'h8013, 0, late);
     mark = case_released.size();
+    case_record_credits = 1;
+    for (int k = 0; k < 4; k++) case_credit_at[2][k].delete();
     ten = case_cell(x, 10);
     case_send(ten, 0);
     case_send(ten, 0);
-    wanted.push_back(case_send_cell(x, 9, 16));
+    wanted.push_back(case_send_cell(x, 9, 100));
     wanted.push_back(ten);
+    case_wait_release(ten, 600, at);
+    if (case_failed) return;
+    while (case_credit_at[2][0].size() < 2 && cyc - at < 400) @(posedge clk);
+    case_record_credits = 0;
+    if (case_credit_at[2][0].size() < 2) begin
+      case_fail($sformatf("the credit of (2, 0) for the duplicate of cell 10 did not return within 400 cycles after cell 10 left (%0d credits of (2, 0) after it)",
+                          case_credit_at[2][0].size()));
+    end else begin
+      longint apart;
+      apart = case_credit_at[2][0][1] - case_credit_at[2][0][0];
+      $display("NOTE %s: credits of (2, 0) for cell 10 and its duplicate %0d cycles apart", case_name, apart);
+      if (apart <= 0 || apart % 4 != 0) case_fail($sformatf("credits of (2, 0) for cell 10 and its duplicate %0d cycles apart, not a later pick of the phase of plane 2", apart));
+    end
     case_wait_quiet(CASE_TIMEOUT * 8);
     case_expect_cells(x, mark, wanted, "cells 9 and 10 with a duplicate of 10 queued");
     case_cfg(0, 16'h8022, 0, value);
     if (value != 32) case_fail($sformatf("duplicate of cell 10 still holds a slot: FREE_SLOTS2 of slice 0 reads %0d, expected 32", value));
     case_cfg(0, 16'h8013, 0, value);
-    if (value != 1 && !case_failed) case_fail($sformatf("LATE of slice 0 reads %0d, expected 1", value));
+    if (value != late + 1) case_fail($sformatf("LATE of slice 0 reads %0d, expected %0d", value, late + 1));
   endtask
 
   // Third review case P3: the sender powers up with the epoch that the
@@ -4094,6 +4162,353 @@ module rsq_tb;
   endtask
 
 
+  // ==========================================================================
+  // Transmit credit writes and waits under egress back-pressure
+  // ==========================================================================
+
+  // A write of TX_CREDITp in a start cycle of plane p (Haguenau-RSQ
+  // Interface, section 5.3 and Table 11). Plane p holds 200 credits, its
+  // partner forwards every cell but returns no credit, and 16 cells start
+  // one every fourth cycle when a write of 0 is sent. The write's ingress
+  // cycle moves by one cycle per try over the four cycles of the start
+  // period, so exactly one try lands in a start cycle, which spends a
+  // credit of the count before the write. Every reply must carry 0, no cell
+  // may start after the write, and a later read must return 0. The try that
+  // met a start is the one whose last start comes latest after the write's
+  // ingress cycle, and the four tries must show four consecutive lags.
+  task automatic case_tx_credit_write_start();
+    logic [31:0] value;
+    logic [1:0]  status;
+    for (int p = 0; p < 4; p++) begin
+      int lags [4];
+      int low;
+      int high;
+      int hit;
+      int errors_at_plane;
+      errors_at_plane = errors;
+      while (partner_pending[p] > 0 || spr.plane_queue[p].size() > 0) @(posedge clk);
+      partner_mute[p] = 1;
+      for (int phase = 0; phase < 4; phase++) begin
+        int          flows [$];
+        logic [15:0] tag;
+        longint      accept;
+        longint      started;
+        int          waiting;
+
+        // 200 credits, written when no start can meet the write
+        while (in_q.size() > 0 || dut_tx_credit[p] != 0 && spr.plane_queue[p].size() > 0) @(posedge clk);
+        dut_tx_credit[p] = 200;
+        cfg_access(1, REG_TX_CREDIT + 16'(p), 32'd200, value, status);
+        if (status != 0 || value != 200) case_fail($sformatf("plane %0d: write of 200 to TX_CREDIT%0d replied %0d, status %0d", p, p, value, status));
+        while (spr.plane_queue[p].size() > 0) @(posedge clk);
+
+        // Sixteen cells for plane p, then the write of 0 at the try's offset from a start
+        for (int f = 0; f < 256 && flows.size() < 16; f++) if (spr.seq[f][1:0] == 2'(p)) flows.push_back(f);
+        if (flows.size() < 16) begin
+          case_fail($sformatf("plane %0d: only %0d flows have their next cell on the plane", p, flows.size()));
+          return;
+        end
+        foreach (flows[i]) send_data(flows[i] / 4, flows[i] % 4);
+        while (in_q.size() > 0) @(posedge clk);
+        started = tx_started[p];
+        while (tx_started[p] == started) @(posedge clk);
+        in_hold_until = tx_start_cycle[p] + 4 + phase;
+        cfg_accept_cycle = -1;
+        tag = cfg_post(1, REG_TX_CREDIT + 16'(p), 32'd0);
+        cfg_wait(tag, value, status);
+        accept = cfg_accept_cycle;
+        in_hold_until = 0;
+
+        // From here the bench follows the count that the design reports, so
+        // that a fault gives one failure per try
+        dut_tx_credit[p] = int'(value[7:0]);
+        if (status != 0 || value != 0) case_fail($sformatf("plane %0d, try %0d: write of 0 to TX_CREDIT%0d replied %0d", p, phase, p, value));
+        started = tx_started[p];
+        cycles(200);
+        if (tx_started[p] != started) case_fail($sformatf("plane %0d, try %0d: %0d cells started after the write of 0, with no credit returned", p, phase, tx_started[p] - started));
+        cfg_access(0, REG_TX_CREDIT + 16'(p), 32'd0, value, status);
+        dut_tx_credit[p] = int'(value[7:0]);
+        if (status != 0 || value != 0) case_fail($sformatf("plane %0d, try %0d: TX_CREDIT%0d reads %0d after the write of 0", p, phase, p, value));
+        waiting = spr.plane_queue[p].size();
+        lags[phase] = int'(tx_start_cycle[p] - accept);
+        $display("NOTE %s: plane %0d try %0d: write at ingress cycle %0d, last start %0d cycles later, %0d cells left waiting",
+                 case_name, p, phase, accept, lags[phase], waiting);
+        if (waiting == 0 && errors == errors_at_plane) case_fail($sformatf("plane %0d, try %0d: no cell waited when the write landed", p, phase));
+      end
+
+      // Four consecutive lags: one try met a start
+      low = lags[0];
+      high = lags[0];
+      hit = 0;
+      foreach (lags[i]) begin
+        if (lags[i] < low) low = lags[i];
+        if (lags[i] > high) begin
+          high = lags[i];
+          hit = i;
+        end
+      end
+      for (int i = 0; i < 4; i++) for (int j = i + 1; j < 4; j++) if (lags[i] == lags[j]) high = low;
+      if (errors != errors_at_plane) $display("NOTE %s: plane %0d: start cycle not located, a try failed", case_name, p);
+      else if (high - low != 3) case_fail($sformatf("plane %0d: the four tries did not cover the four cycles of the start period", p));
+      else $display("NOTE %s: plane %0d try %0d landed in a start cycle", case_name, p, hit);
+
+      // Credits home: the partner's 32 buffers, written while no start can meet the write
+      while (dut_tx_credit[p] != 0 && spr.plane_queue[p].size() > 0) @(posedge clk);
+      partner_mute[p] = 0;
+      dut_tx_credit[p] = 32;
+      cfg_access(1, REG_TX_CREDIT + 16'(p), 32'd32, value, status);
+      if (status != 0 || value != 32) case_fail($sformatf("plane %0d: write of 32 to TX_CREDIT%0d replied %0d", p, p, value));
+      while (spr.plane_queue[p].size() > 0) @(posedge clk);
+    end
+  endtask
+
+  // A new run of each context from first to its last, sent together,
+  // until every last cell has left
+  task automatic case_synchronise_all(int keys [$], int first, int lasts [$]);
+    int     mark;
+    longint start;
+    int     top;
+    mark = case_released.size();
+    top = first;
+    foreach (lasts[i]) if (lasts[i] > top) top = lasts[i];
+    for (int s = first; s <= top; s++) foreach (keys[i]) if (s <= lasts[i]) void'(case_send_cell(keys[i], s, 0));
+    start = cyc;
+    forever begin
+      int done;
+      cycles(16);
+      done = 0;
+      foreach (keys[i]) begin
+        cell_t cells [$];
+        case_context_released(keys[i], mark, cells);
+        if (cells.size() > 0 && cells[$][29:14] == 16'(lasts[i])) done++;
+      end
+      if (done == keys.size()) break;
+      if (cyc - start > 6000) begin
+        case_fail($sformatf("setup: %0d of %0d contexts released their last cell", done, keys.size()));
+        return;
+      end
+    end
+  endtask
+
+  // Loss counters of slice k and LOSS of one of its contexts
+  task automatic case_loss_counters(int k, int key, output logic [31:0] values [4]);
+    case_cfg(0, slice_reg(k, SREG_LOST_MISMATCH), 0, values[0]);
+    case_cfg(0, slice_reg(k, SREG_LOST_TIMEOUT), 0, values[1]);
+    case_cfg(0, slice_reg(k, SREG_LATE), 0, values[2]);
+    case_cfg(0, slice_reg(k, SREG_LOSS + 12'(key_index(key))), 0, values[3]);
+  endtask
+
+  // True while a cell waits in the fabric towards the design
+  function automatic bit case_in_fabric(cell_t c);
+    int k;
+    k = int'(c[13:12]);
+    foreach (tm.voq[int'(c[15:14])][k][i]) if (tm.voq[int'(c[15:14])][k][i].data[63:32] == c[63:32]) return 1;
+    return 0;
+  endfunction
+
+  // The loss wait under egress back-pressure (Specification, section 3.8).
+  // All 32 contexts of slice 1 expect E = 8 on plane 0. With egress held,
+  // 31 contexts get cell 8 and 24 of them 9 to 12, so bank 0 is full and
+  // plane 0 cells wait at the partner for credits of (0, 1). Context A, the
+  // 32nd and index a_index in the slice, then sends 8, which waits behind
+  // them, and 9, linked in bank 1. The other contexts hold the heads of
+  // their queues E mod 4 throughout, so A's wait never counts toward
+  // WAIT_LIMIT, and bank 0 stays full, so it never counts toward TIMEOUT.
+  // The back-pressure lasts stall cycles, with egress stopped for period 0
+  // or ready one cycle in period, and then every cell must leave in order
+  // with no loss or late cell counted. With more, the 24 contexts go on
+  // with 13 to 16, which holds 47 plane 0 cells ahead of A's cell 8, so that
+  // a slowed egress cannot let it in before WAIT_LIMIT, and A's cell 9 is
+  // sent ahead of the cells 13. A wait that wrongly ends on WAIT_LIMIT loses
+  // 8 only if A is picked before 8 arrives once egress moves again. At index
+  // 12 A is among the first contexts picked then, which the case prints,
+  // and at index 31 it comes last.
+  task automatic case_egress_wait(int stall, int period, bit more, int a_index);
+    int          k;
+    int          a;
+    int          keys [$];
+    int          lasts [$];
+    int          order [$];
+    int          mark;
+    longint      start;
+    logic [31:0] counts_at_start [4];
+    logic [31:0] counts_at_end [4];
+    cell_t       wanted [32][$];
+    cell_t       a_first;
+    cell_t       a_next;
+    string       names [4] = '{"LOST_MISMATCH", "LOST_TIMEOUT", "LATE", "LOSS[A]"};
+    k = 1;
+    for (int n = 0; n < 16 * CLASSES; n++) begin
+      keys.push_back(slice_key(k, n));
+      lasts.push_back(7);
+    end
+    a = keys[a_index];
+    for (int n = 0; n < 32; n++) if (n != a_index) order.push_back(n);
+    order.push_back(a_index);
+    set_timers(1000, 2000, 0);
+    case_synchronise_all(keys, 0, lasts);
+    if (case_failed) return;
+    case_loss_counters(k, a, counts_at_start);
+    mark = case_released.size();
+
+    // Egress back-pressure, then the cells in the order of the case
+    start = cyc;
+    if (period == 0) egress_hold_low = 1;
+    else egress_ready_period = period;
+    for (int i = 0; i < 31; i++) wanted[order[i]].push_back(case_send_cell(keys[order[i]], 8, 0));
+    for (int i = 0; i < 24; i++) for (int s = 9; s <= 12; s++) wanted[order[i]].push_back(case_send_cell(keys[order[i]], s, 0));
+    a_first = case_cell(a, 8);
+    a_next = case_cell(a, 9);
+    if (more) begin
+      case_send(a_next, 0);
+      for (int i = 0; i < 24; i++) for (int s = 13; s <= 16; s++) wanted[order[i]].push_back(case_send_cell(keys[order[i]], s, 0));
+      case_send(a_first, 0);
+    end else begin
+      case_send(a_first, 0);
+      case_send(a_next, 0);
+    end
+    wanted[a_index].push_back(a_first);
+    wanted[a_index].push_back(a_next);
+
+    // The input as stated: bank 0 full and A's cell 8 at the partner past WAIT_LIMIT, or up to the end of a short stall
+    begin
+      longint probe;
+      probe = stall > 2300 ? 2300 : stall - 100;
+      while (cyc - start < probe) @(posedge clk);
+      if (fab_credit[0][k] != 0 || !case_in_fabric(a_first) || case_in_fabric(a_next)) begin
+        case_fail($sformatf("input not formed at %0d cycles: %0d credits of (0, %0d), A's cell 8 %s the fabric, cell 9 %s",
+                            probe, fab_credit[0][k], k, case_in_fabric(a_first) ? "in" : "out of",
+                            case_in_fabric(a_next) ? "in the fabric" : "linked"));
+      end
+    end
+    while (cyc - start < stall) @(posedge clk);
+    egress_hold_low = 0;
+    egress_ready_period = 0;
+    case_settle(300);
+    begin
+      string order_text;
+      order_text = "";
+      for (int i = mark; i < mark + 8 && i < case_released.size(); i++) order_text = {order_text, $sformatf(" %0d", key_index(int'(cell_key(case_released[i]))))};
+      $display("NOTE %s: first contexts on egress after the back-pressure began:%s", case_name, order_text);
+    end
+
+    // Every cell in order, and no loss or late cell counted
+    for (int n = 0; n < 32 && !case_failed; n++) begin
+      case_expect_cells(keys[n], mark, wanted[n], $sformatf("context %0d%s after %0d cycles of back-pressure", key_index(keys[n]),
+                                                            n == a_index ? " (A)" : "", stall));
+    end
+    case_loss_counters(k, a, counts_at_end);
+    for (int i = 0; i < 4; i++) begin
+      if (counts_at_end[i] != counts_at_start[i]) case_fail($sformatf("%s of slice %0d moved from %0d to %0d", names[i], k, counts_at_start[i], counts_at_end[i]));
+    end
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] value;
+      case_cfg(0, slice_reg(k, SREG_FREE_SLOTS + 12'(p)), 0, value);
+      if (value != 32) case_fail($sformatf("FREE_SLOTS%0d of slice %0d reads %0d, expected 32", p, k, value));
+    end
+  endtask
+
+  // WAIT_LIMIT across full banks of waiting cells (Specification, section
+  // 3.8). Sixteen contexts of slice 0 expect E = 9 on plane 1 and hold 10
+  // to 12 and 16, so their cells fill bank 0, and sixteen expect E = 8 on
+  // plane 0 and hold 9 to 11 and 13, so theirs fill bank 1. No cell E
+  // comes, every wait watches a full bank and no context holds a head that
+  // a pick acts on. TIMEOUT (600) therefore never ends a wait across
+  // the full banks, and WAIT_LIMIT (1,500) must end the first: the first
+  // context to move releases its first cell 1,500 to 1,700 cycles after its
+  // first cell arrived, and no context does so earlier than 1,500. Its
+  // releases are heads that a pick acts on and free slots, so the other
+  // waits can end later, on WAIT_LIMIT counted from those heads or on
+  // TIMEOUT from the freed slots, and every wait must end within 5,000
+  // cycles. The cells that a context still lacks after the skip of E (13
+  // to 15, or 12) come once its first cell has left, so every later cell
+  // leaves and each context counts one loss on the timer.
+  task automatic case_wait_limit_full_banks();
+    int          keys [$];
+    int          lasts [$];
+    int          mark;
+    longint      start;
+    logic [31:0] counts_at_start [4];
+    logic [31:0] counts_at_end [4];
+    cell_t       wanted [32][$];
+    longint      first_arrival [32];
+    bit          resumed [32];
+    longint      first_wait;
+    int          seqs [2][$];
+    int          sent [2][$];
+    seqs[0] = '{10, 11, 12, 16};
+    seqs[1] = '{9, 10, 11, 13};
+    sent[0] = '{0, 1, 2, 3};
+    sent[1] = '{0, 3, 1, 2};
+    for (int n = 0; n < 16 * CLASSES; n++) begin
+      keys.push_back(slice_key(0, n));
+      lasts.push_back(n < 16 ? 8 : 7);
+    end
+    set_timers(600, 1500, 0);
+    case_synchronise_all(keys, 0, lasts);
+    if (case_failed) return;
+    case_loss_counters(0, keys[0], counts_at_start);
+    mark = case_released.size();
+    start = cyc;
+    foreach (keys[n]) begin
+      foreach (seqs[n / 16][i]) wanted[n].push_back(case_cell(keys[n], seqs[n / 16][i]));
+      foreach (sent[n / 16][i]) case_send(wanted[n][sent[n / 16][i]], 0);
+    end
+    cycles(400);
+    for (int p = 0; p < 4; p++) begin
+      if (fab_credit[p][0] != 0) case_fail($sformatf("bank %0d of slice 0 not full (%0d credits)", p, fab_credit[p][0]));
+    end
+    foreach (keys[n]) begin
+      first_arrival[n] = -1;
+      foreach (wanted[n][i]) begin
+        longint at;
+        at = case_arrival.exists(longint'(wanted[n][i][63:32])) ? case_arrival[longint'(wanted[n][i][63:32])] : -1;
+        if (at >= 0 && (first_arrival[n] < 0 || at < first_arrival[n])) first_arrival[n] = at;
+      end
+      resumed[n] = 0;
+    end
+    first_wait = -1;
+
+    // Each context's missing cells as soon as its first cell has left
+    forever begin
+      int done;
+      @(posedge clk);
+      done = 0;
+      foreach (keys[n]) begin
+        if (!resumed[n] && case_release_cycle(wanted[n][0]) >= 0) begin
+          longint wait_cycles;
+          wait_cycles = case_release_cycle(wanted[n][0]) - first_arrival[n];
+          if (first_wait < 0) begin
+            first_wait = wait_cycles;
+            $display("NOTE %s: context %0d moved first, %0d cycles after its first arrival (window 1500 to 1700)", case_name, key_index(keys[n]), wait_cycles);
+            if (wait_cycles > 1700) case_fail($sformatf("the first wait ended %0d cycles after its first arrival, later than WAIT_LIMIT allows", wait_cycles));
+          end
+          if (wait_cycles < 1500) begin
+            case_fail($sformatf("context %0d: first cell left %0d cycles after its first arrival, before WAIT_LIMIT", key_index(keys[n]), wait_cycles));
+          end
+          if (n < 16) for (int s = 13; s <= 15; s++) wanted[n].insert(s - 10, case_send_cell(keys[n], s, 0));
+          else wanted[n].insert(3, case_send_cell(keys[n], 12, 0));
+          resumed[n] = 1;
+        end
+        if (resumed[n]) done++;
+      end
+      if (done == keys.size()) break;
+      if (cyc - start > 5000) begin
+        case_fail($sformatf("%0d of %0d waits ended within 5000 cycles", done, keys.size()));
+        break;
+      end
+    end
+    case_settle(300);
+    for (int n = 0; n < 32 && !case_failed; n++) begin
+      case_expect_cells(keys[n], mark, wanted[n], $sformatf("context %0d after its wait across full banks", key_index(keys[n])));
+    end
+    case_loss_counters(0, keys[0], counts_at_end);
+    if (counts_at_end[1] - counts_at_start[1] != 32) case_fail($sformatf("LOST_TIMEOUT of slice 0 moved by %0d, expected 32", counts_at_end[1] - counts_at_start[1]));
+    if (counts_at_end[0] != counts_at_start[0] || counts_at_end[2] != counts_at_start[2]) begin
+      case_fail($sformatf("LOST_MISMATCH or LATE of slice 0 moved (%0d to %0d, %0d to %0d)", counts_at_start[0], counts_at_end[0], counts_at_start[2], counts_at_end[2]));
+    end
+  endtask
+
   // Reset, card and timers of every case
   task automatic case_start();
     reset_dut(20);
@@ -4122,12 +4537,15 @@ module rsq_tb;
     fab_delay = '{0, 0, 0, 0};
     fab_hold = '{0, 0, 0, 0};
     partner_withhold = '{0, 0, 0, 0};
+    partner_mute = '{0, 0, 0, 0};
     fab_jitter = 0;
     fab_gap_pct = 0;
     in_gap_pct = 0;
     egress_ready_pct = 100;
+    egress_ready_period = 0;
     egress_hold_low = 0;
     record_latency = 0;
+    case_record_credits = 0;
     case_start();
     case (name)
       "fire_before_drain":       case_fire_before_drain();
@@ -4156,9 +4574,16 @@ module rsq_tb;
       "reset_decision":          case_reset_decision();
       "stale_head_fire":         case_stale_head_fire();
       "duplicate_strands_slot":  case_duplicate_strands_slot();
+      "tx_credit_write_start":   case_tx_credit_write_start();
+      "egress_stall_wait":       case_egress_wait(6300, 0, 0, 12);
+      "egress_slow_wait":        case_egress_wait(6300, 16, 1, 12);
+      "egress_stall_short":      case_egress_wait(1500, 0, 0, 12);
+      "wait_limit_full_banks":   case_wait_limit_full_banks();
       default:                   case_fail("unknown case");
     endcase
     egress_hold_low = 0;
+    egress_ready_period = 0;
+    case_record_credits = 0;
     check({"case ", name}, 100, CHECK_WAIT | CHECK_QUIET | CHECK_SLICE);
     if (case_failed) $display("CASE FAIL %s: %s", name, case_reason);
     else if (errors != errors_before) $display("CASE FAIL %s: %s", name, case_first_error);
@@ -4195,9 +4620,12 @@ module rsq_tb;
     init_done = 0;
     reset_rise = 0;
     egress_ready_pct = 100;
+    egress_ready_period = 0;
     egress_hold_low = 0;
     in_gap_pct = 0;
     in_hold_until = 0;
+    cfg_accept_cycle = -1;
+    case_record_credits = 0;
     egress_open_from = 0;
     egress_open_until = 0;
     case_unchecked_key = -1;
@@ -4226,7 +4654,9 @@ module rsq_tb;
       fab_hold[p] = 0;
       stray_pending[p] = 0;
       partner_withhold[p] = 0;
+      partner_mute[p] = 0;
       partner_pending[p] = 0;
+      tx_start_cycle[p] = -1;
       latency_min[p] = 1000000;
       latency_max[p] = 0;
       for (int k = 0; k < 4; k++) fab_credit[p][k] = 0;
@@ -4236,7 +4666,7 @@ module rsq_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trace_key=%d", trace_key)) trace_key = -1;
     void'($urandom(seed));
-    max_cycles = test_name inside {"resync", "timers", "loss", "reorder", "config", "cases"} ? 400000 : 60000;
+    max_cycles = test_name inside {"resync", "timers", "loss", "reorder", "config", "idle", "credits", "cases"} ? 400000 : 60000;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     // Random start state: inputs wander before the first reset
