@@ -103,6 +103,94 @@ proc attach_macro_clocks {buffer_name} {
   return $attached
 }
 
+# Registers whose paths end at clock gate enables launch a tree level
+# early. A gate's clock pin stands a gate stage ahead of the registers
+# that the tree balances it with, so every enable path loses that stage
+# (60 to 90 ps at the slice's tree stage, run 035). Each register that
+# matches a pattern and sits on the free tree takes a buffer of its own
+# beside it, fed from the nearest branch of the free tree, which clocks it
+# about one tree level ahead of its leaf; hold repair then covers its short
+# paths. A clock gate that matches moves its registers the same way, less
+# its own delay. A branch or leaf under a clock gate is never used, so no
+# register changes its gating. Returns the cells moved.
+proc clock_net_free {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc early_clock_registers {patterns buffer_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_name]
+  if {$master eq "NULL"} {
+    error "early_clock_registers: no master $buffer_name"
+  }
+  set branches {}
+  foreach branch [branch_drivers] {
+    if {[clock_net_free [lindex $branch 1]]} {
+      lappend branches $branch
+    }
+  }
+  if {![llength $branches]} {
+    error "early_clock_registers: the free tree has no branches"
+  }
+  set moved 0
+  foreach pattern $patterns {
+    set cells [get_cells -quiet $pattern]
+    if {![llength $cells]} {
+      error "early_clock_registers: no register matches $pattern"
+    }
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![clock_net_free [$iterm getNet]]} {
+        puts "early_clock_registers: [$inst getName] is not on the free tree, left on its leaf"
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set best ""
+      set best_distance 0
+      foreach branch $branches {
+        lassign $branch driver net
+        lassign [$driver getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+      set name clkbuf_early_$moved
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $best
+      set net [odb::dbNet_create $block ${name}_clk]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # Clock gates
 # A weak gate under its own buffer tree sits about 150 ps ahead of its
 # registers once the tree builder balances them, and that much comes off

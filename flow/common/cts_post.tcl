@@ -10,6 +10,10 @@ source $::env(RSQ_ROOT)/flow/common/repair.tcl
 
 set attached [attach_macro_clocks $::env(RSQ_MACRO_CLOCK_BUFFER)]
 puts "cts_post: $attached macro clock pins on the register tree"
+if {[info exists ::env(RSQ_EARLY_CLOCK_REGISTERS)]} {
+  set early [early_clock_registers $::env(RSQ_EARLY_CLOCK_REGISTERS) $::env(RSQ_EARLY_CLOCK_BUFFER)]
+  puts "cts_post: $early registers clocked a tree level early"
+}
 
 # Clock pins that the tree builder left without a net join their nearest
 # leaf here, so that every register is timed from the tree stage on and

@@ -40,6 +40,14 @@ export RSQ_GATE_SINKS         = 24
 # and spread over no more than this half perimeter (um)
 export RSQ_GATE_SPAN_UM       = 30
 
+# Registers that launch the append's and the decision's paths to the
+# context clock gates' enables, and the receive units' append gates, whose
+# registers launch them too, clocked a tree level early
+# (flow/common/clock.tcl, early_clock_registers)
+export RSQ_EARLY_CLOCK_REGISTERS = append_plane_bit* g_plane*.u_receive.u_append_gate.u_icg* \
+                                   g_plane*.u_receive.append_valid* u_release.decide_select*
+export RSQ_EARLY_CLOCK_BUFFER    = BUFx4_ASAP7_75t_SL
+
 # Delay chains that even the gated and free registers' arrival, in steps
 # of about 10 ps
 export RSQ_DELAY_BUFFER       = BUFx2_ASAP7_75t_SL
