@@ -1449,8 +1449,11 @@ record is pending only in the cycle after its decision, and that a context
 stays eligible from its slot request to its pick. At its size (W = 3) no
 append or timer write of the decided context falls in d+1 or d+2, so the
 record's merges and the priority of the writers of d+2 are modelled but
-not reached; ``make lockstep`` covers them over the benches' traffic. The
-check mark that d+2 sets on a popped queue (section 3.6) is not modelled. Two
+not reached; ``make lockstep`` covers them over the benches' traffic,
+against the RTL before the record with the rules of sections 3.6 and 3.8
+for a popped queue's mark and for WAIT_LIMIT added in its own structure
+(run 035). The check mark that d+2 sets on a popped queue (section 3.6) is
+not modelled. Two
 deliberately wrong rules are caught, as Table 13b gives; the number of
 states at the failure depends on the threads' order. The model's figures in
 Tables 13 and 13b come from run 034, on a machine loaded by that run's

@@ -2,7 +2,7 @@
 # lockstep.mk: slice RTL against a reference commit in lockstep
 # ============================================================================
 
-LOCKSTEP_DIR     := build/lockstep
+LOCKSTEP_DIR     ?= build/lockstep
 LOCKSTEP_THREADS ?= 2
 LOCKSTEP_RTL_DIR ?= rtl
 
@@ -10,7 +10,19 @@ LOCKSTEP_RTL_DIR ?= rtl
 # section 3.5
 LOCKSTEP_REF ?= 492d8f1
 
-LOCKSTEP = scripts/lockstep.sh --ref $(LOCKSTEP_REF) --threads $(LOCKSTEP_THREADS)
+# The rules of sections 3.6 (check mark of a popped queue) and 3.8
+# (WAIT_LIMIT on the slice's held time) in the reference's own timing. The
+# reference prints how often each rule acts.
+LOCKSTEP_REF_PATCH ?= tests/cases/rsq_lockstep_reference_rules.patch
+LOCKSTEP_DEFINES   ?= LOCKSTEP_RULE_COUNT
+
+# Commit of the benches, models and run lists; empty for the reference's
+LOCKSTEP_BENCH ?=
+
+LOCKSTEP = scripts/lockstep.sh --ref $(LOCKSTEP_REF) --threads $(LOCKSTEP_THREADS) \
+  $(if $(LOCKSTEP_REF_PATCH),--ref-patch $(LOCKSTEP_REF_PATCH)) \
+  $(if $(LOCKSTEP_BENCH),--bench $(LOCKSTEP_BENCH)) \
+  $(foreach name,$(LOCKSTEP_DEFINES),--define $(name))
 
 .PHONY: lockstep lockstep-bad
 

@@ -254,6 +254,8 @@ def summarise(arguments):
     work = arguments.work
     runs = [line.rstrip("\n").split("\t") for line in open(work / "runs.tsv")]
     totals = {}
+    rule_totals = {}
+    rule_rows = []
     problems = []
     first_mismatches = []
     rows = []
@@ -264,6 +266,7 @@ def summarise(arguments):
         results = re.findall(r"^LOCKSTEP (\S+) cycles=(\d+) mismatches=(\d+)", log, flags=re.M)
         verdicts = re.findall(r"^((?:BENCH|CASE) (?:PASS|FAIL)\b.*)$", log, flags=re.M)
         mismatch_lines = re.findall(r"^LOCKSTEP MISMATCH .*$", log, flags=re.M)
+        rules = re.findall(r"^LOCKSTEP RULE \S+ (.*)$", log, flags=re.M)
         run_cycles = sum(int(cycles) for _, cycles, _ in results)
         run_mismatches = sum(int(count) for _, _, count in results)
 
@@ -272,6 +275,17 @@ def summarise(arguments):
             total[0] += 1
             total[1] += int(cycles)
             total[2] += int(count)
+
+        # Rule counts of a reference built with LOCKSTEP_RULE_COUNT
+        run_rules = {}
+        for line in rules:
+            for key, value in re.findall(r"(\w+)=(\d+)", line):
+                run_rules[key] = run_rules.get(key, 0) + int(value)
+        for key, value in run_rules.items():
+            total = rule_totals.setdefault(start, {})
+            total[key] = total.get(key, 0) + value
+        if any(run_rules.values()):
+            rule_rows.append(f"  {name:<41} " + " ".join(f"{key}={value}" for key, value in run_rules.items()))
 
         if len(results) != WRAPPERS[bench]:
             problems.append(f"{name}: {len(results)} LOCKSTEP lines, expected {WRAPPERS[bench]}")
@@ -302,6 +316,13 @@ def summarise(arguments):
         print(f"  {start}-init pass: {sum(total[0] for total in part)} wrapper runs, "
               f"{sum(total[1] for total in part)} cycles compared, "
               f"{sum(total[2] for total in part)} mismatches")
+
+    if rule_totals:
+        print("rules acting in the reference, runs with any:")
+        print("\n".join(rule_rows) if rule_rows else "  none")
+        for start in sorted(rule_totals):
+            print(f"  {start}-init rules: " +
+                  " ".join(f"{key}={value}" for key, value in rule_totals[start].items()))
 
     if first_mismatches:
         print("first mismatch of each run:")

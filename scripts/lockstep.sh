@@ -9,6 +9,9 @@ ROOT=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 HELPER=$ROOT/scripts/lockstep.py
 
 REFERENCE=${LOCKSTEP_REF:-}
+REFERENCE_PATCH=
+BENCH=
+DEFINES=
 RTL_DIR=rtl
 OUT_DIR=build/lockstep/rtl
 THREADS=2
@@ -18,13 +21,17 @@ PRINT_LIMIT=10
 RUN_TIMEOUT=1200
 
 usage() {
-  echo "usage: $0 --ref COMMIT [--rtl DIR] [--out DIR] [--threads N] [--only REGEX] [--zero-init-only]" >&2
+  echo "usage: $0 --ref COMMIT [--ref-patch FILE] [--bench COMMIT] [--rtl DIR] [--out DIR] [--threads N]" >&2
+  echo "       [--only REGEX] [--define NAME] [--zero-init-only]" >&2
   exit 2
 }
 
 while [ $# -gt 0 ]; do
   case $1 in
     --ref)            REFERENCE=${2:-}; shift 2 || usage ;;
+    --ref-patch)      REFERENCE_PATCH=${2:-}; shift 2 || usage ;;
+    --bench)          BENCH=${2:-}; shift 2 || usage ;;
+    --define)         DEFINES="$DEFINES ${2:-}"; shift 2 || usage ;;
     --rtl)            RTL_DIR=${2:-}; shift 2 || usage ;;
     --out)            OUT_DIR=${2:-}; shift 2 || usage ;;
     --threads)        THREADS=${2:-}; shift 2 || usage ;;
@@ -53,12 +60,31 @@ done
 DUT_DIR=$(readlink -f "$RTL_DIR")
 WORK=$(readlink -m "$OUT_DIR")
 
-# The work folder is emptied, so it must lie in the build folder and hold
-# no DUT source.
+if [ -n "$REFERENCE_PATCH" ]; then
+  [ -f "$REFERENCE_PATCH" ] || fail "no reference patch $REFERENCE_PATCH"
+  REFERENCE_PATCH=$(readlink -f "$REFERENCE_PATCH")
+  command -v patch > /dev/null || fail "no patch on the path"
+fi
+for name in $DEFINES; do
+  [[ $name =~ ^[A-Za-z_][A-Za-z0-9_]*$ ]] || fail "bad define '$name'"
+done
+
+# The work folder is emptied. Outside the build folder it must be new,
+# empty or one that this script made, and it never holds the checkout or
+# the DUT source.
 BUILD=$(readlink -f "$ROOT/build")
+MARKER=.lockstep_work
 case $WORK in
   "$BUILD"/?*) ;;
-  *) fail "work folder $WORK is not under $BUILD" ;;
+  "$ROOT" | "$ROOT"/*) fail "work folder $WORK is in the checkout outside $BUILD" ;;
+  *)
+    case $ROOT/ in
+      "$WORK"/*) fail "work folder $WORK holds the checkout" ;;
+    esac
+    if [ -d "$WORK" ] && [ -n "$(ls -A "$WORK")" ] && [ ! -f "$WORK/$MARKER" ]; then
+      fail "work folder $WORK is not empty and was not made by lockstep"
+    fi
+    ;;
 esac
 case $DUT_DIR/ in
   "$WORK"/*) fail "RTL folder $DUT_DIR is inside the work folder $WORK" ;;
@@ -66,20 +92,41 @@ esac
 
 rm -rf "$WORK"
 mkdir -p "$WORK"/{export/rtl,reference,dut,dut_source,top,logs} || fail "cannot create $WORK"
+touch "$WORK/$MARKER"
 
 lockstep() {
   echo "lockstep: reference $REFERENCE, DUT $DUT_DIR, work $WORK, $THREADS threads"
+  if [ -n "$REFERENCE_PATCH" ]; then
+    echo "lockstep: reference patch $REFERENCE_PATCH"
+  fi
   echo "lockstep: started $(date '+%F %T')"
 
-  # Reference RTL, benches, models and run lists
+  # Reference RTL, then the benches, models and run lists of the bench
+  # commit, by default the reference
   REFERENCE_COMMIT=$(git -C "$ROOT" rev-parse --verify --quiet "$REFERENCE^{commit}") \
     || fail "git cannot show commit $REFERENCE"
+  BENCH_COMMIT=$(git -C "$ROOT" rev-parse --verify --quiet "${BENCH:-$REFERENCE}^{commit}") \
+    || fail "git cannot show commit $BENCH"
+  echo "lockstep: benches of $BENCH_COMMIT"
   for path in $(git -C "$ROOT" ls-tree --name-only "$REFERENCE_COMMIT" rtl/ | grep '\.sv$'); do
     git -C "$ROOT" show "$REFERENCE_COMMIT:$path" > "$WORK/export/$path" || fail "cannot export $path"
   done
   [ -f "$WORK/export/rtl/rsq_slice.sv" ] || fail "no rtl/rsq_slice.sv in $REFERENCE"
-  git -C "$ROOT" archive "$REFERENCE_COMMIT" tb models mk/cases.mk design.json designs \
-    signoff/rsq_slice.toml | tar -x -C "$WORK/export" || fail "cannot export the benches of $REFERENCE"
+  git -C "$ROOT" archive "$BENCH_COMMIT" tb models mk/cases.mk design.json designs \
+    signoff/rsq_slice.toml | tar -x -C "$WORK/export" || fail "cannot export the benches of $BENCH_COMMIT"
+
+  # Rules that the reference lacks, written in its own structure. Every
+  # hunk must apply exactly, so a patch made for another reference fails.
+  if [ -n "$REFERENCE_PATCH" ]; then
+    patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d "$WORK/export" \
+      < "$REFERENCE_PATCH" > "$WORK/reference_patch.log" 2>&1 \
+      || { cat "$WORK/reference_patch.log"; fail "reference patch $REFERENCE_PATCH does not apply to $REFERENCE"; }
+    if grep -q 'offset\|fuzz' "$WORK/reference_patch.log"; then
+      cat "$WORK/reference_patch.log"
+      fail "reference patch $REFERENCE_PATCH applies only with an offset to $REFERENCE"
+    fi
+    sed 's/^/lockstep: /' "$WORK/reference_patch.log"
+  fi
 
   # DUT RTL
   cp "$DUT_DIR"/*.sv "$WORK/dut_source/" 2> /dev/null || fail "no .sv files in $DUT_DIR"
@@ -186,6 +233,9 @@ lockstep() {
   VERILATOR_FLAGS="--binary --timing --timescale 1ns/1ps -j $THREADS -Wno-fatal -Wno-lint -Wno-style
     -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY=
     --x-initial unique --x-assign unique"
+  for name in $DEFINES; do
+    VERILATOR_FLAGS="$VERILATOR_FLAGS -D$name"
+  done
 
   # $1 bench, $2 top module, then the files
   build() {
@@ -249,7 +299,10 @@ lockstep() {
   # --------------------------------------------------------------------------
 
   {
-    echo "LOCKSTEP SUMMARY reference=$REFERENCE_COMMIT dut=$DUT_DIR date=$(date '+%F %T')"
+    echo "LOCKSTEP SUMMARY reference=$REFERENCE_COMMIT benches=$BENCH_COMMIT dut=$DUT_DIR date=$(date '+%F %T')"
+    if [ -n "$REFERENCE_PATCH" ]; then
+      echo "reference patch: $REFERENCE_PATCH ($(sha1sum < "$REFERENCE_PATCH" | cut -c1-12))"
+    fi
     echo "differences:"
     sed 's/^/  /' "$WORK/differences.txt"
     if [ -n "$OUTSIDE" ]; then

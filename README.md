@@ -181,7 +181,7 @@ The project needs, on PATH:
 | `make early` | `signoff run --early` on the slice's placed database and the top's netlist |
 | `make floorplan-check` | the floorplan and scan target checks of both levels |
 | `make model`, `make cases` | the Murphi models and the directed resynchronisation cases (outside CI) |
-| `make lockstep`, `make lockstep-bad` | the slice RTL against a reference commit (`LOCKSTEP_REF`, 492d8f1 by default), cycle for cycle at its outputs over every bench run and directed case; the check on a seeded fault (outside CI) |
+| `make lockstep`, `make lockstep-bad` | the slice RTL against a reference commit (`LOCKSTEP_REF`, 492d8f1 by default) with a patch of rules (`LOCKSTEP_REF_PATCH`, `tests/cases/rsq_lockstep_reference_rules.patch`), cycle for cycle at its outputs over every bench run and directed case of the reference's benches (`LOCKSTEP_BENCH` names another commit's); the check on a seeded fault (outside CI) |
 
 `build/` holds every output; make it a link to a cache folder if wanted.
 Each stage is redone only when the contents of its inputs change.
