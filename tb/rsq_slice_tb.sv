@@ -187,6 +187,8 @@ module rsq_slice_tb;
 
   send_t        txq [4][$];
   int           credits [4];
+  int           credit_from [4];
+  int           credit_first [4];
   int           beat_index [4];
   send_t        busy [4];
   int           last_arrival [4];
@@ -194,7 +196,8 @@ module rsq_slice_tb;
   logic [1:0]   run_epoch [32];
   int           salt;
 
-  // Receive credits kept by the link partner
+  // Receive credits kept by the link partner, and the first credit of
+  // each plane from credit_from on
   always @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (rx_credit[p] === 1'b1) begin
@@ -202,9 +205,17 @@ module rsq_slice_tb;
         if (credits[p] > 32) begin
           fail($sformatf("plane %0d credit count above 32", p));
         end
+        if (credit_first[p] < 0 && cyc >= credit_from[p]) begin
+          credit_first[p] = cyc;
+        end
       end
     end
   end
+
+  task automatic watch_credit(input int plane);
+    credit_from[plane] = cyc;
+    credit_first[plane] = -1;
+  endtask
 
   // Plane beat drivers
   always @(negedge clk) begin
@@ -498,6 +509,7 @@ module rsq_slice_tb;
       txq[p].delete();
       beat_index[p] = 0;
       credits[p] = 0;
+      credit_first[p] = 0;
     end
     cfg_wait = 0;
     beat0_valid = 0;
@@ -757,7 +769,9 @@ module rsq_slice_tb;
   // ==========================================================================
 
   // Release cells E..last of a synchronised context, then leave a gap at
-  // seq gap and send gap+1: the skip and the release come after the timer
+  // seq gap and send gap+1: the skip and the release come after the timer.
+  // The slice then holds cell gap+1 alone, on a plane other than E mod 4,
+  // so no head that a pick acts on, and T_wait counts from the wait's start.
   task automatic loss_gap(input int ctx, input int from, input int gap, input int low,
                           input int high, input string what);
     int arrival;
@@ -771,6 +785,12 @@ module rsq_slice_tb;
     wait_sent();
     arrival = last_arrival[(gap + 1) % 4];
     exp_timeout++;
+    for (int p = 0; p < 4; p++) begin
+      cfg_read_check(R_FREE_SLOTS + 12'(p), (p == (gap + 1) % 4) ? 32'd31 : 32'd32);
+    end
+    if (first_release[ctx] >= 0) begin
+      fail($sformatf("%s: cell %0d left before the occupancy read", what, gap + 1));
+    end
     wait_drained(high + 100);
     check_window(what, first_release[ctx] - arrival, low, high);
   endtask
@@ -779,11 +799,15 @@ module rsq_slice_tb;
     int g_arrival;
     int f_arrival;
     int g_first;
+    int fired_first;
+    int freed;
+    int guard;
 
     reset_slice();
 
     // Bank 0 full holds T_free of the waits that watch it: context 0 waits
-    // for its gap at plane 0 until WAIT_LIMIT, not TIMEOUT
+    // for its gap at plane 0 while bank 0 is full, and TIMEOUT counts from
+    // the first free slot of bank 0, not from the start of the wait
     set_timers(300, 500, 0);
     sync_context(0, 0);
     wait_sent();
@@ -802,9 +826,15 @@ module rsq_slice_tb;
     // Contexts 1 to 29 and 31 fill bank 0 with the first cells of runs, and
     // context 30 starts its run on plane 1. A resynchronisation wait
     // watches the banks of the planes that have not shown the run, so
-    // contexts 1 to 29 fire on TIMEOUT beside the full bank, and context 30
-    // waits for WAIT_LIMIT. Context 31 holds 120, 124 and 128 on plane 0
-    // and 125 and 126, and its plane 3 cell comes after the fire.
+    // contexts 1 to 29 and 31 fire on TIMEOUT beside the full bank, and
+    // context 30 waits on bank 0 as context 0 does. Until the first fire,
+    // about 380 cycles into the loss wait of context 0, the slice holds no
+    // head that a pick acts on, and every fire leaves one, so WAIT_LIMIT
+    // (500) counts from the last of them and ends neither wait. The loss of
+    // context 0 and the fire of context 30 both come on TIMEOUT (300)
+    // counted from the first free slot of bank 0, which the first fired cell
+    // gives with its receive credit. Context 31 holds 120, 124 and 128 on
+    // plane 0 and 125 and 126, and its plane 3 cell comes after its fire.
     g_arrival = cyc;
     for (int c = 1; c < 30; c++) begin
       send(c, 4 * c);
@@ -823,6 +853,7 @@ module rsq_slice_tb;
     wait_sent();
     wait_cycles(20);
     cfg_read_check(R_FREE_SLOTS, 32'd0);
+    watch_credit(0);
     cfg_read_check(R_FREE_SLOTS + 12'd1, 32'd29);
 
     // A cell without a slot
@@ -831,6 +862,30 @@ module rsq_slice_tb;
     wait_cycles(10);
     cfg_read_check(R_DROP_NO_SLOT, 32'd1);
 
+    // Context 31 fires at 120 and skips 121 and 122, since their planes
+    // hold 125 and 126. Its plane 3 cell 127 follows the release of 120 and
+    // arrives while the loss wait of 123 runs, long before TIMEOUT, so 123
+    // is skipped as well.
+    guard = 0;
+    while (first_release[31] < 0) begin
+      @(posedge clk);
+      guard++;
+      if (guard > 1000) begin
+        fail("context 31 does not fire");
+      end
+    end
+    send(31, 4 * 31 + 3);
+    for (int s = 4 * 31; s <= 4 * 31 + 4; s++) begin
+      expect_cell(31, s);
+    end
+    exp_mismatch += 3;
+    wait_sent();
+
+    // The first fired cell's slot frees, with its credit, as its beat 0
+    // leaves. The waits on bank 0 then take TIMEOUT, one round of the
+    // scanner (32 cycles), and the skip or fire and the release of the next
+    // cell: two picks, a grant lost to the other expired context and the
+    // loop to the slice port.
     wait_drained(1000);
     g_first = 1000000;
     for (int c = 1; c < 30; c++) begin
@@ -838,20 +893,17 @@ module rsq_slice_tb;
         g_first = first_release[c];
       end
     end
-    check_window("first fire beside a full bank", g_first - g_arrival, 300, 400);
-    check_window("context 30 fire with bank 0 full", first_release[30] - g_arrival, 500, 600);
-    check_window("context 0 loss with bank 0 full", first_release[0] - f_arrival, 500, 580);
-
-    // Context 31 after its fire at 120: 121 and 122 are skipped, since
-    // their planes hold 125 and 126, and 127 arrives while the loss wait
-    // of 123 runs, so 123 is skipped as well
-    send(31, 4 * 31 + 3);
-    for (int s = 4 * 31; s <= 4 * 31 + 4; s++) begin
-      expect_cell(31, s);
+    fired_first = (first_release[31] < g_first) ? first_release[31] : g_first;
+    freed = credit_first[0];
+    if (freed < 0) begin
+      fail("bank 0 returned no credit");
     end
-    exp_mismatch += 3;
-    wait_sent();
-    wait_drained(100);
+    check_window("first fire beside a full bank", g_first - g_arrival, 300, 400);
+    check_window("first free slot of bank 0 after the first fired cell", freed - fired_first, 0, 3);
+    check_window("context 30 fire after bank 0 frees", first_release[30] - freed, 300, 360);
+    check_window("context 0 loss after bank 0 frees", first_release[0] - freed, 300, 360);
+    $display("context 0 loss %0d cycles after its cell 9, context 30 fire %0d cycles after the first cells",
+             first_release[0] - f_arrival, first_release[30] - g_arrival);
 
     // Loss by TIMEOUT on each plane's gap
     set_timers(40, 1000, 0);
@@ -859,6 +911,8 @@ module rsq_slice_tb;
     loss_gap(2, 9, 13, 40, 110, "TIMEOUT 40, gap on plane 1");
     set_timers(20, 1000, 3);
     loss_gap(3, 13, 18, 80, 160, "TIMEOUT 20, prescale 3, gap on plane 2");
+
+    // Loss by WAIT_LIMIT, with no head that a pick acts on
     set_timers(1000, 50, 0);
     loss_gap(4, 17, 20, 50, 120, "WAIT_LIMIT 50, gap on plane 0");
     set_timers(1000, 30, 1);
