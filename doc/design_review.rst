@@ -32,11 +32,11 @@ cases and own scripts are those of its section 9.
       with E = 8. The timer skips 8, 9 and 10,              wait only while 0 < M - E < W (3.8).
       which were never sent, and they drop as late
       when the flow resumes.
-   L2 ``egress_ready`` stays low longer than       serious  TIMEOUT counts only while the bank has ``+test=idle``
-      TIMEOUT and every bank fills. A context               a free slot, WAIT_LIMIT breaks a wait
-      skips a cell held in the fabric by the                across full banks (3.8).
-      block's own credits and later drops it as
-      late.
+   L2 ``egress_ready`` stays low longer than       serious  TIMEOUT counts only while the bank has ``+test=idle``, ``egress_stall_wait``,
+      TIMEOUT and every bank fills. A context               a free slot, WAIT_LIMIT breaks a wait  ``egress_slow_wait``
+      skips a cell held in the fabric by the                across full banks only while the
+      block's own credits and later drops it as             slice holds no head that a pick acts
+      late.                                                 on (3.8).
    L3 A sender restarts at 0 against E = 300, so   serious  Restart mark after a sprayer reset or  ``+test=resync``, ``make model``
       diff = 65,236 and cells 0 to 299 drop as              parity error, resynchronisation on a   (rsq_messages)
       late. A receiver reset and a parity error             marked head, contexts unsynchronised

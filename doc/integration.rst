@@ -622,13 +622,13 @@ but for dates.
 
 The following is open, or has not been checked, on the design as delivered:
 
-- sign-off of the block as delivered: both levels read SIGNOFF PASS on the
-  layouts of runs 032 and 033 (``rsq_slice`` setup +3.0 ps at SS and hold
-  +3.2 ps at FF in run 032, ``rsq_top`` +33.8 ps and +1.6 ps in run 033),
-  and the project's own clock tree and flat timing checks pass on them;
-  run 034 rebuilt those layouts from an empty build folder, but its
-  sign-off runs, release bars and own checks have not run, so release 1.0
-  has not been made;
+- layout and sign-off of the block as delivered: the RTL carries the
+  repairs of run 035 (a TX_CREDIT write meeting a start, WAIT_LIMIT under
+  egress back-pressure, a duplicate behind its queued cell), which no
+  layout yet holds, and the top's views without port drivers and with
+  ``scan_en`` free have not been written from a final layout; every layout
+  figure of these notes is of the RTL before those repairs (runs 032 and
+  033, SIGNOFF PASS on both levels), so release 1.0 has not been made;
 - the partition utilisation target of 54% at RTL freeze: the slice routes
   at 62.21%, above the floorplan check's band of 50 to 58%, and ``make
   check-layout-figures`` fails on it (Haguenau-RSQ Specification, section

@@ -25,60 +25,53 @@ The routed top of run 033 (the RTL of commit 43922d3), with its four partitions:
 
 ## 2 Status
 
-Both levels read SIGNOFF PASS on their current layouts (`rsq_slice` 28
-checks in run 032, `rsq_top` 29 in run 033), and the project's own checks
-pass on them but for the partition utilisation target (62.2% routed
-against 54%, a listed miss of `make check-layout-figures`). The block is
-not yet released. Those layouts were built stage by stage over runs 030 to
-033; run 034, the release run (one `make signoff` from a clean checkout
-of commit 292d9b5 with an empty build folder), rebuilt both of them and
-their views in its first sitting, the same files but for dates (its
-record, Table 1). Its
-sign-off runs, release bars and own checks, about 3.5 hours more on this
-machine, did not fit in that sitting, so release 1.0 has not been made.
+The RTL carries four repairs since the last layouts (run 035, commit
+3a044a4): a TX_CREDIT write that meets a cell start no longer wraps the
+count, egress back-pressure no longer expires a wait on WAIT_LIMIT, a
+duplicate linked behind its queued cell is dropped and frees its slot, and
+the top's Liberty views and insertion file are written without port
+drivers and with `scan_en` free. Both levels must be laid out and signed
+off again on it, and that is not done: this commit has no layout of its
+RTL, and neither level is signed off on it.
 
-- RTL: frozen at commit 43922d3, with the resynchronisation rules of the
-  Specification, section 3.7, the release loop's write-back through a
-  pending record (section 3.5, run 028), and the append's valid, the
-  scanner's select and the link's chain bit taken off the loop's paths
-  (run 029). `make lockstep` runs it side by side with the RTL before the
-  record (commit 492d8f1) in every bench run and directed case: 2,139,938
-  slice cycles, the same outputs in every cycle. 25 of the 26 directed
-  cases pass; `duplicate_strands_slot` fails on an open point of the rules
-  (Specification, section 10).
-- `rsq_slice`, run 032 (flow of commit 0909521, from run 030's ECO
-  database): the hold stage gives the two late launching registers of the
-  slice's last setup miss useful skew (Specification, section 5.3).
-  SIGNOFF PASS, 28 checks: setup +3.0 ps at SS, hold +3.2 ps at FF, clock
-  slew 35.6 ps at TT, port register skew 53.5 ps, IR drop 0.59%, coverage
-  100% and 98.6%, mutants 96.7% and 95%, by the top bench alone 96.7% and
-  90%.
-- `rsq_top`, run 033 (flow of commit 5e4d0ba, from run 032's placement):
-  the tree stage centres the spine's registers on the partitions'
-  registers by their midpoints, with the partition's insertion range
-  measured on the RC of its clock layers (Specification, section 5.1), and
-  the hold stage holds the input ports' paths at the slow corner to the
-  reference of the flat run. SIGNOFF PASS, 29 checks: setup +33.8 ps at
-  SS, hold +1.6 ps at FF, clock slew 39.9 ps at TT, port register skew
-  32.5 ps, IR drop 1.40% (VSS), coverage 100% and 99.2%, mutants 93.3% and
-  75%, deck DRC, lvs, routing, equivalence, gatesim, rtl, levels.
-- Own checks on those layouts (run 033): `make check-clock-tree`, skew
-  88.3 ps at SS and 89.8 ps at FF (limit 100; run 032: 101.4 ps at SS),
-  insertion 532.0 ps (limit 595); `make check-flat-timing`, setup +3.3 ps
-  at SS (+3.3 to +4.6 ps in the copies), hold +8.0 ps at SS, every port
-  group within its budget in every copy (run 032: hold -11.1 ps); `make
-  scan-flush` and `make latency-final` (4 to 6 cycles port to bank write
-  and 5 pick to egress in all four slices).
+- RTL: commit 3a044a4 (the rules of the Specification, sections 3.5 to
+  3.8, and Interface, section 5.3). All 31 directed cases pass (`make
+  cases`), the six of run 035 among them, each of which fails on the RTL
+  before the repairs (tx_credit_write_start, egress_stall_wait,
+  egress_slow_wait, duplicate_strands_slot) or shows that the rule still
+  acts (egress_stall_short, wait_limit_full_banks). `make lockstep` runs
+  the slice side by side with the RTL before the pending record (commit
+  492d8f1) carrying the same rules as a patch: 2,139,736 slice cycles, the
+  same outputs in every cycle (17,524 mismatches without the patch).
+- Function checks of run 035 (`signoff run --only
+  lock,design,bench,coverage,mutants`, commit 4ef7019): `rsq_top` passes
+  all five (coverage 99.8% and 99.0%, mutants 93.3% and 75%); `rsq_slice`
+  failed coverage and mutants on its own bench's `timers_slice`, which
+  held the WAIT_LIMIT rule before the repair (section 4).
+- Layout of this RTL (run 035): the slice places as before (+4.8 ps,
+  59.79%), but its first tree stage ended at -75.4 ps and its global route
+  repair stood at -66.6 ps, so that attempt was stopped before detailed
+  routing; the top routed on its tree-stage views. The cause was the
+  launch of the append and decision paths 60 to 90 ps after the clock
+  gates that they feed, and the slice's tree stage now clocks those
+  launchers a tree level early (commit 3d484b0). The second attempt is
+  described in the run's record.
+- The last signed-off layouts, of the RTL before the repairs (commit
+  43922d3): `rsq_slice` run 032, SIGNOFF PASS, 28 checks; `rsq_top` run 033,
+  SIGNOFF PASS, 29 checks, with the project's own clock tree, flat timing,
+  scan flush and final-netlist latency checks passing on them. They are
+  not the design of this commit, and Table 2 gives their figures only as
+  those of that RTL.
 
-Closed on these layouts: every check of both levels' sign-offs, the clock
-tree, flat timing, scan flush and final-netlist latency checks. Open:
-section 4. Every figure of this README comes from the run
-and commit that its row names (runs 026 to 034).
+Open: section 4. Every figure of this README comes from the run and
+commit that its row names (runs 026 to 035).
 
 ## 3 Targets and results
 
 Table 2 sets each target of the Haguenau-RSQ Specification against its
 measured value, with the run and the commit that the figure comes from.
+Every layout figure of runs 032 and 033 is of the RTL before the repairs
+of run 035 (commit 43922d3).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -95,10 +88,10 @@ measured value, with the run and the commit that the figure comes from.
 | Latency per slice, final netlists (`make latency-final`) | as above | 4 to 6 cycles port to bank write, 5 pick to egress, equal in all four slices | 033 | 5e4d0ba |
 | Four-state reset | no unknown control output | none from 3 cycles after `rst_n` falls (`make fourstate` on the frozen RTL) | 034 | 73d7050 |
 | Scan chains | every chain flushes | slice 4 x 2,983; top 16 x the slice's chain plus its retiming flop, 4 x 1,955 or 1,956 with the retiming flop | 033 | 5e4d0ba |
-| Coverage (lines, branches) | 90% | slice 100%, 98.6% (run 032); top 100%, 99.2% (run 033) | 032, 033 | 0909521, 5e4d0ba |
-| Mutants (all, control) | 85% and 70% | slice 96.7%, 95% with its directed bench, 96.7%, 90% by the top bench alone (run 032's sign-off); top 93.3%, 75% (run 033's sign-off) | 032, 033 | 0909521, 5e4d0ba |
-| Bench time, twelve runs | < 40 s | 54.7 s in the top's sign-off of run 033 and 56.9 s in the slice's of run 032, each beside other runs (202,029 cycles); 46.1 s at a load of about 9 (run 026) | 033, 032, 026 | 5e4d0ba, 0909521, c892963 |
-| Partition utilisation | 54% at RTL freeze | 59.00% at global placement, 59.31% placed (run 029, the placement of run 030), 62.2% routed with repair and hold buffers (run 030) | 029, 030 | 43922d3, 27b16b4 |
+| Coverage (lines, branches) | 90% | this RTL: top 99.8%, 99.0% (run 035's function run); before the repairs: slice 100%, 98.6% (run 032), top 100%, 99.2% (run 033) | 035, 032, 033 | 4ef7019, 0909521, 5e4d0ba |
+| Mutants (all, control) | 85% and 70% | this RTL: top 93.3%, 75% (run 035's function run); before the repairs: slice 96.7%, 95% with its directed bench, 96.7%, 90% by the top bench alone (run 032's sign-off), top 93.3%, 75% (run 033's sign-off) | 035, 032, 033 | 4ef7019, 0909521, 5e4d0ba |
+| Bench time, twelve runs | < 40 s | 74.6 s with run 035's cases at a load of about 20 (run 035's function run); before them 54.7 s in the top's sign-off of run 033 and 56.9 s in the slice's of run 032, each beside other runs (202,029 cycles), 46.1 s at a load of about 9 (run 026) | 035, 033, 032, 026 | 4ef7019, 5e4d0ba, 0909521, c892963 |
+| Partition utilisation | 54% at RTL freeze | this RTL: 59.46% at global placement, 59.79% placed (run 035); before the repairs 59.00% and 59.31% (run 029), 62.2% routed with repair and hold buffers (run 030) | 035, 029, 030 | 3a044a4, 43922d3, 27b16b4 |
 | Channels between partitions | <= 12 um | 9.90 um (middle), 8.06 um (south), 5.00 um (west and east margins), `make check-layout-figures` | 033 | 5e4d0ba |
 | SLVT share | <= 32% | 16.24% slice, 5.70% top, 14.83% chip with four slices (`make check-layout-figures`) | 033 | 5e4d0ba |
 | Static IR drop | 1% slice, 2% top | slice 0.59% (VSS, 4.1 mV, run 032); top 1.40% (VSS, 9.8 mV, run 033) | 032, 033 | 0909521, 5e4d0ba |
@@ -111,20 +104,21 @@ measured value, with the run and the commit that the figure comes from.
 Every miss and every check not yet run is a row in `signoff/pending`, which
 sign-off reads. The open items of this commit are:
 
-- release 1.0: the second sitting of run 034, whose `make signoff`, in the
-  same checkout and build folder, runs both levels' sign-off and release
-  bars and the own checks on the layouts that its first sitting rebuilt
-  (the whole make takes about eight and a half hours on this machine, longer than one
-  sitting);
-- the partition utilisation target (54%): 59.00% at global placement and
-  62.2% routed, above the floorplan check's band of 50 to 58%, which the
+- the layouts of this RTL and their sign-off on both levels, with the
+  top's views rebuilt without port drivers and with `scan_en` free
+  (run 035 has not reached them), and then release 1.0;
+- the slice bench's `timers_slice`, which held the WAIT_LIMIT rule before
+  the repair, so `rsq_slice`'s coverage and mutants checks fail on it;
+- the partition utilisation target (54%): 59.46% at global placement and
+  59.79% placed for this RTL (run 035), 62.2% routed for the RTL before it
+  (run 030), above the floorplan check's band of 50 to 58%, which the
   check reports as a listed miss;
-- the bench time (40 s: 55 to 57 s beside other runs), the open point of
-  the resynchronisation rules (`duplicate_strands_slot`), and the release
-  pipeline's model (`make model`, rsq_release), which holds the pending
-  record since run 034 but at its size never meets a writer of the
-  decided context in the record's cycles (`make lockstep` stands in for
-  those over the benches' traffic).
+- the bench time (40 s: 55 to 57 s beside other runs before run 035's
+  cases, 74.6 s at a load of about 20 with them), and the Murphi models,
+  whose release pipeline model holds the pending record but at its size
+  never meets a writer of the decided context in the record's cycles, nor
+  holds the popped queue's mark, and whose message model counts every tick
+  toward WAIT_LIMIT (`make lockstep` and the directed cases stand in).
 
 Beside them, both levels are about twice the plan's first cell estimate,
 which the revised plan accepts.
@@ -139,9 +133,11 @@ in runs/. Since then: the egress merge's skid stage (commit eba4963, the
 area and timing (commit a75903c, run 023), frozen again at commit
 8b367a8; and the release loop's pending record (commit 856e12c, run 028)
 with its second round (commit 43922d3, run 029), for the setup miss of run
-026 that three layout attempts did not close. The RTL is frozen at commit
-43922d3; a third round (run 031) was worse after placement and is not in
-the RTL. The outline is fixed (Specification, Table 8a) and is a
+026 that three layout attempts did not close; a third round (run 031) was
+worse after placement and is not in the RTL. Then the three RTL repairs of run
+035 (commit 3a044a4), for faults that its directed cases show: a TX_CREDIT
+write meeting a start, WAIT_LIMIT under egress back-pressure, and a
+duplicate stranding its slot. The RTL is frozen at commit 3a044a4. The outline is fixed (Specification, Table 8a) and is a
 goal of the sign-off limits, as Table 3 gives it.
 
 | Level | Die | Core |
