@@ -95,6 +95,10 @@ free slots during the wait, to show a slice without such heads (89 and 85
 cycles, in windows of 50 to 120 and 60 to 130). ``resync_slice``,
 ``timers_slice`` and ``config_slice`` pass on the repaired RTL;
 ``timers_slice`` fails on the RTL before it, on those two windows only.
+``make function-slice`` at that commit then passed all five checks:
+coverage 99.68% of lines and 98.31% of branches (the same two lines of
+Table 7's late row not reached), mutants 96.7%, control 95.0%; the bench's
+runs took 72.6 s beside the layout.
 
 Lockstep
 ========
@@ -182,14 +186,67 @@ from ``cts_post.tcl``, with the slice's list in
 leaf under a clock gate. The slice's layout restarted from placement, whose
 stamp holds the backend settings (the same placed database).
 
+The slice's layout, second attempt
+==================================
+
+With the early clocks (55 cells: the four plane bits, the four receive
+units' append valid, the 32 ``decide_select`` registers and the append
+gates with their clones), the tree stage's setup repair started at
+-191.5 ps on 2,987 endpoints (TNS -76,957 ps; first attempt -213.1 ps on
+3,926, -130,328 ps) and ended after its 1,000 moves and later phases at
+-62.2 ps on 759 endpoints (TNS -12,005 ps; first attempt -75.4 ps on 2,233,
+-30,112 ps). The worst path is still an append to the lowest-sequence gate
+of a context (``g_context[15].u_lowest_gate.u_icg_clone3/ENA``). The
+families of the first attempt's failing endpoints, worst slack and count,
+on its tree-stage database: the lowest-sequence gates' enables -78.3 ps
+(167), the M - E gates' -66.3 ps (116), the free slot count -57.8 ps (24),
+the wait start registers -55.7 ps (435), their gates -53.5 ps (65), the
+receive credit pending -53.2 ps (24), the queues' head registers -46.9 ps
+(336) and their gates -48.1 ps (65): the append and decision paths miss at
+register inputs as well as at gate enables, so neither the early clocks
+nor a move of the late terms from the enables to the registers' inputs
+closes them alone.
+
+The global route stage of the second attempt started its setup repair at
+-56.4 ps on 1,244 endpoints (first attempt -90.6 ps on 3,567; run 030
+-43.5 ps on 775) and ended at -21.2 ps on 363 endpoints (TNS -1,458 ps),
+with 119 hold buffers to +10.0 ps and no overflow, in 39 minutes; run 030
+ended that stage at -1.6 ps. Detailed routing of the slice was started
+from it at the end of the session (below).
+
+The top's views session
+=======================
+
+The top's views session of repair 4 was run once, outside the stamped
+stages, on the top's routed database of the first attempt (placement
+parasitics, slow corner, the flow's constraints, drivers left out): it
+wrote the LEF, the Liberty view and the insertion file, and the Liberty
+view's ``scan_en`` pin carries setup and hold arcs to ``clk`` (494.8 and
+510.5 ps setup, 404.8 and 418.2 ps hold, rise and fall), which the views
+from mode ``func`` lacked. Those figures are of a database that is not
+final and are not hand-off values.
+
 Not yet run
 ===========
 
-- the slice's tree stage, global route and detailed route with the early
-  clocks, and everything after them on both levels: ECO, hold, final
-  stages, the views (with the top's rebuilt Liberty views and insertion
-  file of repair 4), and sign-off of both levels;
-- the project's own checks on the new layouts.
+- the slice's detailed route with the early clocks to its end, and
+  everything after it: ECO, hold and final stages and views;
+- the top's layout on the slice's new tree-stage views (its routed
+  database of the first attempt was built on the first attempt's views),
+  its final stages and its views, with the Liberty views and insertion
+  file of repair 4;
+- sign-off of both levels and the project's own checks on the new
+  layouts, so release 1.0.
+
+Decision
+========
+
+The repairs and their cases are kept, and so are the slice tree stage's
+early clocks, which took the slice's global route stage from -66.6 to
+-21.2 ps. The layout goes on from the second attempt's global route
+database: detailed route, then the ECO and hold stages, whose useful skew
+and flavour swaps closed the last 35 ps of run 030 on the RTL before the
+repairs.
 
 Seen and left
 =============

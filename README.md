@@ -44,24 +44,29 @@ RTL, and neither level is signed off on it.
   492d8f1) carrying the same rules as a patch: 2,139,736 slice cycles, the
   same outputs in every cycle (17,524 mismatches without the patch).
 - Function checks of run 035 (`signoff run --only
-  lock,design,bench,coverage,mutants`, commit 4ef7019): `rsq_top` passes
-  all five (coverage 99.8% and 99.0%, mutants 93.3% and 75%); `rsq_slice`
-  failed coverage and mutants on its own bench's `timers_slice`, which
-  held the WAIT_LIMIT rule before the repair (section 4).
+  lock,design,bench,coverage,mutants`): `rsq_top` passes all five at
+  commit 4ef7019 (coverage 99.8% and 99.0%, mutants 93.3% and 75%), and
+  `rsq_slice` at commit 9a095c7 (coverage 99.7% and 98.3%, mutants 96.7%
+  and 95%), once the slice bench's `timers_slice` followed the WAIT_LIMIT
+  rule.
 - Layout of this RTL (run 035): the slice places as before (+4.8 ps,
   59.79%), but its first tree stage ended at -75.4 ps and its global route
   repair stood at -66.6 ps, so that attempt was stopped before detailed
   routing; the top routed on its tree-stage views. The cause was the
   launch of the append and decision paths 60 to 90 ps after the clock
   gates that they feed, and the slice's tree stage now clocks those
-  launchers a tree level early (commit 3d484b0). The second attempt is
-  described in the run's record.
+  launchers a tree level early (commit 3d484b0). With them the global
+  route stage ended at -21.2 ps (TNS -1,458 ps, no overflow), against -1.6
+  ps for the RTL before the repairs (run 030); its detailed route and the
+  top's layout on the new tree-stage views come next (the run's record).
 - The last signed-off layouts, of the RTL before the repairs (commit
   43922d3): `rsq_slice` run 032, SIGNOFF PASS, 28 checks; `rsq_top` run 033,
   SIGNOFF PASS, 29 checks, with the project's own clock tree, flat timing,
   scan flush and final-netlist latency checks passing on them. They are
   not the design of this commit, and Table 2 gives their figures only as
-  those of that RTL.
+  those of that RTL. No script or patch of an earlier ECO or metal change
+  is tied to those layouts: the flow's ECO and hold stages run on the new
+  layout as they are.
 
 Open: section 4. Every figure of this README comes from the run and
 commit that its row names (runs 026 to 035).
@@ -88,8 +93,8 @@ of run 035 (commit 43922d3).
 | Latency per slice, final netlists (`make latency-final`) | as above | 4 to 6 cycles port to bank write, 5 pick to egress, equal in all four slices | 033 | 5e4d0ba |
 | Four-state reset | no unknown control output | none from 3 cycles after `rst_n` falls (`make fourstate` on the frozen RTL) | 034 | 73d7050 |
 | Scan chains | every chain flushes | slice 4 x 2,983; top 16 x the slice's chain plus its retiming flop, 4 x 1,955 or 1,956 with the retiming flop | 033 | 5e4d0ba |
-| Coverage (lines, branches) | 90% | this RTL: top 99.8%, 99.0% (run 035's function run); before the repairs: slice 100%, 98.6% (run 032), top 100%, 99.2% (run 033) | 035, 032, 033 | 4ef7019, 0909521, 5e4d0ba |
-| Mutants (all, control) | 85% and 70% | this RTL: top 93.3%, 75% (run 035's function run); before the repairs: slice 96.7%, 95% with its directed bench, 96.7%, 90% by the top bench alone (run 032's sign-off), top 93.3%, 75% (run 033's sign-off) | 035, 032, 033 | 4ef7019, 0909521, 5e4d0ba |
+| Coverage (lines, branches) | 90% | this RTL: slice 99.7%, 98.3%, top 99.8%, 99.0% (run 035's function runs); before the repairs: slice 100%, 98.6% (run 032), top 100%, 99.2% (run 033) | 035, 032, 033 | 9a095c7, 4ef7019, 0909521, 5e4d0ba |
+| Mutants (all, control) | 85% and 70% | this RTL: slice 96.7%, 95%, top 93.3%, 75% (run 035's function runs); before the repairs: slice 96.7%, 95% with its directed bench, 96.7%, 90% by the top bench alone (run 032's sign-off), top 93.3%, 75% (run 033's sign-off) | 035, 032, 033 | 9a095c7, 4ef7019, 0909521, 5e4d0ba |
 | Bench time, twelve runs | < 40 s | 74.6 s with run 035's cases at a load of about 20 (run 035's function run); before them 54.7 s in the top's sign-off of run 033 and 56.9 s in the slice's of run 032, each beside other runs (202,029 cycles), 46.1 s at a load of about 9 (run 026) | 035, 033, 032, 026 | 4ef7019, 5e4d0ba, 0909521, c892963 |
 | Partition utilisation | 54% at RTL freeze | this RTL: 59.46% at global placement, 59.79% placed (run 035); before the repairs 59.00% and 59.31% (run 029), 62.2% routed with repair and hold buffers (run 030) | 035, 029, 030 | 3a044a4, 43922d3, 27b16b4 |
 | Channels between partitions | <= 12 um | 9.90 um (middle), 8.06 um (south), 5.00 um (west and east margins), `make check-layout-figures` | 033 | 5e4d0ba |
@@ -107,8 +112,6 @@ sign-off reads. The open items of this commit are:
 - the layouts of this RTL and their sign-off on both levels, with the
   top's views rebuilt without port drivers and with `scan_en` free
   (run 035 has not reached them), and then release 1.0;
-- the slice bench's `timers_slice`, which held the WAIT_LIMIT rule before
-  the repair, so `rsq_slice`'s coverage and mutants checks fail on it;
 - the partition utilisation target (54%): 59.46% at global placement and
   59.79% placed for this RTL (run 035), 62.2% routed for the RTL before it
   (run 030), above the floorplan check's band of 50 to 58%, which the
