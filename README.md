@@ -25,8 +25,8 @@ The routed top of run 033 (the RTL of commit 43922d3), with its four partitions:
 
 ## 2 Status
 
-The RTL carries four repairs since the last layouts (run 035, commit
-3a044a4): a TX_CREDIT write that meets a cell start no longer wraps the
+The design carries four repairs since the last layouts (run 035), three
+in the RTL (commit 3a044a4) and one in the top's views: a TX_CREDIT write that meets a cell start no longer wraps the
 count, egress back-pressure no longer expires a wait on WAIT_LIMIT, a
 duplicate linked behind its queued cell is dropped and frees its slot, and
 the top's Liberty views and insertion file are written without port
