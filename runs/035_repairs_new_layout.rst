@@ -165,7 +165,8 @@ gates' clones. The worst path, ``append_plane_bit[1]`` to
 and was captured at 205.6 ps, -78.3 ps: the launching registers' clocks
 came at 263 to 297 ps and the gates' at 205.6 ps, a gate stage ahead of
 the registers that the tree balances them with (Specification, section
-5.3).
+5.3). The RTL before the repairs has the same skew (below); what it gains
+back is taken from these paths either way.
 
 Clocking those launchers from a buffer of their own on the nearest branch
 of the free tree, one tree level up, on the same database (no repair):
@@ -206,6 +207,38 @@ receive credit pending -53.2 ps (24), the queues' head registers -46.9 ps
 register inputs as well as at gate enables, so neither the early clocks
 nor a move of the late terms from the enables to the registers' inputs
 closes them alone.
+
+The RTL before the repairs, taken through the same tree stage on this
+machine from its placement above, ended at -6.256 ps on 87 endpoints with
+3,346 hold buffers, the figures of run 030. Its launchers' clocks come as
+late as in the new layout, and its gates' as early (Table 2), so the clock
+tree is not what differs. Its worst path into a lowest-sequence gate
+(``append_plane_bit[3]`` to ``g_context[1].u_lowest_gate.u_icg_clone2``)
+arrives at 1,393.1 ps through 12 ``MAJx2`` stages of the compare with R;
+the new layout's arrives at 1,462.8 ps through 14, one of them a ``MAJx3``
+driving 15.8 fF (47.6 ps) and the next slowed by its slew (62.5 ps). The
+tree stage split the lowest-sequence gates into 167 clones against 75
+(``split_clock_gates``: at most 24 registers within a half perimeter of
+30 um each), so each context's R registers lie wider apart in the new
+placement and the compare's result drives twice as many gate enables.
+
+.. table:: Table 2. Clock arrival at the tree stage, slow corner, mean over each group (ps)
+
+   ======================= ================= ================= =================
+   Group                   RTL 43922d3       RTL 3a044a4,      RTL 3a044a4,
+                                             first attempt     early clocks
+   ======================= ================= ================= =================
+   ``append_plane_bit``    279.4             277.2             251.8
+   ``append_context``      284.8             280.7             259.5
+   ``decide_select``       285.9             269.3             215.9
+   gates captured from     201.4 to 203.1    205.6 to 208.7    205.5
+   them
+   worst slack from them   -4.8 ps           -78.3 ps          -64.8 ps
+   ======================= ================= ================= =================
+
+The early clocks moved ``decide_select`` by 53 ps, but the plane bits and
+the append gates by 21 to 25 ps only: the nearest branch of the free tree
+is often the one just above the leaf.
 
 The global route stage of the second attempt started its setup repair at
 -56.4 ps on 1,244 endpoints (first attempt -90.6 ps on 3,567; run 030
@@ -251,9 +284,13 @@ repairs.
 Seen and left
 =============
 
-- The timing of the new slice layout depends on where its tree puts a few
-  dozen launching registers; the RTL's repairs add 40 cells, yet the tree
-  stage's repair ended 69 ps worse than for the RTL before them.
+- The RTL's repairs add 40 cells, yet the placement spreads the contexts'
+  R registers so that the tree stage clones their gates twice as often
+  (167 against 75), and the tree stage's repair ends 69 ps worse; the
+  placement of the contexts' gated registers, and the clone rule, are where
+  the next round looks.
+- ``early_clock_registers`` takes the nearest free branch, not the
+  earliest one within reach.
 - The bench time grows with the new cases (the idle run from 5,889 to about
   28,600 cycles, the credits run from 10,707 to about 17,200), against a
   limit that it already missed.

@@ -52,10 +52,12 @@ RTL, and neither level is signed off on it.
 - Layout of this RTL (run 035): the slice places as before (+4.8 ps,
   59.79%), but its first tree stage ended at -75.4 ps and its global route
   repair stood at -66.6 ps, so that attempt was stopped before detailed
-  routing; the top routed on its tree-stage views. The cause was the
-  launch of the append and decision paths 60 to 90 ps after the clock
-  gates that they feed, and the slice's tree stage now clocks those
-  launchers a tree level early (commit 3d484b0). With them the global
+  routing; the top routed on its tree-stage views. The append and
+  decision paths launch 60 to 90 ps after the clock gates that they feed,
+  as for the RTL before the repairs, but their placement split the
+  contexts' gates into twice as many clones, which slowed the paths by
+  about 70 ps; the slice's tree stage now clocks those launchers a tree
+  level early (commit 3d484b0). With them the global
   route stage ended at -21.2 ps (TNS -1,458 ps, no overflow), against -1.6
   ps for the RTL before the repairs (run 030); its detailed route and the
   top's layout on the new tree-stage views come next (the run's record).
