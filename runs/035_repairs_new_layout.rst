@@ -165,8 +165,8 @@ gates' clones. The worst path, ``append_plane_bit[1]`` to
 and was captured at 205.6 ps, -78.3 ps: the launching registers' clocks
 came at 263 to 297 ps and the gates' at 205.6 ps, a gate stage ahead of
 the registers that the tree balances them with (Specification, section
-5.3). The RTL before the repairs has the same skew (below); what it gains
-back is taken from these paths either way.
+5.3). The RTL before the repairs has the same skew (below), so the skew
+alone does not make the miss.
 
 Clocking those launchers from a buffer of their own on the nearest branch
 of the free tree, one tree level up, on the same database (no repair):
@@ -245,7 +245,8 @@ The global route stage of the second attempt started its setup repair at
 -43.5 ps on 775) and ended at -21.2 ps on 363 endpoints (TNS -1,458 ps),
 with 119 hold buffers to +10.0 ps and no overflow, in 39 minutes; run 030
 ended that stage at -1.6 ps. Detailed routing of the slice was started
-from it at the end of the session (below).
+from it and was in its third pass (9,237 markers at 40%) when this record
+was written; it is not part of the record.
 
 The top's views session
 =======================
