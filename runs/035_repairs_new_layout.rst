@@ -245,8 +245,8 @@ The global route stage of the second attempt started its setup repair at
 -43.5 ps on 775) and ended at -21.2 ps on 363 endpoints (TNS -1,458 ps),
 with 119 hold buffers to +10.0 ps and no overflow, in 39 minutes; run 030
 ended that stage at -1.6 ps. Detailed routing of the slice was started
-from it and was in its third pass (9,237 markers at 40%) when this record
-was written; it is not part of the record.
+from it and was stopped in its third pass (9,237 markers at 40%), to
+leave the machine to the landing checks; it is not part of the record.
 
 The top's views session
 =======================
