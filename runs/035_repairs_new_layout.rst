@@ -128,8 +128,8 @@ gave 0 mismatches, so no bench tells the two apart.
 The slice's layout, first attempt
 =================================
 
-The slice synthesised to 55,770 cells (55,730 for the RTL before the
-repairs, the four SRAMs included) and placed as Table 1 gives.
+The slice synthesised to 55,766 cells and its four SRAMs (55,726 for the
+RTL before the repairs) and placed as Table 1 gives.
 
 .. table:: Table 1. Slice placement and tree stage, RTL before and after the repairs
 

@@ -103,7 +103,7 @@ of run 035 (commit 43922d3).
 | SLVT share | <= 32% | 16.24% slice, 5.70% top, 14.83% chip with four slices (`make check-layout-figures`) | 033 | 5e4d0ba |
 | Static IR drop | 1% slice, 2% top | slice 0.59% (VSS, 4.1 mV, run 032); top 1.40% (VSS, 9.8 mV, run 033) | 032, 033 | 0909521, 5e4d0ba |
 | Power (TT, workload) | none | slice 36.6 mW (run 032); top 217.3 mW (run 033), each partition counted with the slice's 36.6 mW | 032, 033 | 0909521, 5e4d0ba |
-| Slice size | sign-off bar 66,000 synthesised | 55,726 synthesised (49,849 without buffers and ties), 63,590 placed | 032 | 0909521 |
+| Slice size | sign-off bar 66,000 synthesised | this RTL 55,766 synthesised (run 035); before the repairs 55,726 synthesised (49,849 without buffers and ties), 63,590 placed | 035, 032 | 3a044a4, 0909521 |
 | Top size | sign-off bar 48,000 synthesised | 29,545 synthesised, 39,206 placed | 033 | 5e4d0ba |
 
 ## 4 Open items
