@@ -16,19 +16,72 @@ proc eco_clock_arrival_ps {pin} {
   error "eco: no clock arrival at [get_full_name $pin]"
 }
 
+# The buffer of its own that clocks a register, as a list {register
+# buffer} when the register's clock net holds only the two, or {gate
+# buffer} when a clock gate drives that net and the buffer drives only the
+# gate's clock pin; empty otherwise
+proc eco_own_clock_buffer {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    return ""
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match BUF* $master] && [llength [$net getITerms]] == 2} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return [list [$iterm getInst] $driver]
+      }
+    }
+  }
+  if {![string match ICG* $master]} {
+    return ""
+  }
+  set gate_clock [[$driver findITerm CLK] getNet]
+  if {$gate_clock eq "NULL" || [llength [$gate_clock getITerms]] != 2} {
+    return ""
+  }
+  foreach iterm [$gate_clock getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+      if {[string match BUF* [[$buffer getMaster] getName]] && [[$buffer findITerm A] getNet] ne "NULL"} {
+        return [list $driver $buffer]
+      }
+    }
+  }
+  return ""
+}
+
 # Useful skew for a late launching register. Where every setup path that
 # still fails after the flavour swaps starts at a few registers whose own
 # inputs have slack to spare (run 030's slice: all 205 failing endpoints
 # start at append_plane_bit[3] or [2], clocked at 266 ps from a leaf of the
 # free tree while the clock gates whose enables they reach are clocked at
 # 186 ps; their data inputs keep 649 ps), the register's clock pin moves to
-# a nearby leaf of the same tree that is earlier by the miss and the margin.
-# A leaf earlier than the level's earliest register is never taken, so the
-# spread of the level's register clock arrivals does not grow. Each round
-# takes the start of the worst failing path. Returns the nets whose pins
-# changed (their wires are destroyed here, and the stage routes them
-# again); hold on the moved registers' paths is the buffer round's.
-proc eco_useful_skew {margin_ps reach_um rounds} {
+# a nearby leaf of the same tree that is earlier by the miss and the margin,
+# or, where no leaf is, to the earliest one within reach that is earlier by
+# the margin at least. A leaf earlier than the level's earliest register is
+# never taken, so the spread of the level's register clock arrivals does not
+# grow. Each round takes the start of the worst failing path that has not
+# been tried, and a register that cannot move is passed over; rounds counts
+# the moves. Returns the nets whose pins changed (their wires are destroyed
+# here, and the stage routes them again); hold on the moved registers' paths
+# is the buffer round's.
+#
+# With gates set, a late launching register whose clock pin, or whose clock
+# gate's clock pin, sits alone on a buffer of its own, as
+# early_clock_registers (clock.tcl) gives the registers and gates that it
+# lists, is taken too: that buffer's input moves, by the same rule, to a
+# nearby net of the same tree at any level. A gate and all its registers
+# come earlier together, within the room that the gate's enable and those
+# registers' own inputs keep. (Run 035's slice: every failing path after
+# global route started at a receive unit's append_context register, behind
+# an append gate whose buffer sat on a late branch of the gates' tree.)
+proc eco_useful_skew {margin_ps reach_um rounds gates} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   # Every register clock pin's arrival, and each leaf net's mean arrival
@@ -46,62 +99,136 @@ proc eco_useful_skew {margin_ps reach_um rounds} {
   }
   set changed {}
   set moved {}
-  for {set round 0} {$round < $rounds} {incr round} {
-    set worst [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1 -sort_by_slack]
-    if {![llength $worst]} {
+  set tried {}
+  set moves 0
+  # Each look takes the worst failing path whose launching register has not
+  # been tried; a register that cannot move is passed over, and the looks
+  # end with the moves, with no failing path or with every failing path's
+  # start tried
+  for {set look 0} {$moves < $rounds && $look < 10 * $rounds} {incr look} {
+    set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 \
+      -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
       puts "eco: useful skew, no failing setup path"
       break
     }
-    set slack [get_property [lindex $worst 0] slack]
-    set start [get_property [lindex $worst 0] startpoint]
-    set cell [get_cells -quiet -of_objects $start]
-    if {$cell eq "" || [get_full_name $cell] in $moved} {
-      puts [format "eco: useful skew stops at %.1f ps from %s" $slack [get_full_name $start]]
+    set cell ""
+    foreach path $paths {
+      set start [get_property $path startpoint]
+      set candidate [get_cells -quiet -of_objects $start]
+      if {$candidate ne "" && [get_full_name $candidate] ni $tried} {
+        set cell $candidate
+        set slack [get_property $path slack]
+        break
+      }
+    }
+    if {$cell eq ""} {
+      puts "eco: useful skew ends, every failing path starts at a register already tried"
       break
     }
     set name [get_full_name $cell]
+    lappend tried $name
     set inst [sta::sta_to_db_inst $cell]
     set clock_iterm [$inst findITerm CLK]
     if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
-      puts "eco: useful skew stops at $name, no clock pin on a net"
-      break
+      puts "eco: useful skew passes over $name, no clock pin on a net"
+      continue
     }
-    set old [$clock_iterm getNet]
-    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$old getName] -> tree]} {
-      puts "eco: useful skew stops at $name, clocked from [$old getName], not a leaf"
-      break
-    }
-    set now [eco_clock_arrival_ps [get_pins $name/CLK]]
     set need [expr {-$slack + $margin_ps}]
-    # Setup slack at the register's own inputs
-    set room 1e9
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if {[get_property $pin lib_pin_name] eq "CLK"} {
+    set old [$clock_iterm getNet]
+    if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$old getName] -> tree]} {
+      # A register on a leaf: its own clock pin moves to another leaf of
+      # its tree, and only its own inputs lose setup
+      set mover $clock_iterm
+      set moving $name
+      set now [eco_clock_arrival_ps [get_pins $name/CLK]]
+      set registers [list $inst]
+      set room 1e9
+    } else {
+      set own [expr {$gates ? [eco_own_clock_buffer $old] : ""}]
+      if {$own eq ""} {
+        puts "eco: useful skew passes over $name, clocked from [$old getName], not a leaf"
         continue
       }
-      set room [expr {min($room, [get_property $pin slack_max])}]
+      # A register, or a clock gate, whose clock pin sits alone on a buffer
+      # of its own (early_clock_registers): the buffer's input moves to a
+      # net of the same tree at any level. A gate and every register behind
+      # it come earlier together, so the room is the least setup slack at
+      # the gate's enable and at those registers' own inputs
+      lassign $own clocked buffer
+      set mover [$buffer findITerm A]
+      set old [$mover getNet]
+      if {![regexp {^clknet_.*_(clk_root_[a-z]+_clk)$} [$old getName] -> tree]} {
+        puts "eco: useful skew passes over $name, its clock buffer is clocked from [$old getName]"
+        continue
+      }
+      set moving [$clocked getName]
+      set now [eco_clock_arrival_ps [get_pins [$buffer getName]/A]]
+      if {$clocked eq $inst} {
+        set registers [list $inst]
+        set room 1e9
+      } else {
+        set registers {}
+        foreach iterm [[[$clocked findITerm GCLK] getNet] getITerms] {
+          if {![$iterm isOutputSignal]} {
+            lappend registers [$iterm getInst]
+          }
+        }
+        set room [get_property [get_pins $moving/ENA] slack_max]
+      }
     }
-    set box [$inst getBBox]
+    if {$moving in $moved} {
+      puts [format "eco: useful skew passes over %s (%.1f ps), whose clock has moved" $name $slack]
+      continue
+    }
+    set lowest 1e9
+    foreach register $registers {
+      set register [get_cells [$register getName]]
+      set lowest [expr {min($lowest, [eco_clock_arrival_ps [get_pins [get_full_name $register]/CLK]])}]
+      foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+          continue
+        }
+        set room [expr {min($room, [get_property $pin slack_max])}]
+      }
+    }
+    # The nearest net that brings the moved pin earlier by the miss and the
+    # margin; failing that, the one that brings it earliest, if by the
+    # margin at least
+    set box [[$mover getInst] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
+    set full ""
+    set part ""
     foreach net [$block getNets] {
-      if {$net eq $old || ![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> other] || $other ne $tree} {
+      if {$net eq $old} {
+        continue
+      }
+      if {$mover eq $clock_iterm} {
+        # Measured to the leaf's driver
+        if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> other] || $other ne $tree} {
+          continue
+        }
+      } elseif {![regexp {^clknet_.*_(clk_root_[a-z]+_clk)$} [$net getName] -> other] || $other ne $tree} {
+        # Measured to the nearest cell on the net
         continue
       }
       set driver ""
+      set distance ""
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           set driver [$iterm getInst]
         }
+        if {$mover ne $clock_iterm || [$iterm isOutputSignal]} {
+          set dbox [[$iterm getInst] getBBox]
+          set d [expr {(abs(([$dbox xMin] + [$dbox xMax]) / 2 - $x) \
+            + abs(([$dbox yMin] + [$dbox yMax]) / 2 - $y)) / double($unit)}]
+          if {$distance eq "" || $d < $distance} {
+            set distance $d
+          }
+        }
       }
-      if {$driver eq ""} {
-        continue
-      }
-      set dbox [$driver getBBox]
-      set distance [expr {(abs(([$dbox xMin] + [$dbox xMax]) / 2 - $x) \
-        + abs(([$dbox yMin] + [$dbox yMax]) / 2 - $y)) / double($unit)}]
-      if {$distance > $reach_um || ($best ne "" && $distance >= [lindex $best 1])} {
+      if {$driver eq "" || $distance eq "" || $distance > $reach_um} {
         continue
       }
       set total 0.0
@@ -114,23 +241,32 @@ proc eco_useful_skew {margin_ps reach_um rounds} {
         continue
       }
       set mean [expr {$total / $count}]
-      if {$mean > $now - $need || $mean < $floor || $now - $mean > $room - $margin_ps} {
+      set shift [expr {$now - $mean}]
+      if {$shift < $margin_ps || $lowest - $shift < $floor || $shift > $room - $margin_ps} {
         continue
       }
-      set best [list $net $distance $mean]
+      if {$shift >= $need} {
+        if {$full eq "" || $distance < [lindex $full 1]} {
+          set full [list $net $distance $mean]
+        }
+      } elseif {$part eq "" || $mean < [lindex $part 2]} {
+        set part [list $net $distance $mean]
+      }
     }
+    set best [expr {$full ne "" ? $full : $part}]
     if {$best eq ""} {
-      puts [format "eco: useful skew stops at %s (%.1f ps): no leaf within %.0f um between %.1f and %.1f ps" \
-        $name $slack $reach_um $floor [expr {$now - $need}]]
-      break
+      puts [format "eco: useful skew passes over %s (%.1f ps): no net of its tree within %.0f um that brings %s from %.1f ps earlier by %.1f ps or more, not below %.1f ps, with %.1f ps of room" \
+        $name $slack $reach_um $moving $now $margin_ps $floor $room]
+      continue
     }
     lassign $best net distance mean
-    $clock_iterm disconnect
-    $clock_iterm connect $net
-    lappend moved $name
+    $mover disconnect
+    $mover connect $net
+    lappend moved $moving
     lappend changed [$old getName] [$net getName]
-    puts [format "eco: useful skew, %s (worst path %.1f ps) from %s at %.1f ps to %s at %.1f ps, %.1f um away; its inputs kept %.1f ps" \
-      $name $slack [$old getName] $now [$net getName] $mean $distance $room]
+    incr moves
+    puts [format "eco: useful skew, %s (worst path %.1f ps from %s) from %s at %.1f ps to %s at %.1f ps (%s), %.1f um away; its inputs kept %.1f ps" \
+      $moving $slack $name [$old getName] $now [$net getName] $mean [expr {$full ne "" ? "by the miss and the margin" : "part of the miss"}] $distance $room]
   }
   set changed [lsort -unique $changed]
   foreach name $changed {

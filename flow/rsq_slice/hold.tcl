@@ -18,7 +18,12 @@ set hold_route_iterations 30
 # register's worst path passes, counted on the leaf's mean arrival before
 # the move (the moved pin's own wire adds a little); the reach in um from
 # the register to the new leaf's driver; and the rounds at most, one
-# register each
+# register or clock gate each. The receive units' append gates take their
+# clock from buffers of their own (RSQ_EARLY_CLOCK_REGISTERS in
+# flow/rsq_slice/backend.mk), so useful skew may move those buffers too
+# (useful_skew_gates): behind those gates (four and their eleven clones)
+# every failing path of run 035's global route started
 set useful_skew_margin 10
 set useful_skew_reach  40
-set useful_skew_rounds 4
+set useful_skew_rounds 20
+set useful_skew_gates  1
