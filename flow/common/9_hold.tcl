@@ -17,8 +17,8 @@
 #      flavour swaps left failing moves its clock pin to a nearby, earlier
 #      leaf of its tree, when its own inputs have the room
 #      (eco_useful_skew in eco_skew.tcl, with the level's settings), or,
-#      where the level allows it, the buffer of its clock gate moves to an
-#      earlier net of the gate's tree;
+#      where the level allows it, to an earlier branch of a free tree, or
+#      the buffer of its own that clocks it or its clock gate moves there;
 #   1. the endpoints whose hold slack still lies under the margin;
 #   2. buffers in front of each such load pin, beside it, while its setup
 #      slack keeps the guard;
@@ -52,7 +52,7 @@ puts "eco: [llength $lost] clock pins of registers and clock gates without a net
 # nets: the router follows every net from here on (the session is never
 # closed when nothing changes, as in the ECO round)
 global_route -start_incremental
-set skewed [eco_useful_skew $useful_skew_margin $useful_skew_reach $useful_skew_rounds $useful_skew_gates]
+set skewed [eco_useful_skew $useful_skew_margin $useful_skew_reach $useful_skew_rounds $useful_skew_branches]
 puts "eco: [llength $skewed] clock nets changed for useful skew"
 eco_slack "after useful skew (the moved pins' wires estimated)"
 

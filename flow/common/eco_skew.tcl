@@ -72,16 +72,19 @@ proc eco_own_clock_buffer {net} {
 # here, and the stage routes them again); hold on the moved registers' paths
 # is the buffer round's.
 #
-# With gates set, a late launching register whose clock pin, or whose clock
-# gate's clock pin, sits alone on a buffer of its own, as
+# With branches set, the moved pin may go to any net of the level's
+# ungated trees (the free registers' and the clock gates' roots, every
+# level, measured to the nearest cell on the net), the latest that brings it earlier by the miss
+# and the margin; and a late launching register whose clock pin, or whose
+# clock gate's clock pin, sits alone on a buffer of its own, as
 # early_clock_registers (clock.tcl) gives the registers and gates that it
-# lists, is taken too: that buffer's input moves, by the same rule, to a
-# nearby net of the same tree at any level. A gate and all its registers
-# come earlier together, within the room that the gate's enable and those
-# registers' own inputs keep. (Run 035's slice: every failing path after
-# global route started at a receive unit's append_context register, behind
-# an append gate whose buffer sat on a late branch of the gates' tree.)
-proc eco_useful_skew {margin_ps reach_um rounds gates} {
+# lists, is taken too: that buffer's input moves. A gate and all its
+# registers come earlier together, within the room that the gate's enable
+# and those registers' own inputs keep. (Run 035's slice: every failing
+# path after global route started at a receive unit's append_context
+# register, behind an append gate whose buffer sat on a late branch of the
+# gates' tree.)
+proc eco_useful_skew {margin_ps reach_um rounds branches} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   # Every register clock pin's arrival, and each leaf net's mean arrival
@@ -145,20 +148,19 @@ proc eco_useful_skew {margin_ps reach_um rounds gates} {
       set registers [list $inst]
       set room 1e9
     } else {
-      set own [expr {$gates ? [eco_own_clock_buffer $old] : ""}]
+      set own [expr {$branches ? [eco_own_clock_buffer $old] : ""}]
       if {$own eq ""} {
         puts "eco: useful skew passes over $name, clocked from [$old getName], not a leaf"
         continue
       }
       # A register, or a clock gate, whose clock pin sits alone on a buffer
-      # of its own (early_clock_registers): the buffer's input moves to a
-      # net of the same tree at any level. A gate and every register behind
+      # of its own (early_clock_registers): the buffer's input moves. A gate and every register behind
       # it come earlier together, so the room is the least setup slack at
       # the gate's enable and at those registers' own inputs
       lassign $own clocked buffer
       set mover [$buffer findITerm A]
       set old [$mover getNet]
-      if {![regexp {^clknet_.*_(clk_root_[a-z]+_clk)$} [$old getName] -> tree]} {
+      if {![regexp {^clknet_.*_clk_root_[a-z]+_clk$} [$old getName]]} {
         puts "eco: useful skew passes over $name, its clock buffer is clocked from [$old getName]"
         continue
       }
@@ -192,9 +194,9 @@ proc eco_useful_skew {margin_ps reach_um rounds gates} {
         set room [expr {min($room, [get_property $pin slack_max])}]
       }
     }
-    # The nearest net that brings the moved pin earlier by the miss and the
-    # margin; failing that, the one that brings it earliest, if by the
-    # margin at least
+    # The nearest net (with branches, the latest) that brings the moved pin
+    # earlier by the miss and the margin; failing that, the one that brings
+    # it earliest, if by the margin at least
     set box [[$mover getInst] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -204,13 +206,13 @@ proc eco_useful_skew {margin_ps reach_um rounds gates} {
       if {$net eq $old} {
         continue
       }
-      if {$mover eq $clock_iterm} {
-        # Measured to the leaf's driver
+      if {!$branches} {
+        # Another leaf of the register's tree, measured to its driver
         if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> other] || $other ne $tree} {
           continue
         }
-      } elseif {![regexp {^clknet_.*_(clk_root_[a-z]+_clk)$} [$net getName] -> other] || $other ne $tree} {
-        # Measured to the nearest cell on the net
+      } elseif {![regexp {^clknet_.*_clk_root_[a-z]+_clk$} [$net getName]]} {
+        # Any net of an ungated tree, measured to the nearest cell on it
         continue
       }
       set driver ""
@@ -219,7 +221,7 @@ proc eco_useful_skew {margin_ps reach_um rounds gates} {
         if {[$iterm isOutputSignal]} {
           set driver [$iterm getInst]
         }
-        if {$mover ne $clock_iterm || [$iterm isOutputSignal]} {
+        if {$branches || [$iterm isOutputSignal]} {
           set dbox [[$iterm getInst] getBBox]
           set d [expr {(abs(([$dbox xMin] + [$dbox xMax]) / 2 - $x) \
             + abs(([$dbox yMin] + [$dbox yMax]) / 2 - $y)) / double($unit)}]
@@ -246,7 +248,8 @@ proc eco_useful_skew {margin_ps reach_um rounds gates} {
         continue
       }
       if {$shift >= $need} {
-        if {$full eq "" || $distance < [lindex $full 1]} {
+        if {$full eq "" || (!$branches && $distance < [lindex $full 1]) \
+            || ($branches && $mean > [lindex $full 2])} {
           set full [list $net $distance $mean]
         }
       } elseif {$part eq "" || $mean < [lindex $part 2]} {

@@ -31,9 +31,9 @@ set hold_route_iterations 30
 set useful_skew_margin 10
 set useful_skew_reach  40
 set useful_skew_rounds 4
-# The top's clock gates sit on leaves of its tree, with no buffer of their
-# own, so useful skew moves registers only
-set useful_skew_gates  0
+# Registers move to other leaves of their own tree only: the top's clock
+# gates and registers have no clock buffers of their own
+set useful_skew_branches 0
 
 # Input ports at the slow corner. The top's port budgets count from the
 # register nearest the mean clock arrival of all registers (interface.sdc).
