@@ -56,6 +56,23 @@ proc eco_own_clock_buffer {net} {
   return ""
 }
 
+# The clock gate that drives a register's clock net, when the gate's own
+# clock pin is on a net of an ungated tree; empty otherwise
+proc eco_net_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+      if {[string match ICG* [[$gate getMaster] getName]]} {
+        set clock [[$gate findITerm CLK] getNet]
+        if {$clock ne "NULL" && [regexp {^clknet_.*_clk_root_[a-z]+_clk$} [$clock getName]]} {
+          return $gate
+        }
+      }
+    }
+  }
+  return ""
+}
+
 # Useful skew for a late launching register. Where every setup path that
 # still fails after the flavour swaps starts at a few registers whose own
 # inputs have slack to spare (run 030's slice: all 205 failing endpoints
@@ -74,16 +91,17 @@ proc eco_own_clock_buffer {net} {
 #
 # With branches set, the moved pin may go to any net of the level's
 # ungated trees (the free registers' and the clock gates' roots, every
-# level, measured to the nearest cell on the net), the latest that brings it earlier by the miss
-# and the margin; and a late launching register whose clock pin, or whose
-# clock gate's clock pin, sits alone on a buffer of its own, as
-# early_clock_registers (clock.tcl) gives the registers and gates that it
-# lists, is taken too: that buffer's input moves. A gate and all its
-# registers come earlier together, within the room that the gate's enable
-# and those registers' own inputs keep. (Run 035's slice: every failing
-# path after global route started at a receive unit's append_context
-# register, behind an append gate whose buffer sat on a late branch of the
-# gates' tree.)
+# level, measured to the nearest cell on the net), the latest that brings
+# it earlier by the miss and the margin. A late launching register whose
+# clock pin, or whose clock gate's clock pin, sits alone on a buffer of its
+# own, as early_clock_registers (clock.tcl) gives the registers and gates
+# that it lists, is then taken too, and that buffer's input moves; so is a
+# register behind a clock gate whose clock pin is on a net of those trees,
+# and the gate's clock pin moves. A gate and all its registers come earlier
+# together, within the room that the gate's enable and those registers' own
+# inputs keep. (Run 035's slice: every failing path after global route
+# started at a receive unit's append_context register, behind an append
+# gate whose buffer sat on a late branch of the gates' tree.)
 proc eco_useful_skew {margin_ps reach_um rounds branches} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -149,23 +167,32 @@ proc eco_useful_skew {margin_ps reach_um rounds branches} {
       set room 1e9
     } else {
       set own [expr {$branches ? [eco_own_clock_buffer $old] : ""}]
-      if {$own eq ""} {
+      if {$own ne ""} {
+        # A register, or a clock gate, whose clock pin sits alone on a
+        # buffer of its own (early_clock_registers): the buffer's input
+        # moves
+        lassign $own clocked buffer
+        set mover [$buffer findITerm A]
+      } elseif {$branches && [eco_net_gate $old] ne ""} {
+        # A register behind a clock gate whose clock pin is on a net of an
+        # ungated tree: the gate's clock pin moves
+        set clocked [eco_net_gate $old]
+        set buffer $clocked
+        set mover [$clocked findITerm CLK]
+      } else {
         puts "eco: useful skew passes over $name, clocked from [$old getName], not a leaf"
         continue
       }
-      # A register, or a clock gate, whose clock pin sits alone on a buffer
-      # of its own (early_clock_registers): the buffer's input moves. A gate and every register behind
-      # it come earlier together, so the room is the least setup slack at
-      # the gate's enable and at those registers' own inputs
-      lassign $own clocked buffer
-      set mover [$buffer findITerm A]
+      # A gate and every register behind it come earlier together, so the
+      # room is the least setup slack at the gate's enable and at those
+      # registers' own inputs
       set old [$mover getNet]
       if {![regexp {^clknet_.*_clk_root_[a-z]+_clk$} [$old getName]]} {
-        puts "eco: useful skew passes over $name, its clock buffer is clocked from [$old getName]"
+        puts "eco: useful skew passes over $name, whose moved pin is clocked from [$old getName]"
         continue
       }
       set moving [$clocked getName]
-      set now [eco_clock_arrival_ps [get_pins [$buffer getName]/A]]
+      set now [eco_clock_arrival_ps [get_pins [$buffer getName]/[[$mover getMTerm] getName]]]
       if {$clocked eq $inst} {
         set registers [list $inst]
         set room 1e9
