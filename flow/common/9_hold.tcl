@@ -52,7 +52,7 @@ puts "eco: [llength $lost] clock pins of registers and clock gates without a net
 # nets: the router follows every net from here on (the session is never
 # closed when nothing changes, as in the ECO round)
 global_route -start_incremental
-set skewed [eco_useful_skew $useful_skew_margin $useful_skew_reach $useful_skew_rounds $useful_skew_branches]
+set skewed [eco_useful_skew $useful_skew_margin $useful_skew_reach $useful_skew_rounds $useful_skew_branches $useful_skew_spread]
 puts "eco: [llength $skewed] clock nets changed for useful skew"
 eco_slack "after useful skew (the moved pins' wires estimated)"
 

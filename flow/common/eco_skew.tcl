@@ -101,13 +101,16 @@ proc eco_net_gate {net} {
 # together, within the room that the gate's enable and those registers' own
 # inputs keep. (Run 035's slice: every failing path after global route
 # started at a receive unit's append_context register, behind an append
-# gate whose buffer sat on a late branch of the gates' tree.)
-proc eco_useful_skew {margin_ps reach_um rounds branches} {
+# gate whose buffer sat on a late branch of the gates' tree.) With
+# spread_ps given, the floor is the level's latest register less the
+# spread, so that the moves keep the level's register arrivals within it.
+proc eco_useful_skew {margin_ps reach_um rounds branches spread_ps} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   # Every register clock pin's arrival, and each leaf net's mean arrival
   sta::worst_slack_cmd max
   set floor ""
+  set latest ""
   foreach pin [sta::all_registers -clock_pins] {
     set master [[[$pin instance] cell] name]
     if {![string match SDF* $master] && ![string match DFF* $master]} {
@@ -117,7 +120,16 @@ proc eco_useful_skew {margin_ps reach_um rounds branches} {
     if {$floor eq "" || $arrival < $floor} {
       set floor $arrival
     }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
   }
+  # With a spread given, no register comes earlier than the level's latest
+  # less the spread, even where some already are
+  if {$spread_ps ne ""} {
+    set floor [expr {$latest - $spread_ps}]
+  }
+  puts [format "eco: useful skew, registers clocked from %.1f ps (floor) to %.1f ps" $floor $latest]
   set changed {}
   set moved {}
   set tried {}

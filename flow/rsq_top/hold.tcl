@@ -34,6 +34,8 @@ set useful_skew_rounds 4
 # Registers move to other leaves of their own tree only: the top's clock
 # gates and registers have no clock buffers of their own
 set useful_skew_branches 0
+# No register comes earlier than the level's earliest
+set useful_skew_spread ""
 
 # Input ports at the slow corner. The top's port budgets count from the
 # register nearest the mean clock arrival of all registers (interface.sdc).
