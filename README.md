@@ -49,18 +49,18 @@ RTL, and neither level is signed off on it.
   `rsq_slice` at commit 9a095c7 (coverage 99.7% and 98.3%, mutants 96.7%
   and 95%), once the slice bench's `timers_slice` followed the WAIT_LIMIT
   rule.
-- Layout of this RTL (run 035): the slice places as before (+4.8 ps,
-  59.79%), but its first tree stage ended at -75.4 ps and its global route
-  repair stood at -66.6 ps, so that attempt was stopped before detailed
-  routing; the top routed on its tree-stage views. The append and
-  decision paths launch 60 to 90 ps after the clock gates that they feed,
-  as for the RTL before the repairs, but their placement split the
-  contexts' gates into twice as many clones, which slowed the paths by
-  about 70 ps; the slice's tree stage now clocks those launchers a tree
-  level early (commit 3d484b0). With them the global
-  route stage ended at -21.2 ps (TNS -1,458 ps, no overflow), against -1.6
-  ps for the RTL before the repairs (run 030); its detailed route and the
-  top's layout on the new tree-stage views come next (the run's record).
+- Layouts of this RTL (run 036, flow of commit f226361): both levels
+  routed (0 detailed-route violations) and their views were built, the
+  top's Liberty views and insertion file without port drivers and with
+  `scan_en` free. Neither level signs off: `rsq_slice` fails slack (setup
+  -16.3 ps at SS on 87 endpoints, hold -19.9 ps at FF on 91), since the
+  hold stage's useful skew hung the launchers' clock buffers on the gates'
+  tree's level-1 nets, whose new wires delay every clock gate below them;
+  `rsq_top` fails one M3 corner-spacing marker and the slice's level. The
+  own checks on them: latency, final-netlist latency, four-state and scan
+  flush pass; clock skew across both levels 152.6 ps at SS (limit 100) and
+  partition utilisation 62.89% miss. The run's record gives the causes and
+  what comes next.
 - The last signed-off layouts, of the RTL before the repairs (commit
   43922d3): `rsq_slice` run 032, SIGNOFF PASS, 28 checks; `rsq_top` run 033,
   SIGNOFF PASS, 29 checks, with the project's own clock tree, flat timing,
@@ -71,7 +71,7 @@ RTL, and neither level is signed off on it.
   layout as they are.
 
 Open: section 4. Every figure of this README comes from the run and
-commit that its row names (runs 026 to 035).
+commit that its row names (runs 026 to 036).
 
 ## 3 Targets and results
 
@@ -111,9 +111,9 @@ of run 035 (commit 43922d3).
 Every miss and every check not yet run is a row in `signoff/pending`, which
 sign-off reads. The open items of this commit are:
 
-- the layouts of this RTL and their sign-off on both levels, with the
-  top's views rebuilt without port drivers and with `scan_en` free
-  (run 035 has not reached them), and then release 1.0;
+- sign-off of both levels on this RTL: run 036's layouts fail the slice's
+  slack and the top's routing (one marker) and levels, and miss the skew
+  across both levels (152.6 ps); then release 1.0;
 - the partition utilisation target (54%): 59.46% at global placement and
   59.79% placed for this RTL (run 035), 62.2% routed for the RTL before it
   (run 030), above the floorplan check's band of 50 to 58%, which the
