@@ -622,13 +622,15 @@ but for dates.
 
 The following is open, or has not been checked, on the design as delivered:
 
-- layout and sign-off of the block as delivered: the RTL carries the
-  repairs of run 035 (a TX_CREDIT write meeting a start, WAIT_LIMIT under
-  egress back-pressure, a duplicate behind its queued cell), which no
-  layout yet holds, and the top's views without port drivers and with
-  ``scan_en`` free have not been written from a final layout; every layout
-  figure of these notes is of the RTL before those repairs (runs 032 and
-  033, SIGNOFF PASS on both levels), so release 1.0 has not been made;
+- sign-off of the block as delivered: the RTL carries the repairs of run
+  035 (a TX_CREDIT write meeting a start, WAIT_LIMIT under egress
+  back-pressure, a duplicate behind its queued cell); run 036 laid both
+  levels out on it and wrote their views, the top's without port drivers
+  and with ``scan_en`` free, but neither level signs off (the slice's
+  slack, the top's routing and levels) and the skew across both levels is
+  152.6 ps against 100; the other layout figures of these notes are of the
+  RTL before those repairs (runs 032 and 033, SIGNOFF PASS on both
+  levels), so release 1.0 has not been made;
 - the partition utilisation target of 54% at RTL freeze: the slice routes
   at 62.21%, above the floorplan check's band of 50 to 58%, and ``make
   check-layout-figures`` fails on it (Haguenau-RSQ Specification, section
