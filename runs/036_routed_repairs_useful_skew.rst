@@ -1,6 +1,6 @@
-==========================================================================
+===========================================================================
 Run 036: the repaired RTL routed, and useful skew on the launchers' buffers
-==========================================================================
+===========================================================================
 
 This run takes the slice of run 035 on from the global route database of
 its second attempt (RTL 3a044a4, the tree stage's early clocks of commit
