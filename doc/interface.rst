@@ -332,11 +332,11 @@ The slice registers are listed in Table 9, one set per slice.
 
 .. table:: Table 9. Slice registers (unit 8 + k)
 
-   ========= ============== ========== ===== ===== ===========================================
+   ========= ============== ========== ===== ===== ================================================================================================================
    Address   Name           Access     Reset Width Content
-   ========= ============== ========== ===== ===== ===========================================
+   ========= ============== ========== ===== ===== ================================================================================================================
    0x000     TIMEOUT        RW         1000  16    loss timeout in ticks
-   0x001     WAIT_LIMIT     RW         8000  16    longest wait in ticks
+   0x001     WAIT_LIMIT     RW         8000  16    limit of a wait in ticks, counted while the slice holds no head that a pick acts on (Specification, section 3.8)
    0x002     TICK_PRESCALE  RW         0     16    one tick every N + 1 cycles
    0x003     CONTEXT_RESET  WO         0     4     resets the two contexts of source 16k + N
    0x010     RELEASED       RW counter 0     32    cells released, a far jump's head included
@@ -350,7 +350,7 @@ The slice registers are listed in Table 9, one set per slice.
    0x018     DROP_CLASS     RW counter 0     16    cells of class 2 or 3
    0x020 + p FREE_SLOTS0..3 RO         32    6     free slots of bank p
    0x100 + c LOSS[c]        RW counter 0     16    losses of context c, c < 32
-   ========= ============== ========== ===== ===== ===========================================
+   ========= ============== ========== ===== ===== ================================================================================================================
 
 The registers behave as follows:
 
@@ -468,7 +468,8 @@ cells as late. After a block's power-up, and before its first data cell
 leaves on a plane, every other card must therefore write the block's
 CARD_ID[3:0] to CONTEXT_RESET of its slice CARD_ID[5:4] (section 7). The
 write drops the cells still queued for that source, so it is made when
-the card has sent nothing for longer than WAIT_LIMIT.
+the card has sent nothing for longer than WAIT_LIMIT, and cells that a
+wait still holds then are dropped with them (LATE).
 
 9  Requests that meet
 =====================

@@ -30,9 +30,8 @@ in the RTL (commit 3a044a4) and one in the top's views: a TX_CREDIT write that m
 count, egress back-pressure no longer expires a wait on WAIT_LIMIT, a
 duplicate linked behind its queued cell is dropped and frees its slot, and
 the top's Liberty views and insertion file are written without port
-drivers and with `scan_en` free. Both levels must be laid out and signed
-off again on it, and that is not done: this commit has no layout of its
-RTL, and neither level is signed off on it.
+drivers and with `scan_en` free. Both levels were laid out on the
+repaired RTL (run 036), and neither level signs off on it yet.
 
 - RTL: commit 3a044a4 (the rules of the Specification, sections 3.5 to
   3.8, and Interface, section 5.3). All 31 directed cases pass (`make
