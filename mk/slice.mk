@@ -125,6 +125,9 @@ $(eval $(call slice_stamp,finish,$(SLICE_BACKEND)))
 $(eval $(call slice_stamp,extract,flow/common/9_extract.tcl flow/common/eco.tcl flow/common/session.tcl))
 $(eval $(call slice_stamp,eco,flow/common/9_eco.tcl flow/common/eco.tcl flow/common/session.tcl flow/rsq_slice/eco.tcl $(SLICE_SDC)))
 $(eval $(call slice_stamp,hold,flow/common/9_hold.tcl flow/common/eco.tcl flow/common/eco_hold.tcl flow/common/eco_skew.tcl flow/common/session.tcl flow/rsq_slice/hold.tcl $(SLICE_SDC)))
+$(eval $(call slice_stamp,extract_2,flow/common/9_extract.tcl flow/common/eco.tcl flow/common/session.tcl,pass 2))
+$(eval $(call slice_stamp,eco_2,flow/common/9_eco.tcl flow/common/eco.tcl flow/common/session.tcl flow/rsq_slice/eco.tcl $(SLICE_SDC),pass 2))
+$(eval $(call slice_stamp,hold_2,flow/common/9_hold.tcl flow/common/eco.tcl flow/common/eco_hold.tcl flow/common/eco_skew.tcl flow/common/session.tcl flow/rsq_slice/hold.tcl $(SLICE_SDC),pass 2))
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)/cts.md5
 	cp $(SLICE_STAGES)/7_place.odb $(SLICE_RESULTS)/3_place.odb
@@ -168,8 +171,29 @@ $(SLICE_STAGES)/9_hold.odb: $(SLICE_STAGES)/9_eco.odb $(SLICE_STAMPS)/hold.md5
 	done; \
 	exit 1
 
-$(SLICE_RESULTS)/6_final.odb: $(SLICE_STAGES)/9_hold.odb $(SLICE_STAMPS)/finish.md5
-	cp $(SLICE_STAGES)/9_hold.odb $(SLICE_RESULTS)/6_1_fill.odb
+# A second pass of the three (ECO_PASS=2) on the first's result, from an
+# extraction of the wires that the first drew (flow/rsq_slice/hold.tcl):
+# the first pass's estimates leave out the wires of the clock pins that its
+# useful skew moves
+SLICE_HOLD_REROUTE_2 := $(SLICE_STAGES)/9_hold_2_reroute.txt
+
+$(SLICE_STAGES)/9_extract_2.spef: $(SLICE_STAGES)/9_hold.odb $(SLICE_STAMPS)/extract_2.md5
+	$(call slice_run,flow/common/9_extract.tcl,_2) ECO_PASS=2
+
+$(SLICE_STAGES)/9_eco_2.odb: $(SLICE_STAGES)/9_hold.odb $(SLICE_STAGES)/9_extract_2.spef $(SLICE_STAMPS)/eco_2.md5
+	$(ROUTE_LOCKED) $(call slice_run,flow/common/9_eco.tcl,_2) ECO_PASS=2
+
+$(SLICE_STAGES)/9_hold_2.odb: $(SLICE_STAGES)/9_eco_2.odb $(SLICE_STAMPS)/hold_2.md5
+	rm -f $(SLICE_HOLD_REROUTE_2)
+	$(ROUTE_LOCK_SHELL); \
+	for attempt in 1 2 3 4 5 6; do \
+	  $(call slice_run,flow/common/9_hold.tcl,_2) ECO_PASS=2 HOLD_REROUTE_NETS=$(abspath $(SLICE_HOLD_REROUTE_2)) && exit 0; \
+	  test -s $(SLICE_HOLD_REROUTE_2) || exit 1; \
+	done; \
+	exit 1
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_STAGES)/9_hold_2.odb $(SLICE_STAMPS)/finish.md5
+	cp $(SLICE_STAGES)/9_hold_2.odb $(SLICE_RESULTS)/6_1_fill.odb
 	$(SLICE_FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
@@ -197,12 +221,13 @@ $(SLICE_BUILD)/rsq_slice_congestion.png: $(SLICE_RESULTS)/6_final.odb
 .PHONY: slice-pictures
 slice-pictures: $(SLICE_BUILD)/rsq_slice_routed.png $(SLICE_BUILD)/rsq_slice_congestion.png
 
-.PHONY: slice-cts slice-grt slice-route slice-eco slice-hold slice-final
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-hold slice-hold-2 slice-final
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
 slice-route: $(SLICE_RESULTS)/5_route.odb
 slice-eco: $(SLICE_STAGES)/9_eco.odb
 slice-hold: $(SLICE_STAGES)/9_hold.odb
+slice-hold-2: $(SLICE_STAGES)/9_hold_2.odb
 slice-final: $(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.gds
 
 # ----------------------------------------------------------------------------

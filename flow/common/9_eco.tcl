@@ -2,8 +2,10 @@
 # 9_eco.tcl: the scripted ECO round on a routed level
 # ============================================================================
 #
-# From the routed database (5_route.odb) to the one that the final report
+# From the routed database (5_route.odb) to the one that the hold round
 # takes (stages/9_eco.odb), with the level's settings (flow/LEVEL/eco.tcl).
+# A second pass (ECO_PASS 2) goes from the first pass's hold round
+# (stages/9_hold.odb) to stages/9_eco_2.odb.
 # The round changes threshold voltage flavours only. The kit draws the
 # flavours of a cell alike but for their implant layers, so the wires stay
 # as routed and no detailed route runs again. A round that added 45 buffers
@@ -29,7 +31,7 @@ set level $::env(DESIGN_NAME)
 source flow/$level/eco.tcl
 
 # 1. The routed level
-eco_open $::env(RESULTS_DIR)/5_route.odb
+eco_open [eco_routed_database $level]
 eco_slack "routed, extracted"
 set cells [eco_cell_snapshot]
 # The router follows every swap; the session is never closed, since
@@ -41,7 +43,7 @@ set unwired [eco_unwired_nets]
 # 2. Slew and capacitance
 set swapped [eco_swap_electrical_drivers $eco_fast_flavour]
 puts "eco: $swapped drivers of nets past the slew or capacitance limit swapped to $eco_fast_flavour"
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/9_eco_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/[eco_stage_name 9_eco]_electrical.rpt
 eco_slack "after the electrical swaps"
 
 # 3. Setup
@@ -61,4 +63,4 @@ eco_check_flavours_only $cells
 if {[eco_unwired_nets] != $unwired} {
   error "eco: [expr {[eco_unwired_nets] - $unwired}] nets lost their wires"
 }
-stage_save $level 9_eco
+stage_save $level [eco_stage_name 9_eco]

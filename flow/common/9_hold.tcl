@@ -5,7 +5,9 @@
 # From the ECO round's database (stages/9_eco.odb) to the one that the final
 # report takes (stages/9_hold.odb), with the level's settings
 # (flow/LEVEL/hold.tcl). The parasitics are the extraction session's, which
-# the swaps leave valid.
+# the swaps leave valid. A second pass (ECO_PASS 2) goes from
+# stages/9_eco_2.odb to stages/9_hold_2.odb, on the parasitics extracted
+# from the first pass's wires.
 #
 #   0. clock pins that the tree builder left without a net, each joined to
 #      the nearest leaf of its tree;
@@ -19,6 +21,11 @@
 #      (eco_useful_skew in eco_skew.tcl, with the level's settings), or,
 #      where the level allows it, to an earlier branch of a free tree, or
 #      the buffer of its own that clocks it or its clock gate moves there;
+#   0. where the level sets clock delay rounds, a register or clock gate
+#      that captures a failing setup path takes buffers in front of its
+#      clock pin (eco_clock_delay in eco_skew.tcl);
+#   0. nets that the level lists (hold_reroute_nets) lose their wires and
+#      are routed again with the others;
 #   1. the endpoints whose hold slack still lies under the margin;
 #   2. buffers in front of each such load pin, beside it, while its setup
 #      slack keeps the guard;
@@ -36,12 +43,16 @@ source flow/common/eco_skew.tcl
 set level $::env(DESIGN_NAME)
 source flow/$level/hold.tcl
 
-eco_open [stage_file $level 9_eco]
+eco_open [stage_file $level [eco_stage_name 9_eco]]
 set block [ord::get_db_block]
 set cells [eco_logic_snapshot]
 
-# 0. Rect Only markers of the detailed route
-set marked [eco_marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt "Rect Only"]
+# 0. Rect Only markers of the detailed route, whose nets the first pass
+# draws again
+set marked [dict create]
+if {[eco_pass] == 1} {
+  set marked [eco_marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt "Rect Only"]
+}
 puts "eco: [dict size $marked] nets with Rect Only markers of the detailed route"
 
 # 0. Clock pins without a net
@@ -60,7 +71,12 @@ eco_slack "after useful skew (the moved pins' wires estimated)"
 set short [eco_short_hold_pins $hold_buffer_margin]
 puts "eco: [llength $short] endpoints under $hold_buffer_margin ps of hold after the flavour swaps"
 
-if {[llength $short] || [dict size $marked] || [llength $lost] || [llength $skewed]} {
+# Failing setup paths, for the clock delay buffers
+set failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1]]
+set delaying [expr {$clock_delay_rounds > 0 && $failing > 0}]
+
+if {[llength $short] || [dict size $marked] || [llength $lost] || [llength $skewed] \
+    || $delaying || [llength $hold_reroute_nets]} {
   remove_fillers
   set rejoined {}
   if {[llength $lost]} {
@@ -80,9 +96,19 @@ if {[llength $short] || [dict size $marked] || [llength $lost] || [llength $skew
     puts "eco: the rule of $name takes the layer's own width on [lsort -unique $layers]; [llength $redrawn] nets of the rule drawn again"
   }
 
+  # 0. Clock delay buffers, before the hold buffers, which then see the
+  # delayed clocks
+  set added {}
+  if {$delaying} {
+    set added [eco_clock_delay $clock_delay_cells $clock_delay_margin $clock_delay_rounds $clock_delay_most]
+    puts "eco: [llength $added] clock delay buffers"
+    eco_slack "after the clock delay buffers (their nets estimated)"
+    set short [eco_short_hold_pins $hold_buffer_margin]
+    puts "eco: [llength $short] endpoints under $hold_buffer_margin ps of hold with the delayed clocks"
+  }
+
   # 2. Buffers
   set ::eco_hold_count 0
-  set added {}
   foreach pin $short {
     if {[eco_db_pin $pin] eq "NULL"} {
       puts "eco: $pin is a port, left as it is"
@@ -102,6 +128,16 @@ if {[llength $short] || [dict size $marked] || [llength $lost] || [llength $skew
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+    }
+  }
+  foreach name $hold_reroute_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: listed net $name is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: net $name routed again (listed by the level)"
     }
   }
   if {[info exists ::env(HOLD_REROUTE_NETS)] && [file exists $::env(HOLD_REROUTE_NETS)]} {
@@ -126,7 +162,7 @@ if {[llength $short] || [dict size $marked] || [llength $lost] || [llength $skew
   # buffers' nets.
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/9_hold_drc.rpt -verbose 1 \
+    detailed_route -output_drc $::env(REPORTS_DIR)/[eco_stage_name 9_hold]_drc.rpt -verbose 1 \
       -droute_end_iter $hold_route_iterations
   } message]
   set output [utl::teeStringEnd]
@@ -150,4 +186,4 @@ if {[llength $short] || [dict size $marked] || [llength $lost] || [llength $skew
   }
   eco_slack "after the hold buffers (wires of the new nets estimated)"
 }
-stage_save $level 9_hold
+stage_save $level [eco_stage_name 9_hold]

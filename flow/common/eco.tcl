@@ -265,10 +265,42 @@ proc eco_check_flavours_only {cells} {
 # A round
 # ----------------------------------------------------------------------------
 
+# The pass of the ECO rounds (ECO_PASS, 1 unless given). A level may take
+# a second pass of extraction, flavour swaps and hold buffers on the first
+# pass's result, so that the second reads the wires that the first drew.
+proc eco_pass {} {
+  if {[info exists ::env(ECO_PASS)]} {
+    return $::env(ECO_PASS)
+  }
+  return 1
+}
+
+# A stage's name in the current pass: 9_eco, 9_eco_2, ...
+proc eco_stage_name {name} {
+  if {[eco_pass] == 1} {
+    return $name
+  }
+  return ${name}_[eco_pass]
+}
+
+# The routed database that a pass starts from: the detailed route's for
+# the first, the hold round's of the pass before for the others
+proc eco_routed_database {level} {
+  if {[eco_pass] == 1} {
+    return $::env(RESULTS_DIR)/5_route.odb
+  }
+  set before $::env(ECO_PASS)
+  incr before -1
+  if {$before == 1} {
+    return [stage_file $level 9_hold]
+  }
+  return [stage_file $level 9_hold_$before]
+}
+
 # Parasitics of the routed level, written by the extraction session that
 # comes before the round (9_extract.tcl)
 proc eco_spef_file {level} {
-  return [build_folder $level]/stages/9_extract.spef
+  return [build_folder $level]/stages/[eco_stage_name 9_extract].spef
 }
 
 # The routed database with the level's constraints as after the tree, and

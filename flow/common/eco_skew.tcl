@@ -319,3 +319,146 @@ proc eco_useful_skew {margin_ps reach_um rounds branches spread_ps} {
   }
   return $changed
 }
+
+# Useful skew at the capture side by clock delay buffers. A register, or a
+# clock gate, that captures a failing setup path and whose clock pin is on a
+# leaf of an ungated tree takes buffers in front of its clock pin, beside
+# it, one at a time, until its worst setup path passes by the margin; each
+# buffer is the first cell of the list (slowest first) with which the
+# registers that the delayed clock reaches (the register itself, or every
+# register behind the gate) keep the margin on the setup paths that they
+# launch, and none of them comes later than the level's latest register
+# clock arrival before the round, so the spread of the level's register
+# arrivals does not grow. The leaf keeps one load for the one that it
+# loses, and no branch of the tree takes a load, so no other clock pin
+# moves (the moves of eco_useful_skew onto the gates' tree's level-1 nets
+# delayed every clock gate below them in run 036). Each round takes the end
+# of the worst failing path that has not been tried; rounds counts the
+# pins, most the buffers in front of one pin. Returns the names of the
+# buffers, which the hold round places and routes with its own; hold at
+# the delayed registers' inputs is the buffer round's.
+proc eco_clock_delay {cells margin_ps rounds most} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set latest ""
+  foreach pin [sta::all_registers -clock_pins] {
+    set master [[[$pin instance] cell] name]
+    if {![string match SDF* $master] && ![string match DFF* $master]} {
+      continue
+    }
+    set arrival [eco_clock_arrival_ps $pin]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  puts [format "eco: clock delay, registers clocked up to %.1f ps (ceiling)" $latest]
+  set added {}
+  set tried {}
+  set pins 0
+  for {set look 0} {$pins < $rounds && $look < 10 * $rounds} {incr look} {
+    set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 \
+      -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      puts "eco: clock delay, no failing setup path"
+      break
+    }
+    set cell ""
+    foreach path $paths {
+      set candidate [get_cells -quiet -of_objects [get_property $path endpoint]]
+      if {$candidate ne "" && [get_full_name $candidate] ni $tried} {
+        set cell $candidate
+        break
+      }
+    }
+    if {$cell eq ""} {
+      puts "eco: clock delay ends, every failing path ends at a cell already tried"
+      break
+    }
+    set name [get_full_name $cell]
+    lappend tried $name
+    set master [get_property $cell ref_name]
+    set inst [sta::sta_to_db_inst $cell]
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" \
+        || ![regexp {^clknet_leaf_[0-9]+_clk_root_[a-z]+_clk$} [[$clock_iterm getNet] getName]]} {
+      puts "eco: clock delay passes over $name, not on a leaf of an ungated tree"
+      continue
+    }
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      set registers [list $name]
+    } elseif {[string match ICG* $master]} {
+      set registers {}
+      set plain 1
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set rmaster [[[$iterm getInst] getMaster] getName]
+        if {![string match SDF* $rmaster] && ![string match DFF* $rmaster]} {
+          set plain 0
+        }
+        lappend registers [[$iterm getInst] getName]
+      }
+      if {!$plain} {
+        puts "eco: clock delay passes over $name, whose clock gate drives more than registers"
+        continue
+      }
+    } else {
+      puts "eco: clock delay passes over $name ($master), not a register or a clock gate"
+      continue
+    }
+    incr pins
+    set load $name/CLK
+    set own {}
+    while {[llength $own] < $most} {
+      set ends [find_timing_paths -through [get_pins $name/*] -path_delay max -group_path_count 1 -sort_by_slack]
+      set slack [get_property [lindex $ends 0] slack]
+      if {$slack >= $margin_ps} {
+        break
+      }
+      # The slowest cell of the list that keeps the room and the ceiling
+      set buffer ""
+      foreach cell_name $cells {
+        set buffer_name eco_clock_delay_[incr ::eco_clock_delay_count]
+        insert_buffer -buffer_cell $cell_name -load_pins [list $load] \
+          -location [eco_pin_centre_um $load] -buffer_name $buffer_name -net_name ${buffer_name}_net
+        set buffer [eco_driver_instance $load]
+        set room 1e9
+        set highest -1e9
+        foreach register $registers {
+          set highest [expr {max($highest, [eco_clock_arrival_ps [get_pins $register/CLK]])}]
+          foreach pin [get_pins -of_objects [get_cells $register] -filter "direction == output"] {
+            set s [get_property $pin slack_max]
+            if {$s ne "" && $s < $room} {
+              set room $s
+            }
+          }
+        }
+        if {$room >= $margin_ps && $highest <= $latest} {
+          break
+        }
+        # The buffer goes again: its input net takes the clock pin back
+        set in_net [[$buffer findITerm A] getNet]
+        set out_net [[$buffer findITerm Y] getNet]
+        set pin_iterm [eco_db_pin $load]
+        $pin_iterm disconnect
+        odb::dbInst_destroy $buffer
+        $pin_iterm connect $in_net
+        odb::dbNet_destroy $out_net
+        set buffer ""
+      }
+      if {$buffer eq ""} {
+        puts [format "eco: clock delay, %s keeps %d buffers: one more of any cell leaves %.1f ps of room or a register at %.1f ps" \
+          $name [llength $own] $room $highest]
+        break
+      }
+      lappend own [$buffer getName]
+      set load [$buffer getName]/A
+    }
+    set ends [find_timing_paths -through [get_pins $name/*] -path_delay max -group_path_count 1 -sort_by_slack]
+    puts [format "eco: clock delay, %s with %d buffers, worst setup path %.1f ps" \
+      $name [llength $own] [get_property [lindex $ends 0] slack]]
+    lappend added {*}$own
+  }
+  return $added
+}

@@ -39,3 +39,23 @@ set useful_skew_branches 1
 # round keeps the earliest register as its floor and the skew target is a
 # listed miss
 set useful_skew_spread ""
+# Clock delay buffers (eco_clock_delay): none in the first pass
+set clock_delay_cells  {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set clock_delay_margin 5
+set clock_delay_rounds 0
+set clock_delay_most   3
+# Nets routed again in the round, besides those whose pins change
+set hold_reroute_nets {}
+
+# The second pass (ECO_PASS 2) reads the wires that the first drew. On run
+# 036's first pass the useful skew's moves onto the gates' tree's level-1
+# nets left setup at -16.3 ps and hold at -19.9 ps at the fast corner, once
+# extracted; after the flavour swaps every failing path (-9.7 ps, 77
+# endpoints) ended at a context's lowest-sequence gate, whose registers'
+# outputs keep over 190 ps. So the second pass moves no clock pin onto
+# another net: the gates that capture failing paths take clock delay
+# buffers instead, at most 120 pins
+if {[eco_pass] == 2} {
+  set useful_skew_rounds 0
+  set clock_delay_rounds 120
+}

@@ -36,6 +36,16 @@ set useful_skew_rounds 4
 set useful_skew_branches 0
 # No register comes earlier than the level's earliest
 set useful_skew_spread ""
+# Clock delay buffers (eco_clock_delay): none at the top
+set clock_delay_cells  {BUFx2_ASAP7_75t_R}
+set clock_delay_margin 5
+set clock_delay_rounds 0
+set clock_delay_most   1
+# Nets routed again in the round, besides those whose pins change: in run
+# 036 sign-off's routing check marked a corner spacing on M3 between the
+# scan enable tree's net and a clock gate clone's gated clock at 177.291
+# 243.876 um, which the router's own check did not report
+set hold_reroute_nets {scan_en_tree_net_0_190}
 
 # Input ports at the slow corner. The top's port budgets count from the
 # register nearest the mean clock arrival of all registers (interface.sdc).
