@@ -22,7 +22,7 @@
 #      where the level allows it, to an earlier branch of a free tree, or
 #      the buffer of its own that clocks it or its clock gate moves there;
 #   0. where the level sets clock delay rounds, a register or clock gate
-#      that captures a failing setup path takes buffers in front of its
+#      that captures a setup path under the margin takes buffers in front of its
 #      clock pin (eco_clock_delay in eco_skew.tcl);
 #   0. nets that the level lists (hold_reroute_nets) lose their wires and
 #      are routed again with the others;
@@ -71,8 +71,8 @@ eco_slack "after useful skew (the moved pins' wires estimated)"
 set short [eco_short_hold_pins $hold_buffer_margin]
 puts "eco: [llength $short] endpoints under $hold_buffer_margin ps of hold after the flavour swaps"
 
-# Failing setup paths, for the clock delay buffers
-set failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1]]
+# Setup paths under the clock delay margin, for the clock delay buffers
+set failing [llength [find_timing_paths -path_delay max -slack_max $clock_delay_margin -group_path_count 1]]
 set delaying [expr {$clock_delay_rounds > 0 && $failing > 0}]
 
 if {[llength $short] || [dict size $marked] || [llength $lost] || [llength $skewed] \

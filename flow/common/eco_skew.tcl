@@ -321,7 +321,8 @@ proc eco_useful_skew {margin_ps reach_um rounds branches spread_ps} {
 }
 
 # Useful skew at the capture side by clock delay buffers. A register, or a
-# clock gate, that captures a failing setup path and whose clock pin is on a
+# clock gate, that captures a setup path under the margin (a failing path
+# or one that passes by less) and whose clock pin is on a
 # leaf of an ungated tree takes buffers in front of its clock pin, beside
 # it, one at a time, until its worst setup path passes by the margin; each
 # buffer is the first cell of the list (slowest first) with which the
@@ -333,7 +334,9 @@ proc eco_useful_skew {margin_ps reach_um rounds branches spread_ps} {
 # loses, and no branch of the tree takes a load, so no other clock pin
 # moves (the moves of eco_useful_skew onto the gates' tree's level-1 nets
 # delayed every clock gate below them in run 036). Each round takes the end
-# of the worst failing path that has not been tried; rounds counts the
+# of the worst path under the margin that has not been tried (with failing
+# paths alone, run 037's second pass left a gate at +0.3 ps under
+# estimates that sign-off read at -0.05 ps); rounds counts the
 # pins, most the buffers in front of one pin. Returns the names of the
 # buffers, which the hold round places and routes with its own; hold at
 # the delayed registers' inputs is the buffer round's.
@@ -356,10 +359,10 @@ proc eco_clock_delay {cells margin_ps rounds most} {
   set tried {}
   set pins 0
   for {set look 0} {$pins < $rounds && $look < 10 * $rounds} {incr look} {
-    set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 \
+    set paths [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 500 \
       -endpoint_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
-      puts "eco: clock delay, no failing setup path"
+      puts "eco: clock delay, no setup path under the margin"
       break
     }
     set cell ""
@@ -371,7 +374,7 @@ proc eco_clock_delay {cells margin_ps rounds most} {
       }
     }
     if {$cell eq ""} {
-      puts "eco: clock delay ends, every failing path ends at a cell already tried"
+      puts "eco: clock delay ends, every path under the margin ends at a cell already tried"
       break
     }
     set name [get_full_name $cell]

@@ -53,9 +53,9 @@ set hold_reroute_nets {}
 # extracted; after the flavour swaps every failing path (-9.7 ps, 77
 # endpoints) ended at a context's lowest-sequence gate, whose registers'
 # outputs keep over 190 ps. So the second pass moves no clock pin onto
-# another net: the gates that capture failing paths take clock delay
-# buffers instead, at most 120 pins
+# another net: the gates that capture paths under 5 ps take clock delay
+# buffers instead, at most 200 pins
 if {[eco_pass] == 2} {
   set useful_skew_rounds 0
-  set clock_delay_rounds 120
+  set clock_delay_rounds 200
 }
