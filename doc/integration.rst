@@ -615,7 +615,8 @@ side, and the LEF abstract of the final slice equals that of those views
 (run 010). ``make views`` built the views of the slice from the layout of
 run 032 and those of the top from the layout of run 033. Run 034, the
 release run, built them again from an empty build folder: the same files
-but for dates.
+but for dates. Run 037 built both levels' views from its layouts of the
+repaired RTL, which do not sign off yet (section 10).
 
 10  Not checked
 ===============
@@ -624,19 +625,23 @@ The following is open, or has not been checked, on the design as delivered:
 
 - sign-off of the block as delivered: the RTL carries the repairs of run
   035 (a TX_CREDIT write meeting a start, WAIT_LIMIT under egress
-  back-pressure, a duplicate behind its queued cell); run 036 laid both
-  levels out on it and wrote their views, the top's without port drivers
-  and with ``scan_en`` free, but neither level signs off (the slice's
-  slack, the top's routing and levels) and the skew across both levels is
-  152.6 ps against 100; the other layout figures of these notes are of the
-  RTL before those repairs (runs 032 and 033, SIGNOFF PASS on both
-  levels), so release 1.0 has not been made;
+  back-pressure, a duplicate behind its queued cell); run 037 laid both
+  levels out on it (from run 036's routed databases, with a second ECO
+  pass on the slice) and wrote their views, the top's without port drivers
+  and with ``scan_en`` free. Neither level signs off: the slice misses
+  setup by 0.047 ps on one of 26,401 endpoints, and the top passes every
+  check but the one that reads the slice's verdict; the skew across both
+  levels misses its 100 ps (156.0 ps at SS in run 037), as does the flat
+  timing check (setup -66.8 ps at SS through u_slice1's scan input, hold
+  -11.1 ps at FF at the top's scan output retiming flops). The layout figures of these notes
+  that name runs 032 and 033 are of the RTL before those repairs (SIGNOFF
+  PASS on both levels), so release 1.0 has not been made;
 - the partition utilisation target of 54% at RTL freeze: the slice routes
-  at 62.21%, above the floorplan check's band of 50 to 58%, and ``make
+  at 62.96% (run 037), above the floorplan check's band of 50 to 58%, and ``make
   check-layout-figures`` fails on it (Haguenau-RSQ Specification, section
   10);
-- the bench time: the testbench's twelve runs take 55 to 57 s in sign-off
-  against the specification's 40 s;
+- the bench time: the testbench's twelve runs take 73.6 to 79.6 s in run
+  037's sign-offs against the specification's 40 s;
 - the Murphi models' limits: the release pipeline's model holds the
   pending record of the release loop (Haguenau-RSQ Specification, section
   3.5) but does not reach a writer of the decided context in the record's

@@ -19,7 +19,7 @@ The block is delivered as one hard macro with two levels, given in Table 1.
 | `rsq_top` | 1 | 362.0 x 420.0 um | spine logic (sprayer, arrival crossbar, egress merge, configuration), 9 SRAMs, 4 partitions |
 | `rsq_slice` | 4, one layout (R0 west, MY east) | 136.0 x 194.0 um | receive banks and release loop of 32 contexts, 4 SRAMs |
 
-The routed top of run 033 (the RTL of commit 43922d3), with its four partitions:
+The routed top of run 037 (the repaired RTL of commit 3a044a4, not yet signed off), with its four partitions:
 
 ![rsq_top, routed](runs/rsq_top_routed.png)
 
@@ -31,7 +31,10 @@ count, egress back-pressure no longer expires a wait on WAIT_LIMIT, a
 duplicate linked behind its queued cell is dropped and frees its slot, and
 the top's Liberty views and insertion file are written without port
 drivers and with `scan_en` free. Both levels were laid out on the
-repaired RTL (run 036), and neither level signs off on it yet.
+repaired RTL (runs 036 and 037), and neither level is signed off on it
+yet: in run 037 the top passes every sign-off check but the one that reads
+the slice's verdict, and the slice misses setup by 0.047 ps on one of
+26,401 endpoints.
 
 - RTL: commit 3a044a4 (the rules of the Specification, sections 3.5 to
   3.8, and Interface, section 5.3). All 31 directed cases pass (`make
@@ -48,18 +51,27 @@ repaired RTL (run 036), and neither level signs off on it yet.
   `rsq_slice` at commit 9a095c7 (coverage 99.7% and 98.3%, mutants 96.7%
   and 95%), once the slice bench's `timers_slice` followed the WAIT_LIMIT
   rule.
-- Layouts of this RTL (run 036, flow of commit f226361): both levels
-  routed (0 detailed-route violations) and their views were built, the
-  top's Liberty views and insertion file without port drivers and with
-  `scan_en` free. Neither level signs off: `rsq_slice` fails slack (setup
-  -16.3 ps at SS on 87 endpoints, hold -19.9 ps at FF on 91), since the
-  hold stage's useful skew hung the launchers' clock buffers on the gates'
-  tree's level-1 nets, whose new wires delay every clock gate below them;
-  `rsq_top` fails one M3 corner-spacing marker and the slice's level. The
-  own checks on them: latency, final-netlist latency, four-state and scan
-  flush pass; clock skew across both levels 152.6 ps at SS (limit 100) and
-  partition utilisation 62.89% miss. The run's record gives the causes and
-  what comes next.
+- Layouts of this RTL (run 037, on run 036's routed databases; flow of
+  commit 35f08eb): the slice takes a second ECO pass on its first pass's
+  routed result, whose hold round puts a clock delay buffer in front of
+  each of 105 contexts' lowest-sequence gates and 118 hold buffers, and
+  routes again with 0 violations; the top runs its ECO and hold stages
+  again on the slice's new views and routes its scan-enable net again,
+  with 0 violations. `make signoff`: `rsq_slice` SIGNOFF OPEN, 27 checks
+  passed, slack open (setup -0.047 ps at SS on one lowest-sequence gate
+  clone's enable; hold +0.013 ps at FF); `rsq_top` SIGNOFF OPEN, 28 checks
+  passed, levels open (the slice's report says OPEN), setup +31.4 ps at SS,
+  hold +2.3 ps at FF, its routing marker of run 036 gone. Own checks on them: latency,
+  final-netlist latency, four-state and scan flush pass; clock skew across
+  both levels 156.0 ps at SS (limit 100), partition utilisation 62.96%, and
+  flat timing (setup -66.8 ps at SS through u_slice1's scan input, which
+  the slice's Liberty view reads at +31.4 ps; hold -11.1 ps at FF at the
+  top's scan output retiming flops and -1.5 ps inside the copies) miss.
+  The clock delay round of that flow took failing paths only, and the
+  missed gate read +0.3 ps in its estimate; commit 4717403 takes every
+  path under the round's 5 ps margin (145 gates under the same estimate,
+  +5.1 ps), and its layout is not built yet: its detailed route stopped
+  twice for the machine's memory beside the sign-off runs.
 - The last signed-off layouts, of the RTL before the repairs (commit
   43922d3): `rsq_slice` run 032, SIGNOFF PASS, 28 checks; `rsq_top` run 033,
   SIGNOFF PASS, 29 checks, with the project's own clock tree, flat timing,
@@ -70,55 +82,57 @@ repaired RTL (run 036), and neither level signs off on it yet.
   layout as they are.
 
 Open: section 4. Every figure of this README comes from the run and
-commit that its row names (runs 026 to 036).
+commit that its row names (runs 026 to 037).
 
 ## 3 Targets and results
 
 Table 2 sets each target of the Haguenau-RSQ Specification against its
 measured value, with the run and the commit that the figure comes from.
 Every layout figure of runs 032 and 033 is of the RTL before the repairs
-of run 035 (commit 43922d3).
+of run 035 (commit 43922d3); those of run 037 are of the repaired RTL
+(commit 3a044a4), laid out with the flow of commit 35f08eb.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup slack, top (sign-off, func SS) | >= 0 at 1.25 ns | +33.8 ps (run 032: +30.3 ps) | 033 | 5e4d0ba |
-| Hold slack, top (sign-off, FF) | >= 0 | +1.6 ps (u_merge.egress_data to skid_data), with 196 hold buffers from global route and 7 endpoints buffered by the hold stage; run 032: +1.4 ps | 033 | 5e4d0ba |
-| Setup and hold slack, slice (sign-off) | >= 0 | setup +3.0 ps at SS (run 030: -32.3 ps on 201 endpoints), hold +3.2 ps at FF; SIGNOFF PASS | 032 | 0909521 |
-| Flat timing, both levels (`make check-flat-timing`) | >= 0 in every copy | setup +3.3 ps at SS (+3.3 to +4.6 ps in the copies, spread 1.2 ps), hold +8.0 ps at SS, every port group within its budget in every copy; run 032: hold -11.1 ps on three rx port paths | 033 | 5e4d0ba |
-| Clock insertion from the corner pin (`make check-clock-tree`) | <= 595 ps | 532.0 ps SS, 392.8 ps FF (run 032: 546.6 ps SS) | 033 | 5e4d0ba |
-| Skew across both levels (`make check-clock-tree`) | <= 100 ps | 88.3 ps SS, 89.8 ps FF (top registers 461.4 to 520.2 ps SS, inside the copies' 443.7 to 532.0 ps; each copy 75.8 ps); run 032: 101.4 ps SS | 033 | 5e4d0ba |
-| Partition tree | <= 230 ps | 201.9 ps mean insertion of the slice's final views (slow, from the clock pin without a port driver; 180.4 to 256.1 ps); 216.8 ps at the tree stage with the RC of the slice's clock layers, 233.3 ps with the flow's clock estimate | 032, 033 | 0909521, 5e4d0ba |
-| Clock slew at registers (sign-off, TT) | <= 60 ps | slice 35.6 ps (run 032), top 39.9 ps (run 033) | 032, 033 | 0909521, 5e4d0ba |
+| Setup slack, top (sign-off, func SS) | >= 0 at 1.25 ns | this RTL: +31.4 ps (scan_in[6] into u_slice1), on the slice's views of run 037; before the repairs +33.8 ps (run 033) | 037, 033 | 35f08eb, 5e4d0ba |
+| Hold slack, top (sign-off, FF) | >= 0 | this RTL: +2.3 ps (park_cell to credit_count scan input), run 037; before the repairs +1.6 ps (run 033) | 037, 033 | 35f08eb, 5e4d0ba |
+| Setup and hold slack, slice (sign-off) | >= 0 | this RTL: setup -0.047 ps at SS on 1 of 26,401 endpoints (an append_context register to a lowest-sequence gate clone's enable), hold +0.013 ps at FF, SIGNOFF OPEN (run 037; run 036: -16.3 ps and -19.9 ps); before the repairs setup +3.0 ps, hold +3.2 ps, SIGNOFF PASS (run 032) | 037, 032 | 35f08eb, 0909521 |
+| Flat timing, both levels (`make check-flat-timing`) | >= 0 in every copy | this RTL, a miss: func SS setup -66.8 ps through u_slice1's scan input (the copies' own worst -0.05 ps), func and shift FF hold -11.1 ps at the top's scan output retiming flops and -1.5 ps inside the copies; shift SS passes (run 037); before the repairs setup +3.3 ps at SS, hold +8.0 ps (run 033) | 037, 033 | 35f08eb, 5e4d0ba |
+| Clock insertion from the corner pin (`make check-clock-tree`) | <= 595 ps | this RTL: 531.3 ps SS, 380.3 ps FF (run 037); before the repairs 532.0 ps SS (run 033) | 037, 033 | 35f08eb, 5e4d0ba |
+| Skew across both levels (`make check-clock-tree`) | <= 100 ps | this RTL: 156.0 ps SS, 115.9 ps FF, a miss (top registers 410.6 to 463.7 ps SS; the slice's copies 375.3 to 531.3 ps, each 146.3 ps), run 037; before the repairs 88.3 ps SS (run 033) | 037, 033 | 35f08eb, 5e4d0ba |
+| Partition tree | <= 230 ps | this RTL: 220.8 ps mean insertion of the slice's final views of run 037 (slow, from the clock pin without a port driver; 112.3 to 258.6 ps); before the repairs 201.9 ps (run 032; 180.4 to 256.1 ps), 216.8 ps at the tree stage with the RC of the slice's clock layers | 037, 032 | 35f08eb, 0909521 |
+| Clock slew at registers (sign-off, TT) | <= 60 ps | this RTL: slice 52.9 ps, top 40.9 ps (run 037); before the repairs 35.6 ps (run 032) and 39.9 ps (run 033) | 037, 032, 033 | 35f08eb, 0909521, 5e4d0ba |
 | Ingress and egress throughput | >= 500 cells/kcycle | 500 and 500 | CI | 7ea72e6 |
 | Latency per slice, RTL (`make latency`) | <= 6 cycles each way, equal | 4 to 6 (port to bank write), 5 (pick to egress), equal in all four | 034 | 73d7050 |
-| Latency per slice, final netlists (`make latency-final`) | as above | 4 to 6 cycles port to bank write, 5 pick to egress, equal in all four slices | 033 | 5e4d0ba |
+| Latency per slice, final netlists (`make latency-final`) | as above | 4 to 6 cycles port to bank write, 5 pick to egress, equal in all four slices (run 037's final netlists) | 037 | 35f08eb |
 | Four-state reset | no unknown control output | none from 3 cycles after `rst_n` falls (`make fourstate` on the frozen RTL) | 034 | 73d7050 |
-| Scan chains | every chain flushes | slice 4 x 2,983; top 16 x the slice's chain plus its retiming flop, 4 x 1,955 or 1,956 with the retiming flop | 033 | 5e4d0ba |
-| Coverage (lines, branches) | 90% | this RTL: slice 99.7%, 98.3%, top 99.8%, 99.0% (run 035's function runs); before the repairs: slice 100%, 98.6% (run 032), top 100%, 99.2% (run 033) | 035, 032, 033 | 9a095c7, 4ef7019, 0909521, 5e4d0ba |
-| Mutants (all, control) | 85% and 70% | this RTL: slice 96.7%, 95%, top 93.3%, 75% (run 035's function runs); before the repairs: slice 96.7%, 95% with its directed bench, 96.7%, 90% by the top bench alone (run 032's sign-off), top 93.3%, 75% (run 033's sign-off) | 035, 032, 033 | 9a095c7, 4ef7019, 0909521, 5e4d0ba |
-| Bench time, twelve runs | < 40 s | 74.6 s with run 035's cases at a load of about 20 (run 035's function run); before them 54.7 s in the top's sign-off of run 033 and 56.9 s in the slice's of run 032, each beside other runs (202,029 cycles), 46.1 s at a load of about 9 (run 026) | 035, 033, 032, 026 | 4ef7019, 5e4d0ba, 0909521, c892963 |
-| Partition utilisation | 54% at RTL freeze | this RTL: 59.46% at global placement, 59.79% placed (run 035); before the repairs 59.00% and 59.31% (run 029), 62.2% routed with repair and hold buffers (run 030) | 035, 029, 030 | 3a044a4, 43922d3, 27b16b4 |
-| Channels between partitions | <= 12 um | 9.90 um (middle), 8.06 um (south), 5.00 um (west and east margins), `make check-layout-figures` | 033 | 5e4d0ba |
-| SLVT share | <= 32% | 16.24% slice, 5.70% top, 14.83% chip with four slices (`make check-layout-figures`) | 033 | 5e4d0ba |
-| Static IR drop | 1% slice, 2% top | slice 0.59% (VSS, 4.1 mV, run 032); top 1.40% (VSS, 9.8 mV, run 033) | 032, 033 | 0909521, 5e4d0ba |
-| Power (TT, workload) | none | slice 36.6 mW (run 032); top 217.3 mW (run 033), each partition counted with the slice's 36.6 mW | 032, 033 | 0909521, 5e4d0ba |
-| Slice size | sign-off bar 66,000 synthesised | this RTL 55,766 synthesised (run 035); before the repairs 55,726 synthesised (49,849 without buffers and ties), 63,590 placed | 035, 032 | 3a044a4, 0909521 |
-| Top size | sign-off bar 48,000 synthesised | 29,545 synthesised, 39,206 placed | 033 | 5e4d0ba |
+| Scan chains | every chain flushes | this RTL: slice 4 x 2,988 or 2,989; top 16 x the slice's chain plus its retiming flop, 4 x 1,955 or 1,956 with the retiming flop (`make scan-flush` on run 037's final netlists) | 037 | 35f08eb |
+| Coverage (lines, branches) | 90% | this RTL: slice 99.7%, 98.3%, top 99.8%, 99.0% (run 037's sign-offs, as in run 035's function runs); before the repairs: slice 100%, 98.6% (run 032), top 100%, 99.2% (run 033) | 037, 032, 033 | 35f08eb, 0909521, 5e4d0ba |
+| Mutants (all, control) | 85% and 70% | this RTL: slice 96.7%, 95%, top 93.3%, 75% (run 037's sign-offs, as in run 035's function runs); before the repairs: slice 96.7%, 95% with its directed bench, 96.7%, 90% by the top bench alone (run 032's sign-off), top 93.3%, 75% (run 033's sign-off) | 037, 032, 033 | 35f08eb, 0909521, 5e4d0ba |
+| Bench time, twelve runs | < 40 s | 79.6 s in the slice's sign-off and 73.6 s in the top's of run 037, each beside other runs; 74.6 s with run 035's cases at a load of about 20 (run 035's function run); before them 54.7 s (run 033) and 56.9 s (run 032), 46.1 s at a load of about 9 (run 026) | 037, 035, 033, 032, 026 | 35f08eb, 4ef7019, 5e4d0ba, 0909521, c892963 |
+| Partition utilisation | 54% at RTL freeze | this RTL: 59.46% at global placement, 59.79% placed (run 035), 62.96% routed with repair, hold and clock delay buffers (run 037, `make check-layout-figures`); before the repairs 59.00% and 59.31% (run 029), 62.2% routed (run 030) | 035, 037, 029, 030 | 3a044a4, 35f08eb, 43922d3, 27b16b4 |
+| Channels between partitions | <= 12 um | 9.90 um (middle), 8.06 um (south), 5.00 um (west and east margins), `make check-layout-figures` | 037 | 35f08eb |
+| SLVT share | <= 32% | 16.77% slice, 5.75% top, 15.33% chip with four slices (`make check-layout-figures`); before the repairs 16.24%, 5.70%, 14.83% (run 033) | 037, 033 | 35f08eb, 5e4d0ba |
+| Static IR drop | 1% slice, 2% top | this RTL: slice 0.64% (4.5 mV), top 1.40% (VSS, 9.8 mV), run 037; before the repairs 0.59% (run 032) and 1.40% (run 033) | 037, 032, 033 | 35f08eb, 0909521, 5e4d0ba |
+| Power (TT, workload) | none | this RTL: slice 37.1 mW, top 219.1 mW with each partition counted at the slice's figure (run 037); before the repairs 36.6 mW (run 032) and 217.3 mW (run 033) | 037, 032, 033 | 35f08eb, 0909521, 5e4d0ba |
+| Slice size | sign-off bar 66,000 synthesised | this RTL 55,766 synthesised, 65,468 placed cells routed (run 037); before the repairs 55,726 synthesised, 63,590 placed | 037, 032 | 35f08eb, 0909521 |
+| Top size | sign-off bar 48,000 synthesised | this RTL 29,636 synthesised, 39,178 placed (run 037); before the repairs 29,545 and 39,206 (run 033) | 037, 033 | 35f08eb, 5e4d0ba |
 
 ## 4 Open items
 
 Every miss and every check not yet run is a row in `signoff/pending`, which
 sign-off reads. The open items of this commit are:
 
-- sign-off of both levels on this RTL: run 036's layouts fail the slice's
-  slack and the top's routing (one marker) and levels, and miss the skew
-  across both levels (152.6 ps); then release 1.0;
+- sign-off of both levels on this RTL: in run 037 the slice misses setup
+  by 0.047 ps on one endpoint and the top's levels check reads the slice's
+  OPEN; the layout of commit 4717403's clock delay round is not built yet;
+  the skew across both levels misses (156.0 ps at SS in run 037); then release 1.0;
 - the partition utilisation target (54%): 59.46% at global placement and
-  59.79% placed for this RTL (run 035), 62.2% routed for the RTL before it
-  (run 030), above the floorplan check's band of 50 to 58%, which the
-  check reports as a listed miss;
+  59.79% placed for this RTL (run 035), 62.96% routed (run 037), above the
+  floorplan check's band of 50 to 58%, which the check reports as a listed
+  miss;
 - the bench time (40 s: 55 to 57 s beside other runs before run 035's
-  cases, 74.6 s at a load of about 20 with them), and the Murphi models,
+  cases, 73.6 and 79.6 s in run 037's sign-offs with them), and the Murphi models,
   whose release pipeline model holds the pending record but at its size
   never meets a writer of the decided context in the record's cycles, nor
   holds the popped queue's mark, and whose message model counts every tick
