@@ -50,7 +50,7 @@ the slice's verdict, and the slice misses setup by 0.047 ps on one of
   commit 4ef7019 (coverage 99.8% and 99.0%, mutants 93.3% and 75%), and
   `rsq_slice` at commit 9a095c7 (coverage 99.7% and 98.3%, mutants 96.7%
   and 95%), once the slice bench's `timers_slice` followed the WAIT_LIMIT
-  rule.
+  rule; run 037's whole sign-offs pass the same five with the same figures.
 - Layouts of this RTL (run 037, on run 036's routed databases; flow of
   commit 35f08eb): the slice takes a second ECO pass on its first pass's
   routed result, whose hold round puts a clock delay buffer in front of
@@ -70,8 +70,10 @@ the slice's verdict, and the slice misses setup by 0.047 ps on one of
   The clock delay round of that flow took failing paths only, and the
   missed gate read +0.3 ps in its estimate; commit 4717403 takes every
   path under the round's 5 ps margin (145 gates under the same estimate,
-  +5.1 ps), and its layout is not built yet: its detailed route stopped
-  twice for the machine's memory beside the sign-off runs.
+  +5.1 ps), and its layout is not built yet: its detailed route was
+  killed once for memory beside the sign-off runs and stopped once to
+  leave the memory to the own checks. `make layout` at this commit builds
+  that rule, not the one of the figures above.
 - The last signed-off layouts, of the RTL before the repairs (commit
   43922d3): `rsq_slice` run 032, SIGNOFF PASS, 28 checks; `rsq_top` run 033,
   SIGNOFF PASS, 29 checks, with the project's own clock tree, flat timing,
