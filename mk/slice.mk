@@ -129,7 +129,7 @@ $(eval $(call slice_stamp,extract_2,flow/common/9_extract.tcl flow/common/eco.tc
 $(eval $(call slice_stamp,eco_2,flow/common/9_eco.tcl flow/common/eco.tcl flow/common/session.tcl flow/rsq_slice/eco.tcl $(SLICE_SDC),pass 2))
 $(eval $(call slice_stamp,hold_2,flow/common/9_hold.tcl flow/common/eco.tcl flow/common/eco_hold.tcl flow/common/eco_skew.tcl flow/common/session.tcl flow/rsq_slice/hold.tcl $(SLICE_SDC),pass 2))
 $(eval $(call slice_stamp,extract_3,flow/common/9_extract.tcl flow/common/eco.tcl flow/common/session.tcl,pass 3))
-$(eval $(call slice_stamp,eco_3,flow/common/9_eco.tcl flow/common/eco.tcl flow/common/session.tcl flow/rsq_slice/eco.tcl $(SLICE_SDC),pass 3))
+$(eval $(call slice_stamp,eco_3,flow/common/9_swap.tcl flow/common/eco.tcl flow/common/session.tcl flow/rsq_slice/eco.tcl $(SLICE_SDC),pass 3))
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAGES)/7_place.odb $(SLICE_STAMPS)/cts.md5
 	cp $(SLICE_STAGES)/7_place.odb $(SLICE_RESULTS)/3_place.odb
@@ -194,16 +194,18 @@ $(SLICE_STAGES)/9_hold_2.odb: $(SLICE_STAGES)/9_eco_2.odb $(SLICE_STAMPS)/hold_2
 	done; \
 	exit 1
 
-# A third pass of the flavour swaps alone (ECO_PASS=3), from an extraction
-# of the second pass's wires, whose hold and delay buffers the second
-# pass's hold round estimated: no cell moves, so no route runs again. The
-# second pass of run 038 left one hold path at -0.1 ps at the fast corner
-# in sign-off (a configuration write register to a setting register).
+# A third pass of flavour swaps alone (ECO_PASS=3, flow/common/9_swap.tcl),
+# from an extraction of the second pass's wires, whose hold and delay
+# buffers the second pass's hold round estimated: the ECO round's swaps,
+# then the launching registers of hold paths still under the margin. No
+# cell moves, so no route runs again. The second pass of run 038 left one
+# hold path at -0.1 ps at the fast corner in sign-off, from a configuration
+# write register through one RVT NOR2 to a setting register.
 $(SLICE_STAGES)/9_extract_3.spef: $(SLICE_STAGES)/9_hold_2.odb $(SLICE_STAMPS)/extract_3.md5
 	$(call slice_run,flow/common/9_extract.tcl,_3) ECO_PASS=3
 
 $(SLICE_STAGES)/9_eco_3.odb: $(SLICE_STAGES)/9_hold_2.odb $(SLICE_STAGES)/9_extract_3.spef $(SLICE_STAMPS)/eco_3.md5
-	$(ROUTE_LOCKED) $(call slice_run,flow/common/9_eco.tcl,_3) ECO_PASS=3
+	$(ROUTE_LOCKED) $(call slice_run,flow/common/9_swap.tcl,_3) ECO_PASS=3
 
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_STAGES)/9_eco_3.odb $(SLICE_STAMPS)/finish.md5
 	cp $(SLICE_STAGES)/9_eco_3.odb $(SLICE_RESULTS)/6_1_fill.odb
