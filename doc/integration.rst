@@ -21,7 +21,7 @@ holds the receive banks and release loop of 32 contexts (16 sources by 2
 classes) in four SRAMs, and the same layout is placed in all four places.
 The levels are given in Table 1. The outlines are fixed (Haguenau-RSQ
 Specification, Table 8a), and the cell counts are those of the final
-layouts, the slice's of run 032 and the top's of run 033, which go with the
+layouts of run 038, of the repaired RTL (commit 3a044a4), which go with the
 views: synthesised cells as sign-off counts them, placed cells without taps
 and fill, and flip-flops of the final netlist.
 
@@ -31,18 +31,19 @@ and fill, and flip-flops of the final netlist.
    Level      Instances Die (um)       Core (um)            SRAMs                        Synthesised Placed   Flip-flops
                                                                                          cells       cells
    ========== ========= ============== ==================== ============================ =========== ======== ==========
-   rsq_top    1         362.0 x 420.0  360.882 x 418.770,   1 ``fakeram7_256x32``,       29,545      39,206   7,838
+   rsq_top    1         362.0 x 420.0  360.882 x 418.770,   1 ``fakeram7_256x32``,       29,636      39,178   7,838
                                        from (0.54, 0.54)    8 ``fakeregfile_64x64``
-   rsq_slice  4         136.0 x 194.0  134.352 x 192.780,   4 ``fakeram7_64x256``        55,726      63,590   11,932
+   rsq_slice  4         136.0 x 194.0  134.352 x 192.780,   4 ``fakeram7_64x256``        55,766      65,505   11,955
                                        from (0.54, 0.54)
    ========== ========= ============== ==================== ============================ =========== ======== ==========
 
 The top's counts leave out the slices, so the block holds 25 SRAMs and
-293,566 placed cells. The top's flip-flops are its 7,818 synthesised ones
+301,198 placed cells. The top's flip-flops are its 7,818 synthesised ones
 and the 20 retiming flops of its scan outputs (section 5.1). The SRAMs are the kit's ``fakeram7`` and ``fakeregfile``
 models, which have timing views at the typical corner only and no layout.
 
-The block is not signed off. What was not checked is listed in section 10.
+Both levels sign off on this RTL (run 038). What was not checked, and the
+project's own checks that miss on these layouts, are listed in section 10.
 
 2  Floorplan and pins
 =====================
@@ -83,7 +84,7 @@ column, the receive broadcast trunk with its stations, the sequence SRAM
 with the sprayer header stage, the configuration unit and the merge, and the
 ingress and egress registers at the south edge. The channels around the
 partitions are given in Table 3, with the widths that ``make
-check-layout-figures`` measured on the final layouts of run 033.
+check-layout-figures`` measured on the final layouts of run 038.
 
 .. table:: Table 3. Channels around the partitions
 
@@ -91,14 +92,14 @@ check-layout-figures`` measured on the final layouts of run 033.
    Channel                Place                    Floorplan   Measured     Use
    ====================== ======================== =========== ============ ========================================
    middle                 between the north and    10 um       9.90 um      clock and repair buffers, at most
-                          south partitions, each               (run 033)    12 um by the specification
+                          south partitions, each               (run 038)    12 um by the specification
                           side of the spine
    south                  under the south          8 um        8.06 um      clock trunk from the corner pin to the
-                          partitions                           (run 033)    spine, clock and repair buffers
+                          partitions                           (run 038)    spine, clock and repair buffers
    west and east margins  outside the partitions   5 um        5.00 um      clock and repair buffers
-                                                               (run 033)
+                                                               (run 038)
    north strip            above the north          14 um       14.03 um     clock and repair buffers
-                          partitions                           (run 033)
+                          partitions                           (run 038)
    ====================== ======================== =========== ============ ========================================
 
 A soft blockage over every channel and margin keeps the placer's logic out
@@ -244,11 +245,16 @@ Skew between any two registers of both levels is at most 100 ps
 share of it that Table 5 gives, and the rest is left for routing and on-chip
 variation. Paths between the spine and a partition share the tree only up to
 the die centre, so the derate of on-chip variation applies to the separate
-tree on each side. The final layouts of run 033 measure 88.3 ps of skew at
-the slow corner and 89.8 ps at the fast corner (``make check-clock-tree``),
-with the top's own registers 461.4 to 520.2 ps from the corner pin at the
-slow corner and each partition copy's 75.8 ps apart (run 032: 101.4 and
-84.7 ps; run 026: 74.0 and 55.0 ps, copies 33.5 ps apart).
+tree on each side. The final layouts of run 038, of the repaired RTL, measure 150.3 ps of
+skew at the slow corner and 115.9 ps at the fast corner (``make
+check-clock-tree``), a miss: the top's own registers lie 410.6 to 463.7 ps
+from the corner pin at the slow corner and each partition copy's registers
+140.6 ps apart (375.4 to 525.8 ps over the four copies), after the slice's
+ECO passes gave its registers and clock gates useful skew and clock delay
+buffers. The final layouts of run 033, of the RTL before the repairs,
+measured 88.3 ps and 89.8 ps, with the top's registers at 461.4 to
+520.2 ps and each copy's 75.8 ps apart (run 032: 101.4 and 84.7 ps; run
+026: 74.0 and 55.0 ps, copies 33.5 ps apart).
 
 4  Power
 ========
@@ -277,8 +283,8 @@ Specification, section 6, Table 10c, for the top).
    ========== ================== =========================================================== ========================
 
 Power at the typical corner with the activity of the testbench's sustained
-workload is 36.6 mW for a slice (run 032) and 217.3 mW for the whole block
-(run 033), which counts each of its four slices with the slice's 36.6 mW
+workload is 37.2 mW for a slice and 219.3 mW for the whole block (run
+038), which counts each of its four slices with the slice's 37.2 mW
 (sign-off's ``power`` check). These figures are estimates, because the SRAMs' power
 is only what their models and the figures of section 4.2 state.
 
@@ -297,15 +303,15 @@ drop so far.
    ========== ====== ===================== ================================================== ===========================
    Level      Share  Measured drop         Analysis                                           Layout
    ========== ====== ===================== ================================================== ===========================
-   rsq_slice  1%     0.59%, worst rail     sign-off's ``ir`` check on the final layout        run 032, RTL of commit
-                                                                                              43922d3
-   rsq_top    2%     1.40%, worst rail     sign-off's ``ir`` check on the final layout        run 033, RTL of commit
-                                                                                              43922d3
+   rsq_slice  1%     0.64%, worst rail     sign-off's ``ir`` check on the final layout        run 038, RTL of commit
+                                                                                              3a044a4
+   rsq_top    2%     1.40%, worst rail     sign-off's ``ir`` check on the final layout        run 038, RTL of commit
+                                                                                              3a044a4
    ========== ====== ===================== ================================================== ===========================
 
-The two levels' worst rails add to 1.98% (0.586% and 1.399%), within the
-limit of 3%, by sign-off on the layouts of runs 032 and 033 (VSS in both levels;
-VDD 0.55% and 1.29%). The figures are estimates, because the SRAM power is the
+The two levels' worst rails add to 2.04% (0.637% on the slice's VDD and
+1.401% on the top's VSS), within the limit of 3%, by sign-off on the
+layouts of run 038 (VDD 0.64% and 1.29%, VSS 0.57% and 1.40%). The figures are estimates, because the SRAM power is the
 assumed figure above.
 
 5  Scan
@@ -336,15 +342,15 @@ gives the chains.
    ========================== ====================== ========================================== ======================= ==========================
    Chain                      Input                  Path                                       Output                  Length (flops)
    ========================== ====================== ========================================== ======================= ==========================
-   top 4k + j (k, j = 0 to 3) ``scan_in[4k + j]``    chain j of slice k, then the retiming flop ``scan_out[4k + j]``    2,984 with the retiming
-                                                                                                                        flop (run 033)
+   top 4k + j (k, j = 0 to 3) ``scan_in[4k + j]``    chain j of slice k, then the retiming flop ``scan_out[4k + j]``    2,989 or 2,990 with the
+                                                                                                                        retiming flop (run 038)
    top 16 to 19               ``scan_in[16]`` to     the top's own flops, then the retiming     ``scan_out[16]`` to     1,955 or 1,956 with the
-                              ``scan_in[19]``        flop                                       ``scan_out[19]``        retiming flop (run 033)
-   slice j (j = 0 to 3)       slice ``scan_in[j]``   the slice's flops                          slice ``scan_out[j]``   2,983 (run 033)
+                              ``scan_in[19]``        flop                                       ``scan_out[19]``        retiming flop (run 038)
+   slice j (j = 0 to 3)       slice ``scan_in[j]``   the slice's flops                          slice ``scan_out[j]``   2,988 or 2,989 (run 038)
    ========================== ====================== ========================================== ======================= ==========================
 
 The scan flush simulation (``make scan-flush``) traced and flushed every
-chain of both final netlists in run 033: the slice's 11,932 scan flops in
+chain of both final netlists in run 038: the slice's 11,955 scan flops in
 four chains, and the top's 20 chains, each through its retiming flop. On
 run 025's netlists the top's four own chains bypassed their retiming flops,
 which the tree stage had left on no chain; the top's tree stage now ends
@@ -494,30 +500,37 @@ ports, and they hold in both modes except where the table says otherwise.
 The flat check (``make check-flat-timing``) times both levels together,
 with the four copies of the one slice layout in their places, and reads the
 worst slack through each copy's pins of each port group, outside the slice.
-Table 11a gives the figures of run 033 at the slow corner in mode
-``func``, where the setup margins are smallest; the hold margins are
-smaller at the fast corner (38.4 ps at least, on ``u_slice2``'s
-out/slot/cfg/rst_n group), and the fast corner and mode ``shift`` meet
-every budget as well.
+Table 11a gives the figures of run 038 at the slow corner in mode
+``func``, where the setup margins are smallest.
 
-.. table:: Table 11a. Worst setup and hold slack through the slice port groups by copy, run 033, func, slow corner (ps)
+.. table:: Table 11a. Worst setup and hold slack through the slice port groups by copy, run 038, func, slow corner (ps)
 
    ==================== ====== ================ ================ ================ ================
    Group                Budget u_slice0 (R0)    u_slice1 (MY)    u_slice2 (R0)    u_slice3 (MY)
                                 setup / hold     setup / hold     setup / hold     setup / hold
    ==================== ====== ================ ================ ================ ================
-   ``rx``               750    491.1 / 132.5    541.2 / 118.5    333.2 / 172.9    351.3 / 204.8
-   out/slot/cfg/rst_n   700    413.8 / 132.4    477.2 / 116.2    579.2 / 60.5     600.3 / 73.9
-   scan                 700    78.7 / 183.3     26.0 / 263.1     169.0 / 107.9    142.6 / 114.5
+   ``rx``               750    463.1 / 97.6     484.1 / 123.8    319.0 / 200.3    320.3 / 157.7
+   out/slot/cfg/rst_n   700    365.1 / 194.1    435.3 / 202.9    634.4 / 130.4    634.3 / 148.4
+   scan                 700    14.2 / 186.6     -66.4 / 270.1    94.4 / 166.8     184.5 / 101.1
    ==================== ====== ================ ================ ================ ================
 
-Every group meets its budget in every place. The same run's worst path
-inside each copy, from the release unit's ``reload_select[27]`` to a
-context's clock gate enable, reads +3.3, +4.1, +4.6 and +4.2 ps in the
-four copies, 1.2 ps apart, so the one layout times alike in all four
-places. The flat run has no miss in either mode at either corner: its
-worst hold is +8.0 ps at the slow corner, on the top's path from
-``rx2_data[12]`` to the arrival crossbar, and +1.6 ps at the fast corner.
+Every group meets its budget in every place but the scan group of
+``u_slice1``, whose path from ``scan_in[6]`` through the slice's
+``scan_in[2]`` to a configuration register's scan input misses by 66.4 ps,
+where the top's sign-off, through the slice's Liberty view, reads +31.6 ps.
+Of the difference, 46.1 ps is the budget's reference register (the flat
+netlist's register at the mean clock arrival counts the slices' registers,
+the top's sign-off only the spine's), 34.5 ps the input slew of 173 ps at
+the slice's pin, which the view's scalar arcs leave out, and 21.6 ps the
+view's arc against the slice's own timing at zero slew (measured on run
+037's layouts, whose path is the same; run 038's record).
+The worst path inside each copy, from the release unit's queue_valid to a
+request_pending register, reads +6.3 ps in all four copies, so the one
+layout times alike in all four places. At the fast corner the hold
+margins through the copies' pins are 11.5 ps at least (``u_slice0``'s
+``rx`` group) and inside each copy +1.5 to +2.5 ps; the flat run's worst
+hold, -11.4 ps at the fast corner, lies at the top, from the scan output
+retiming flops to the ``scan_out`` ports (section 10).
 
 8  Latency per slice
 ====================
@@ -537,7 +550,7 @@ the figures.
 
    ================================== ====== ====== ================ ================
    Path                               Slice  Limit  RTL probe        Final netlist
-                                                    (run 034)        probe (run 033)
+                                                    (run 034)        probe (run 038)
    ================================== ====== ====== ================ ================
    plane receive port to bank write   0      6      4 to 6           4 to 6
    plane receive port to bank write   1      6      4 to 6           4 to 6
@@ -558,8 +571,8 @@ the hand-off views, zero delay, with the bank writes probed at the SRAM
 pins and the pick through the release unit's decision register. On the
 netlists of run 023, of the RTL before the resynchronisation rules, it
 gave 4 to 6 and 5 cycles in all four slices, equal line for line to the RTL
-probe of that RTL (run 024). On the final netlists of the frozen RTL (run
-033) it gives the figures of Table 12's last column, 4 to 6 and 5 cycles in
+probe of that RTL (run 024). On the final netlists of the repaired RTL (run
+038) it gives the figures of Table 12's last column, 4 to 6 and 5 cycles in
 all four slices, equal to the RTL probe, and reports LATENCY PASS.
 
 9  Hand-off views
@@ -615,33 +628,33 @@ side, and the LEF abstract of the final slice equals that of those views
 (run 010). ``make views`` built the views of the slice from the layout of
 run 032 and those of the top from the layout of run 033. Run 034, the
 release run, built them again from an empty build folder: the same files
-but for dates. Run 037 built both levels' views from its layouts of the
-repaired RTL, which do not sign off yet (section 10).
+but for dates. Run 038 built both levels' views from its layouts of the
+repaired RTL, on which both levels sign off.
 
 10  Not checked
 ===============
 
 The following is open, or has not been checked, on the design as delivered:
 
-- sign-off of the block as delivered: the RTL carries the repairs of run
-  035 (a TX_CREDIT write meeting a start, WAIT_LIMIT under egress
-  back-pressure, a duplicate behind its queued cell); run 037 laid both
-  levels out on it (from run 036's routed databases, with a second ECO
-  pass on the slice) and wrote their views, the top's without port drivers
-  and with ``scan_en`` free. Neither level signs off: the slice misses
-  setup by 0.047 ps on one of 26,401 endpoints, and the top passes every
-  check but the one that reads the slice's verdict; the skew across both
-  levels misses its 100 ps (156.0 ps at SS in run 037), as does the flat
-  timing check (setup -66.8 ps at SS through u_slice1's scan input, hold
-  -11.1 ps at FF at the top's scan output retiming flops). The layout figures of these notes
-  that name runs 032 and 033 are of the RTL before those repairs (SIGNOFF
-  PASS on both levels), so release 1.0 has not been made;
+- the project's own checks on the layouts of run 038, on which both levels
+  sign off: the skew across both levels misses its 100 ps (150.3 ps at SS,
+  115.9 ps at FF), as does the flat timing check (setup -66.4 ps at SS through
+  ``u_slice1``'s scan input, hold -11.4 ps at FF from the top's scan output
+  retiming flops to the ``scan_out`` ports, which the top's sign-off passes), so release
+  1.0 has not been made. The figures of these notes that name runs 032 and
+  033 (partition places, clock arrival of Tables 5 and 6) are of
+  the RTL before the repairs;
+- the slice's Liberty views hold scalar arcs, written at zero input slew,
+  while the top drives some of the slice's pins with slews up to 173 ps:
+  through ``u_slice1``'s ``scan_in[2]`` the slice's own path is 34.5 ps
+  longer at that slew than at zero, and its setup arc reads a further
+  21.6 ps shorter than the slice's own timing, for a reason not found;
 - the partition utilisation target of 54% at RTL freeze: the slice routes
-  at 62.96% (run 037), above the floorplan check's band of 50 to 58%, and ``make
+  at 62.97% (run 038), above the floorplan check's band of 50 to 58%, and ``make
   check-layout-figures`` fails on it (Haguenau-RSQ Specification, section
   10);
-- the bench time: the testbench's twelve runs take 73.6 to 79.6 s in run
-  037's sign-offs against the specification's 40 s;
+- the bench time: the testbench's twelve runs take 61.6 to 66.8 s in run
+  038's sign-offs against the specification's 40 s;
 - the Murphi models' limits: the release pipeline's model holds the
   pending record of the release loop (Haguenau-RSQ Specification, section
   3.5) but does not reach a writer of the decided context in the record's

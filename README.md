@@ -19,22 +19,23 @@ The block is delivered as one hard macro with two levels, given in Table 1.
 | `rsq_top` | 1 | 362.0 x 420.0 um | spine logic (sprayer, arrival crossbar, egress merge, configuration), 9 SRAMs, 4 partitions |
 | `rsq_slice` | 4, one layout (R0 west, MY east) | 136.0 x 194.0 um | receive banks and release loop of 32 contexts, 4 SRAMs |
 
-The routed top of run 037 (the repaired RTL of commit 3a044a4, not yet signed off), with its four partitions:
+The routed top of run 038 (the repaired RTL of commit 3a044a4), with its four partitions:
 
 ![rsq_top, routed](runs/rsq_top_routed.png)
 
 ## 2 Status
 
-The design carries four repairs since the last layouts (run 035), three
-in the RTL (commit 3a044a4) and one in the top's views: a TX_CREDIT write that meets a cell start no longer wraps the
-count, egress back-pressure no longer expires a wait on WAIT_LIMIT, a
-duplicate linked behind its queued cell is dropped and frees its slot, and
-the top's Liberty views and insertion file are written without port
-drivers and with `scan_en` free. Both levels were laid out on the
-repaired RTL (runs 036 and 037), and neither level is signed off on it
-yet: in run 037 the top passes every sign-off check but the one that reads
-the slice's verdict, and the slice misses setup by 0.047 ps on one of
-26,401 endpoints.
+The design carries four repairs since the layouts of run 035, three in
+the RTL (commit 3a044a4) and one in the top's views: a TX_CREDIT write that
+meets a cell start no longer wraps the count, egress back-pressure no
+longer expires a wait on WAIT_LIMIT, a duplicate linked behind its queued
+cell is dropped and frees its slot, and the top's Liberty views and
+insertion file are written without port drivers and with `scan_en` free.
+Both levels are laid out on the repaired RTL and signed off on it in run
+038 (flow of commit 27f4aaa): `rsq_slice` SIGNOFF PASS, 28 checks passed;
+`rsq_top` SIGNOFF PASS, 29 checks passed; the slice's release bars (`--release`) pass as well. The project's own clock skew, flat timing and
+utilisation checks miss on these layouts (section 4), so release 1.0 is
+not made.
 
 - RTL: commit 3a044a4 (the rules of the Specification, sections 3.5 to
   3.8, and Interface, section 5.3). All 31 directed cases pass (`make
@@ -45,100 +46,113 @@ the slice's verdict, and the slice misses setup by 0.047 ps on one of
   the slice side by side with the RTL before the pending record (commit
   492d8f1) carrying the same rules as a patch: 2,139,736 slice cycles, the
   same outputs in every cycle (17,524 mismatches without the patch).
-- Function checks of run 035 (`signoff run --only
-  lock,design,bench,coverage,mutants`): `rsq_top` passes all five at
-  commit 4ef7019 (coverage 99.8% and 99.0%, mutants 93.3% and 75%), and
-  `rsq_slice` at commit 9a095c7 (coverage 99.7% and 98.3%, mutants 96.7%
-  and 95%), once the slice bench's `timers_slice` followed the WAIT_LIMIT
-  rule; run 037's whole sign-offs pass the same five with the same figures.
-- Layouts of this RTL (run 037, on run 036's routed databases; flow of
-  commit 35f08eb): the slice takes a second ECO pass on its first pass's
-  routed result, whose hold round puts a clock delay buffer in front of
-  each of 105 contexts' lowest-sequence gates and 118 hold buffers, and
-  routes again with 0 violations; the top runs its ECO and hold stages
-  again on the slice's new views and routes its scan-enable net again,
-  with 0 violations. `make signoff`: `rsq_slice` SIGNOFF OPEN, 27 checks
-  passed, slack open (setup -0.047 ps at SS on one lowest-sequence gate
-  clone's enable; hold +0.013 ps at FF); `rsq_top` SIGNOFF OPEN, 28 checks
-  passed, levels open (the slice's report says OPEN), setup +31.4 ps at SS,
-  hold +2.3 ps at FF, its routing marker of run 036 gone. Own checks on them: latency,
-  final-netlist latency, four-state and scan flush pass; clock skew across
-  both levels 156.0 ps at SS (limit 100), partition utilisation 62.96%, and
-  flat timing (setup -66.8 ps at SS through u_slice1's scan input, which
-  the slice's Liberty view reads at +31.4 ps; hold -11.1 ps at FF at the
-  top's scan output retiming flops and -1.5 ps inside the copies) miss.
-  The clock delay round of that flow took failing paths only, and the
-  missed gate read +0.3 ps in its estimate; commit 4717403 takes every
-  path under the round's 5 ps margin (145 gates under the same estimate,
-  +5.1 ps), and its layout is not built yet: its detailed route was
-  killed once for memory beside the sign-off runs and stopped once to
-  leave the memory to the own checks. `make layout` at this commit builds
-  that rule, not the one of the figures above.
-- The last signed-off layouts, of the RTL before the repairs (commit
-  43922d3): `rsq_slice` run 032, SIGNOFF PASS, 28 checks; `rsq_top` run 033,
-  SIGNOFF PASS, 29 checks, with the project's own clock tree, flat timing,
-  scan flush and final-netlist latency checks passing on them. They are
-  not the design of this commit, and Table 2 gives their figures only as
-  those of that RTL. No script or patch of an earlier ECO or metal change
-  is tied to those layouts: the flow's ECO and hold stages run on the new
-  layout as they are.
+- Function checks: `rsq_top` passes all five at commit 4ef7019 (coverage
+  99.8% and 99.0%, mutants 93.3% and 75%), and `rsq_slice` at commit
+  9a095c7 (coverage 99.7% and 98.3%, mutants 96.7% and 95%), in run 035's
+  function runs; run 038's whole sign-offs pass the same five with the
+  same figures.
+- Layouts of this RTL (run 038, from run 036's routed databases): the
+  slice's second ECO pass gives each of 145 contexts' lowest-sequence
+  gates a clock delay buffer and adds 115 hold buffers, routed again with
+  0 violations; a third pass of flavour swaps alone (flow/common/9_swap.tcl,
+  14 launching registers and 2 other cells, no route) closes the one hold
+  path that the second left at -0.064 ps. The top runs its ECO and hold
+  stages on the slice's final views and routes its scan-enable net again,
+  with 0 violations. Sign-off: `rsq_slice` setup +5.87 ps at SS, hold
+  +3.00 ps at FF; `rsq_top` setup +31.6 ps at SS, hold +2.3 ps at FF.
+  Own checks on them: latency, final-netlist latency, four-state and scan
+  flush pass; clock skew across both levels 150.3 ps at SS (limit 100),
+  partition utilisation 62.97% and flat timing (setup -66.4 ps at SS
+  through u_slice1's scan input, hold -11.4 ps at FF at the top's scan
+  output retiming flops) miss.
+  The sign-off runs and the own checks ran one by one with the commands
+  that `make signoff` gives them (the slice's sign-off with 6 threads).
+  The slice's first ECO pass is run 036's, whose stamps run 037 rewrote
+  for the later scripts without running it again (run 037's record says
+  so); `make layout` at this commit runs every pass with the scripts of
+  this commit.
+- The last signed-off layouts of the RTL before the repairs (commit
+  43922d3) are run 032 (`rsq_slice`) and run 033 (`rsq_top`); Table 2
+  gives their figures only as those of that RTL. No script or patch of an
+  earlier ECO or metal change is tied to those layouts: the flow's ECO and
+  hold stages run on the new layout as they are.
 
 Open: section 4. Every figure of this README comes from the run and
-commit that its row names (runs 026 to 037).
+commit that its row names (runs 026 to 038); the figures of run 038 come
+from commit 27f4aaa's flow (sign-off runs at a323dd6, whose only change
+is the pending list).
 
 ## 3 Targets and results
 
 Table 2 sets each target of the Haguenau-RSQ Specification against its
 measured value, with the run and the commit that the figure comes from.
 Every layout figure of runs 032 and 033 is of the RTL before the repairs
-of run 035 (commit 43922d3); those of run 037 are of the repaired RTL
-(commit 3a044a4), laid out with the flow of commit 35f08eb.
+of run 035 (commit 43922d3); those of run 038 are of the repaired RTL
+(commit 3a044a4), laid out with the flow of commit 27f4aaa.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup slack, top (sign-off, func SS) | >= 0 at 1.25 ns | this RTL: +31.4 ps (scan_in[6] into u_slice1), on the slice's views of run 037; before the repairs +33.8 ps (run 033) | 037, 033 | 35f08eb, 5e4d0ba |
-| Hold slack, top (sign-off, FF) | >= 0 | this RTL: +2.3 ps (park_cell to credit_count scan input), run 037; before the repairs +1.6 ps (run 033) | 037, 033 | 35f08eb, 5e4d0ba |
-| Setup and hold slack, slice (sign-off) | >= 0 | this RTL: setup -0.047 ps at SS on 1 of 26,401 endpoints (an append_context register to a lowest-sequence gate clone's enable), hold +0.013 ps at FF, SIGNOFF OPEN (run 037; run 036: -16.3 ps and -19.9 ps); before the repairs setup +3.0 ps, hold +3.2 ps, SIGNOFF PASS (run 032) | 037, 032 | 35f08eb, 0909521 |
-| Flat timing, both levels (`make check-flat-timing`) | >= 0 in every copy | this RTL, a miss: func SS setup -66.8 ps through u_slice1's scan input (the copies' own worst -0.05 ps), func and shift FF hold -11.1 ps at the top's scan output retiming flops and -1.5 ps inside the copies; shift SS passes (run 037); before the repairs setup +3.3 ps at SS, hold +8.0 ps (run 033) | 037, 033 | 35f08eb, 5e4d0ba |
-| Clock insertion from the corner pin (`make check-clock-tree`) | <= 595 ps | this RTL: 531.3 ps SS, 380.3 ps FF (run 037); before the repairs 532.0 ps SS (run 033) | 037, 033 | 35f08eb, 5e4d0ba |
-| Skew across both levels (`make check-clock-tree`) | <= 100 ps | this RTL: 156.0 ps SS, 115.9 ps FF, a miss (top registers 410.6 to 463.7 ps SS; the slice's copies 375.3 to 531.3 ps, each 146.3 ps), run 037; before the repairs 88.3 ps SS (run 033) | 037, 033 | 35f08eb, 5e4d0ba |
-| Partition tree | <= 230 ps | this RTL: 220.8 ps mean insertion of the slice's final views of run 037 (slow, from the clock pin without a port driver; 112.3 to 258.6 ps); before the repairs 201.9 ps (run 032; 180.4 to 256.1 ps), 216.8 ps at the tree stage with the RC of the slice's clock layers | 037, 032 | 35f08eb, 0909521 |
-| Clock slew at registers (sign-off, TT) | <= 60 ps | this RTL: slice 52.9 ps, top 40.9 ps (run 037); before the repairs 35.6 ps (run 032) and 39.9 ps (run 033) | 037, 032, 033 | 35f08eb, 0909521, 5e4d0ba |
+| Setup slack, top (sign-off, func SS) | >= 0 at 1.25 ns | this RTL: +31.6 ps (scan_in[6] into u_slice1), on the slice's final views of run 038, SIGNOFF PASS; before the repairs +33.8 ps (run 033) | 038, 033 | 27f4aaa, 5e4d0ba |
+| Hold slack, top (sign-off, FF) | >= 0 | this RTL: +2.3 ps (park_cell to credit_count scan input), run 038; before the repairs +1.6 ps (run 033) | 038, 033 | 27f4aaa, 5e4d0ba |
+| Setup and hold slack, slice (sign-off) | >= 0 | this RTL: setup +5.87 ps at SS (an epoch register to a request_pending register), hold +3.00 ps at FF, SIGNOFF PASS (run 038; run 037: -0.047 ps and +0.013 ps); before the repairs setup +3.0 ps, hold +3.2 ps, SIGNOFF PASS (run 032) | 038, 032 | 27f4aaa, 0909521 |
+| Flat timing, both levels (`make check-flat-timing`) | >= 0 in every copy | this RTL, a miss: func SS setup -66.4 ps through u_slice1's scan input (the copies' own worst +6.3 ps), func FF hold -11.4 ps at the top's scan output retiming flops (inside the copies +1.5 ps) (run 038); before the repairs setup +3.3 ps at SS, hold +8.0 ps (run 033) | 038, 033 | 27f4aaa, 5e4d0ba |
+| Clock insertion from the corner pin (`make check-clock-tree`) | <= 595 ps | this RTL: 525.8 ps SS, 380.5 ps FF (run 038); before the repairs 532.0 ps SS (run 033) | 038, 033 | 27f4aaa, 5e4d0ba |
+| Skew across both levels (`make check-clock-tree`) | <= 100 ps | this RTL: 150.3 ps SS, 115.9 ps FF, a miss (top registers 410.6 to 463.7 ps SS; the slice's copies 375.4 to 525.8 ps, each 140.6 ps), run 038; before the repairs 88.3 ps SS (run 033) | 038, 033 | 27f4aaa, 5e4d0ba |
+| Partition tree | <= 230 ps | this RTL: 221.1 ps mean insertion of the slice's final views of run 038 (slow, from the clock pin without a port driver; 112.4 to 253.0 ps); before the repairs 201.9 ps (run 032; 180.4 to 256.1 ps), 216.8 ps at the tree stage with the RC of the slice's clock layers | 038, 032 | 27f4aaa, 0909521 |
+| Clock slew at registers (sign-off, TT) | <= 60 ps | this RTL: slice 52.9 ps, top 40.9 ps (run 038); before the repairs 35.6 ps (run 032) and 39.9 ps (run 033) | 038, 032, 033 | 27f4aaa, 0909521, 5e4d0ba |
 | Ingress and egress throughput | >= 500 cells/kcycle | 500 and 500 | CI | 7ea72e6 |
 | Latency per slice, RTL (`make latency`) | <= 6 cycles each way, equal | 4 to 6 (port to bank write), 5 (pick to egress), equal in all four | 034 | 73d7050 |
-| Latency per slice, final netlists (`make latency-final`) | as above | 4 to 6 cycles port to bank write, 5 pick to egress, equal in all four slices (run 037's final netlists) | 037 | 35f08eb |
+| Latency per slice, final netlists (`make latency-final`) | as above | 4 to 6 cycles port to bank write, 5 pick to egress, equal in all four slices (run 038's final netlists) | 038 | 27f4aaa |
 | Four-state reset | no unknown control output | none from 3 cycles after `rst_n` falls (`make fourstate` on the frozen RTL) | 034 | 73d7050 |
-| Scan chains | every chain flushes | this RTL: slice 4 x 2,988 or 2,989; top 16 x the slice's chain plus its retiming flop, 4 x 1,955 or 1,956 with the retiming flop (`make scan-flush` on run 037's final netlists) | 037 | 35f08eb |
-| Coverage (lines, branches) | 90% | this RTL: slice 99.7%, 98.3%, top 99.8%, 99.0% (run 037's sign-offs, as in run 035's function runs); before the repairs: slice 100%, 98.6% (run 032), top 100%, 99.2% (run 033) | 037, 032, 033 | 35f08eb, 0909521, 5e4d0ba |
-| Mutants (all, control) | 85% and 70% | this RTL: slice 96.7%, 95%, top 93.3%, 75% (run 037's sign-offs, as in run 035's function runs); before the repairs: slice 96.7%, 95% with its directed bench, 96.7%, 90% by the top bench alone (run 032's sign-off), top 93.3%, 75% (run 033's sign-off) | 037, 032, 033 | 35f08eb, 0909521, 5e4d0ba |
-| Bench time, twelve runs | < 40 s | 79.6 s in the slice's sign-off and 73.6 s in the top's of run 037, each beside other runs; 74.6 s with run 035's cases at a load of about 20 (run 035's function run); before them 54.7 s (run 033) and 56.9 s (run 032), 46.1 s at a load of about 9 (run 026) | 037, 035, 033, 032, 026 | 35f08eb, 4ef7019, 5e4d0ba, 0909521, c892963 |
-| Partition utilisation | 54% at RTL freeze | this RTL: 59.46% at global placement, 59.79% placed (run 035), 62.96% routed with repair, hold and clock delay buffers (run 037, `make check-layout-figures`); before the repairs 59.00% and 59.31% (run 029), 62.2% routed (run 030) | 035, 037, 029, 030 | 3a044a4, 35f08eb, 43922d3, 27b16b4 |
-| Channels between partitions | <= 12 um | 9.90 um (middle), 8.06 um (south), 5.00 um (west and east margins), `make check-layout-figures` | 037 | 35f08eb |
-| SLVT share | <= 32% | 16.77% slice, 5.75% top, 15.33% chip with four slices (`make check-layout-figures`); before the repairs 16.24%, 5.70%, 14.83% (run 033) | 037, 033 | 35f08eb, 5e4d0ba |
-| Static IR drop | 1% slice, 2% top | this RTL: slice 0.64% (4.5 mV), top 1.40% (VSS, 9.8 mV), run 037; before the repairs 0.59% (run 032) and 1.40% (run 033) | 037, 032, 033 | 35f08eb, 0909521, 5e4d0ba |
-| Power (TT, workload) | none | this RTL: slice 37.1 mW, top 219.1 mW with each partition counted at the slice's figure (run 037); before the repairs 36.6 mW (run 032) and 217.3 mW (run 033) | 037, 032, 033 | 35f08eb, 0909521, 5e4d0ba |
-| Slice size | sign-off bar 66,000 synthesised | this RTL 55,766 synthesised, 65,468 placed cells routed (run 037); before the repairs 55,726 synthesised, 63,590 placed | 037, 032 | 35f08eb, 0909521 |
-| Top size | sign-off bar 48,000 synthesised | this RTL 29,636 synthesised, 39,178 placed (run 037); before the repairs 29,545 and 39,206 (run 033) | 037, 033 | 35f08eb, 5e4d0ba |
+| Scan chains | every chain flushes | this RTL: slice 4 x 2,988 or 2,989; top 16 x the slice's chain plus its retiming flop, 4 x 1,955 or 1,956 with the retiming flop (`make scan-flush` on run 038's final netlists) | 038 | 27f4aaa |
+| Coverage (lines, branches) | 90% | this RTL: slice 99.7%, 98.3%, top 99.8%, 99.0% (run 038's sign-offs, as in run 035's function runs); before the repairs: slice 100%, 98.6% (run 032), top 100%, 99.2% (run 033) | 038, 032, 033 | 27f4aaa, 0909521, 5e4d0ba |
+| Mutants (all, control) | 85% and 70% | this RTL: slice 96.7%, 95%, top 93.3%, 75% (run 038's sign-offs, as in run 035's function runs); before the repairs: slice 96.7%, 95% with its directed bench, 96.7%, 90% by the top bench alone (run 032's sign-off), top 93.3%, 75% (run 033's sign-off) | 038, 032, 033 | 27f4aaa, 0909521, 5e4d0ba |
+| Bench time, twelve runs | < 40 s | a miss: 61.6 s in the slice's sign-off and 66.8 s in the top's of run 038, each beside other runs; 74.6 s with run 035's cases at a load of about 20 (run 035's function run); before them 54.7 s (run 033) and 56.9 s (run 032), 46.1 s at a load of about 9 (run 026) | 038, 035, 033, 032, 026 | 27f4aaa, 4ef7019, 5e4d0ba, 0909521, c892963 |
+| Partition utilisation | 54% at RTL freeze | a miss: this RTL 59.46% at global placement, 59.79% placed (run 035), 62.97% routed with repair, hold and clock delay buffers (run 038, `make check-layout-figures`); before the repairs 59.00% and 59.31% (run 029), 62.2% routed (run 030) | 035, 038, 029, 030 | 3a044a4, 27f4aaa, 43922d3, 27b16b4 |
+| Channels between partitions | <= 12 um | 9.90 um (middle), 8.06 um (south), 5.00 um (west and east margins), `make check-layout-figures` | 038 | 27f4aaa |
+| SLVT share | <= 32% | 16.76% slice, 5.75% top, 15.33% chip with four slices (`make check-layout-figures`, run 038); before the repairs 16.24%, 5.70%, 14.83% (run 033) | 038, 033 | 27f4aaa, 5e4d0ba |
+| Static IR drop | 1% slice, 2% top | this RTL: slice 0.64% (VDD, 4.5 mV), top 1.40% (VSS, 9.8 mV), run 038; before the repairs 0.59% (run 032) and 1.40% (run 033) | 038, 032, 033 | 27f4aaa, 0909521, 5e4d0ba |
+| Power (TT, workload) | none | this RTL: slice 37.2 mW, top 219.3 mW with each partition counted at the slice's figure (run 038); before the repairs 36.6 mW (run 032) and 217.3 mW (run 033) | 038, 032, 033 | 27f4aaa, 0909521, 5e4d0ba |
+| Slice size | sign-off bar 66,000 synthesised | this RTL 55,766 synthesised, 65,505 placed cells routed (run 038); before the repairs 55,726 synthesised, 63,590 placed | 038, 032 | 27f4aaa, 0909521 |
+| Top size | sign-off bar 48,000 synthesised | this RTL 29,636 synthesised, 39,178 placed (run 038); before the repairs 29,545 and 39,206 (run 033) | 038, 033 | 27f4aaa, 5e4d0ba |
 
 ## 4 Open items
 
-Every miss and every check not yet run is a row in `signoff/pending`, which
-sign-off reads. The open items of this commit are:
+The rows of `signoff/pending`, which sign-off reads, hold the items that
+sign-off itself lists; the own checks' misses are listed here. The open
+items of this commit are:
 
-- sign-off of both levels on this RTL: in run 037 the slice misses setup
-  by 0.047 ps on one endpoint and the top's levels check reads the slice's
-  OPEN; the layout of commit 4717403's clock delay round is not built yet;
-  the skew across both levels misses (156.0 ps at SS in run 037); then release 1.0;
-- the partition utilisation target (54%): 59.46% at global placement and
-  59.79% placed for this RTL (run 035), 62.96% routed (run 037), above the
-  floorplan check's band of 50 to 58%, which the check reports as a listed
-  miss;
-- the bench time (40 s: 55 to 57 s beside other runs before run 035's
-  cases, 73.6 and 79.6 s in run 037's sign-offs with them), and the Murphi models,
-  whose release pipeline model holds the pending record but at its size
-  never meets a writer of the decided context in the record's cycles, nor
-  holds the popped queue's mark, and whose message model counts every tick
-  toward WAIT_LIMIT (`make lockstep` and the directed cases stand in).
+- release 1.0: both levels sign off (run 038), but `make signoff` also
+  runs the own checks, of which three miss on run 038's layouts:
+  - the skew across both levels, 150.3 ps at SS and 115.9 ps at FF
+    against 100 ps (`make check-clock-tree`): each slice copy's registers
+    spread over 140.6 ps, against 75.8 ps in run 033, before the ECO
+    passes' useful skew and clock delay buffers;
+  - flat timing (`make check-flat-timing`): setup -66.4 ps at SS through
+    `u_slice1`'s scan input, which the top's sign-off reads at +31.6 ps
+    through the slice's Liberty view (46.1 ps of it the budget's reference
+    register, which in the flat netlist counts the slices' registers into
+    its mean arrival, and 34.5 ps the input slew below, as measured on run
+    037's layouts), and hold -11.4 ps at FF from the top's scan output
+    retiming flops to the `scan_out` ports, which the top's sign-off
+    passes (not looked into); inside the copies setup +6.3 ps and hold
+    +1.5 ps;
+  - the partition utilisation target (54%): 59.46% at global placement
+    and 59.79% placed for this RTL (run 035), 62.97% routed (run 038),
+    above the floorplan check's band of 50 to 58%;
+- the ECO sessions of the first and second passes read the extraction
+  once, so their hold rounds judge the fast corner without its wires; the
+  slice's third pass reads it for each corner and closed what they left
+  (run 038), and mending the first two lays both levels out again from
+  their detailed routes;
+- the slice's Liberty views hold scalar arcs written at zero input slew,
+  while the top drives some slice pins at up to 173 ps (run 038's record);
+- the bench time (40 s: 61.6 and 66.8 s in run 038's sign-offs, each
+  beside other runs), and the Murphi models, whose release pipeline model
+  holds the pending record but at its size never meets a writer of the
+  decided context in the record's cycles, nor holds the popped queue's
+  mark, and whose message model counts every tick toward WAIT_LIMIT
+  (`make lockstep` and the directed cases stand in).
 
 Beside them, both levels are about twice the plan's first cell estimate,
 which the revised plan accepts.
