@@ -55,7 +55,7 @@ The four partitions stand two on each side of a vertical spine. The west pair
 is placed R0 and the east pair MY (mirrored about the vertical axis), so that
 the slice's east edge, which carries every slice pin, faces the spine in all
 four places. Table 2 gives the places, with the lower-left corner of each
-placed outline in the final layout of run 033 (as in every layout since
+placed outline in the final layout of run 038 (as in every layout since
 run 011).
 
 .. table:: Table 2. Partition places
@@ -165,36 +165,39 @@ port driver, as the top's H drives it. Run 017 built the top's tree on the
 placed database of run 011, which holds the netlist of the RTL freeze. Runs
 020 and 021 used the netlists of both levels of that time. These figures
 are estimates of the tree stage; the last column gives the final layouts of
-runs 032 (slice) and 033 (top).
+run 038.
 
 .. table:: Table 5. Clock tree at the tree stage, slow corner (ps)
 
    ======================================= ======== ================= ================= ================= ==============
    Figure                                  Budget   Run 017           Run 020           Run 021           Final layout
    ======================================= ======== ================= ================= ================= ==============
-   H centre                                170      143.2             143.9             as run 020        212.1
-   partition clock pins                    240      190.5 to 196.5    194.2 to 202.3    as run 020        275.0 to
-                                                                                                          286.4
-   partition insertion, min / mean / max   230      223.8 / 251.7 /   as run 017        196.3 / 223.0 /   180.4 / 201.9
-                                                    281.3                               243.8             / 256.1 (views)
-   spine registers, min / mean / max                mean 414.3        427.9 / 453.9 /   403.4 / 429.4 /   461.4 / 493.9 /
-                                                                      474.0             449.6             520.2
-   latest register of both levels          470      n/a               483.6             449.6             532.0 (limit
+   H centre                                170      143.2             143.9             as run 020        210.4
+   partition clock pins                    240      190.5 to 196.5    194.2 to 202.3    as run 020        275.9 to
+                                                                                                          284.9
+   partition insertion, min / mean / max   230      223.8 / 251.7 /   as run 017        196.3 / 223.0 /   112.4 / 221.1
+                                                    281.3                               243.8             / 253.0 (views)
+   spine registers, min / mean / max                mean 414.3        427.9 / 453.9 /   403.4 / 429.4 /   400.4 / 429.8 /
+                                                                      474.0             449.6             453.6
+   latest register of both levels          470      n/a               483.6             449.6             525.8 (limit
                                                                                                           595)
-   skew across both levels                 60       n/a               65.6              59.0              88.3 (limit
-                                                                                                          100)
+   skew across both levels                 60       n/a               65.6              59.0              150.3 (limit
+                                                                                                          100), a miss
    ======================================= ======== ================= ================= ================= ==============
 
-The final-layout column gives the H centre and the partition clock pins
-from a session of ``sta`` on the top's views (netlist, slow SPEF, the
-slice's slow Liberty, mode ``func``), the partition insertion of the
-slice's final views, the mean of the spine's registers from the top's
-insertion file (``rsq_top_insertion_ps.txt``), and the registers and skew
-from ``make check-clock-tree`` (midway between early and late arrival),
-on those layouts. The H centre comes 68 ps and the partition pins 75 to 86
-ps after their tree-stage figures of run 020, against the about 70 ps that
-the budget leaves for routing and the late derate (Specification, section
-5.2); the latest register stays 63 ps inside its limit. In run 033 the
+The final-layout column gives the H centre (the output of ``clk_h_root``)
+and the partition clock pins, late arrival, from a session of OpenROAD's
+timer on the top's final database (its views' slow SPEF, the slice's slow
+Liberty, mode ``func`` with sign-off's constraints), the partition
+insertion of the slice's final views, the spine's registers from the top's
+insertion file (``rsq_top_insertion_ps.txt``), and the latest register and
+skew from ``make check-clock-tree`` (midway between early and late
+arrival), on those layouts. The H centre comes 66.5 ps and the partition
+pins 79.6 to 83.5 ps after their tree-stage figures of run 020, against
+the about 70 ps that the budget leaves for routing and the late derate
+(Specification, section 5.2); the latest register stays 69.2 ps inside its
+limit, while the skew misses, since each copy's registers spread over
+140.6 ps (section 3.3). In run 033, of the RTL before the repairs, the
 latest register comes at 532.0 ps against
 the limit of 595 ps, and the skew across both levels is 88.3 ps against
 100 (89.8 ps at the fast corner): the partition copies' registers lie at
@@ -221,12 +224,12 @@ share one layout.
 
    ========== ====== ================================= ==============
    Instance   Place  Tree stage, run 020 (ps)          Final layout,
-                                                       run 033 (ps)
+                                                       run 038 (ps)
    ========== ====== ================================= ==============
-   u_slice0   NW     202.3                             286.4
-   u_slice1   NE     194.2                             279.7
-   u_slice2   SW     200.2                             275.0
-   u_slice3   SE     195.2                             278.2
+   u_slice0   NW     202.3                             284.9
+   u_slice1   NE     194.2                             277.7
+   u_slice2   SW     200.2                             279.8
+   u_slice3   SE     195.2                             275.9
    ========== ====== ================================= ==============
 
 Run 021 changed only the slice's tree, and the top's tree stage of that run
@@ -642,8 +645,7 @@ The following is open, or has not been checked, on the design as delivered:
   ``u_slice1``'s scan input, hold -11.4 ps at FF from the top's scan output
   retiming flops to the ``scan_out`` ports, which the top's sign-off passes), so release
   1.0 has not been made. The figures of these notes that name runs 032 and
-  033 (partition places, clock arrival of Tables 5 and 6) are of
-  the RTL before the repairs;
+  033 are of the RTL before the repairs;
 - the slice's Liberty views hold scalar arcs, written at zero input slew,
   while the top drives some of the slice's pins with slews up to 173 ps:
   through ``u_slice1``'s ``scan_in[2]`` the slice's own path is 34.5 ps
@@ -661,8 +663,8 @@ The following is open, or has not been checked, on the design as delivered:
   cycles, nor hold the check mark that d+2 sets on a popped queue, and the
   message model does not reach a duplicated cell and counts every tick of a
   wait toward WAIT_LIMIT (Specification, section 9.1);
-- the H centre's arrival on the final layout from the ``sta`` session of
-  section 3.2 only (212.1 ps), not from a check of the project;
+- the H centre's arrival on the final layout from the timer session of
+  section 3.2 only (210.4 ps, run 038), not from a check of the project;
 - latency with ``egress_ready`` low, when a cell waits in the merge's buffer;
 - the capture cycles, and the switching of ``scan_en`` between shift and
   capture;

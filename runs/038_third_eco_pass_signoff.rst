@@ -138,6 +138,13 @@ sign-off extractions:
 Against run 037, the copies' own hold at FF went from -1.5 to +1.5 ps
 with the third pass; the two misses at the top stand as they were.
 
+Clock arrival at the slow corner, late, from a session of OpenROAD's timer
+on the top's final database (its views' slow SPEF, the slice's slow
+Liberty, mode func with sign-off's constraints): the H centre
+(``clk_h_root`` output) at 210.4 ps, the partition clock pins at 284.9,
+277.7, 279.8 and 275.9 ps (u_slice0 to u_slice3); run 033: 212.1 and
+275.0 to 286.4 ps.
+
 The sign-off figures equal the third pass's own estimate (setup +5.9 ps,
 hold +3.0 ps), now that it reads the extraction for each corner.
 
