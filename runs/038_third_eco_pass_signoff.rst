@@ -181,7 +181,7 @@ top's sign-off by design of each. None of this was changed.
 Not yet run
 ===========
 
-- release 1.0: the top's release bars had not ended at this record, and the own checks'
+- release 1.0: the release bars of both levels pass (rsq_top: SIGNOFF PASS, 30 checks; rsq_slice: 29), but the own checks'
   misses above stand, so one clean ``make signoff`` is not made;
 - ``make signoff`` as one make: its steps ran one by one, with the same
   commands, the slice's sign-off with 6 threads in place of 4.

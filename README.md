@@ -33,7 +33,7 @@ cell is dropped and frees its slot, and the top's Liberty views and
 insertion file are written without port drivers and with `scan_en` free.
 Both levels are laid out on the repaired RTL and signed off on it in run
 038 (flow of commit 27f4aaa): `rsq_slice` SIGNOFF PASS, 28 checks passed;
-`rsq_top` SIGNOFF PASS, 29 checks passed; the slice's release bars (`--release`) pass as well. The project's own clock skew, flat timing and
+`rsq_top` SIGNOFF PASS, 29 checks passed; the release bars (`--release`) of both levels pass as well. The project's own clock skew, flat timing and
 utilisation checks miss on these layouts (section 4), so release 1.0 is
 not made.
 
