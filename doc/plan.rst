@@ -1489,6 +1489,20 @@ cell released with bit 31 set is taken for a configuration reply, so it
 shows as a missing cell. The cases and their results on the current RTL
 are given in Table 14.
 
+The case ``merge_round_robin`` shows the egress merge's round robin of
+section 3.9 at the egress port. No other run fixes it, since the order of
+cells of different slices at the port is free (Haguenau-RSQ Interface,
+section 9) and the reference model checks the order within each context.
+Each of its contexts holds one cell, so a slice that has sent j cells
+still has at least 16 - j contexts eligible in each pick phase, each
+counted by its slot request: while every slice has sent at most 14 cells,
+all three slices request every slot and each grant finds a context, so the
+grants follow the round robin alone. A slot that the buffer's space leaves
+undecided moves the round robin by nothing, and egress high in half of the
+cycles leaves many such slots. ``make cases-bad`` runs the case on a merge
+that moves its round robin in the cycles that decide no slot
+(``tests/cases/rsq_merge_decide_inverted.patch``), where it must fail.
+
 .. table:: Table 14. Directed cases
 
    =========================== ============================================================= ======
@@ -1586,6 +1600,16 @@ are given in Table 14.
                                they wait for E on plane 0, and no E comes: the first wait
                                ends on WAIT_LIMIT after 1,500 cycles and none before, each
                                context skips E once and every cell leaves
+   ``merge_round_robin``       the 32 contexts of slices 0, 1 and 2 synchronised, the even   pass
+                               ones at E = 4 and the odd ones at E = 5; with egress low,
+                               cell E to each context of slice 0, then, once they are
+                               linked, to those of slices 1 and 2; egress then high in half
+                               of the cycles at random: the cells that the merge took while
+                               egress was low are of slice 0 (one to five, the buffer and
+                               the skid stage), the next goes to slice 1 and each later one
+                               to the slice after the one before it (0, 1, 2, 0, ...), at
+                               least 24 cells while each slice has sent at most 14, and
+                               every cell leaves (section 3.9)
    =========================== ============================================================= ======
 
 Every case passes on the current RTL. On the RTL before the mends of run
@@ -1686,7 +1710,7 @@ A reference model in the testbench (``rsq_ref``) gives the expected egress
 stream, counters and credits for any traffic. The self-checking top-level
 testbench is written from this specification and the Haguenau-RSQ Interface,
 independently of the RTL. It has the runs of Table 15,
-each selected by ``+test=NAME``. Seven runs take directed cases of section
+each selected by ``+test=NAME``. Eight runs take directed cases of section
 9.2 after their own traffic, and ``+test=cases`` runs every case alone.
 Every run checks that ``ingress_ready`` is low at each edge with ``rst_n``
 low, so that no beat moves then (review finding L6). Every run passes on
@@ -1700,7 +1724,8 @@ checks; the mutant check's run of the bench with them took 18.6 s for
 ``loss`` and 31.7 s for ``resync`` against 11.3 s and 26.8 s without. The
 cases added in run 035 lengthen ``idle`` from 5,889 to about 28,600
 cycles and ``credits`` from 10,707 to about 17,200, about 25 to 30 s more
-in all.
+in all. The case ``merge_round_robin`` (run 039) lengthens ``uneven`` from
+4,243 to 7,761 cycles; run alone, it takes 1.8 s.
 
 .. table:: Table 15. Testbench runs
 
@@ -1713,7 +1738,8 @@ in all.
                 per slice and activity for power
    single       64 flows served in turn right after reset, one flow at full rate,  2.5
                 one slice on all four planes, one plane alone into one slice
-   uneven       one heavy slice and three light ones, egress throughput            2.1
+   uneven       one heavy slice and three light ones, egress throughput; then the  2.1
+                case ``merge_round_robin``
    reorder      plane skew in both directions and jitter, then the next cell on    4.7
                 the next plane from 6 cycles early to 9 cycles late, which
                 appends in the decision cycle; then the cases ``skip_append`` and

@@ -2869,7 +2869,7 @@ module rsq_tb;
     "gather_phase", "far_ahead_idle", "far_jump_behind", "context_reset", "newest_run_order",
     "plane_loss_skew", "runs_lost_on_planes", "skip_append", "jump_append", "reset_decision",
     "stale_head_fire", "duplicate_strands_slot", "tx_credit_write_start", "egress_stall_wait",
-    "egress_slow_wait", "egress_stall_short", "wait_limit_full_banks"};
+    "egress_slow_wait", "egress_stall_short", "wait_limit_full_banks", "merge_round_robin"};
   string case_runs [$] = '{
     "timers", "timers", "resync", "resync",
     "timers", "loss", "resync", "resync", "resync",
@@ -2877,7 +2877,7 @@ module rsq_tb;
     "timers", "loss", "loss", "config", "resync",
     "loss", "resync", "reorder", "reorder", "config",
     "timers", "loss", "credits", "idle",
-    "idle", "idle", "timers"};
+    "idle", "idle", "timers", "uneven"};
 
   longint case_arrival [longint];
   longint egress_open_from;
@@ -4509,6 +4509,104 @@ module rsq_tb;
     end
   endtask
 
+  // Round robin of the egress merge (Specification, section 3.9). All 32
+  // contexts of slices 0, 1 and 2 are synchronised, the even ones of each
+  // slice at E = 4 (plane 0, pick phase of planes 0 and 2) and the odd ones
+  // at E = 5 (plane 1, the other phase). With egress_ready held low, each
+  // context of slice 0 gets its cell E, and only once they are all linked
+  // do the contexts of slices 1 and 2 get theirs. The merge takes slice 0's
+  // cells until its buffer and skid stage are full (five cells at most:
+  // four in the buffer, one in the stage) and then decides no slot while
+  // egress stays low. Egress then opens, high in half of the cycles at
+  // random, so that the buffer fills again and decisions pass unused.
+  //
+  // Each context holds one cell, so a slice that has sent j cells still has
+  // at least 16 - j contexts eligible in each phase, each counted by its
+  // slot request, and each grant finds an eligible context. While every
+  // slice has sent at most 14 cells, all three are requesters of every slot
+  // and the grants, and so the cells at egress, must go round robin after
+  // the slice served last: the cells taken while egress was held are of
+  // slice 0, the next is of slice 1, and each later one is of the slice
+  // after the one before it (0, 1, 2, 0, ...). A slot that is not decided
+  // moves the round robin by nothing. Every cell must then leave in order.
+  task automatic case_merge_round_robin();
+    int     keys [$];
+    int     lasts [$];
+    int     mark;
+    int     lead;
+    int     judged;
+    int     sent [3];
+    int     slices [$];
+    longint start;
+    cell_t  loaded [$];
+    string  order_text;
+    for (int k = 0; k < 3; k++) begin
+      for (int n = 0; n < 16 * CLASSES; n++) begin
+        keys.push_back(slice_key(k, n));
+        lasts.push_back(n % 2 == 0 ? 3 : 4);
+      end
+    end
+    set_timers(1000, 8000, 0);
+    case_synchronise_all(keys, 0, lasts);
+    if (case_failed) return;
+    mark = case_released.size();
+
+    // Egress held: slice 0's cells first, then slices 1 and 2
+    egress_hold_low = 1;
+    for (int group = 0; group < 2; group++) begin
+      for (int i = group * 32; i < (group == 0 ? 32 : 96); i++) loaded.push_back(case_send_cell(keys[i], lasts[i] + 1, 0));
+      start = cyc;
+      while (tm.voq_cells() > 0 && cyc - start < 1000) @(posedge clk);
+      cycles(40);
+      if (tm.voq_cells() > 0) begin
+        case_fail($sformatf("setup: %0d cells still in the fabric with egress held", tm.voq_cells()));
+        return;
+      end
+    end
+    if (case_released.size() != mark) case_fail($sformatf("%0d cells left egress while it was held low", case_released.size() - mark));
+
+    // Egress open in half of the cycles, until every cell has left
+    egress_hold_low = 0;
+    egress_ready_pct = 50;
+    start = cyc;
+    while (case_released.size() < mark + 96 && cyc - start < 3000) @(posedge clk);
+    egress_ready_pct = 100;
+    case_settle(300);
+    if (case_released.size() < mark + 96) case_fail($sformatf("%0d of 96 cells left egress", case_released.size() - mark));
+
+    // The order of slices at egress
+    for (int i = mark; i < case_released.size(); i++) slices.push_back(int'(cell_key(case_released[i])) / 64);
+    order_text = "";
+    for (int i = 0; i < slices.size() && i < 48; i++) order_text = {order_text, $sformatf("%0d", slices[i])};
+    $display("NOTE %s: slices of the first cells at egress after the hold: %s", case_name, order_text);
+    lead = 0;
+    while (lead < slices.size() && slices[lead] == 0) lead++;
+    if (lead == 0 || lead > 5) case_fail($sformatf("%0d cells of slice 0 left first, expected 1 to 5 (the buffer and the skid stage)", lead));
+    sent = '{0, 0, 0};
+    for (int i = 0; i < lead; i++) sent[0]++;
+    judged = 0;
+    for (int i = lead; i < slices.size() && !case_failed; i++) begin
+      int expected;
+      if (sent[0] > 14 || sent[1] > 14 || sent[2] > 14) break;
+      expected = i == lead ? 1 : (slices[i - 1] + 1) % 3;
+      if (slices[i] != expected) begin
+        case_fail($sformatf("cell %0d after the hold came from slice %0d, expected slice %0d in round robin after slice %0d (order %s)",
+                            i, slices[i], expected, i == lead ? 0 : slices[i - 1], order_text));
+      end
+      if (slices[i] < 3) sent[slices[i]]++;
+      judged++;
+    end
+    if (!case_failed && judged < 24) case_fail($sformatf("only %0d cells judged in round robin", judged));
+    else if (!case_failed) $display("NOTE %s: %0d cells after the %0d of the hold in round robin", case_name, judged, lead);
+
+    // Every context's cell, once
+    for (int i = 0; i < 96 && !case_failed; i++) begin
+      cell_t wanted [$];
+      wanted.push_back(loaded[i]);
+      case_expect_cells(keys[i], mark, wanted, $sformatf("context %0d of slice %0d", key_index(keys[i]), i / 32));
+    end
+  endtask
+
   // Reset, card and timers of every case
   task automatic case_start();
     reset_dut(20);
@@ -4579,6 +4677,7 @@ module rsq_tb;
       "egress_slow_wait":        case_egress_wait(6300, 16, 1, 12);
       "egress_stall_short":      case_egress_wait(1500, 0, 0, 12);
       "wait_limit_full_banks":   case_wait_limit_full_banks();
+      "merge_round_robin":       case_merge_round_robin();
       default:                   case_fail("unknown case");
     endcase
     egress_hold_low = 0;
