@@ -776,7 +776,10 @@ This spare slot changes no count. The context that it served still sends its
 request, so a later counted grant can find no eligible context and pass
 unused, which costs a slot and never deadlocks. A context that is eligible
 in both phases sends a request in each, and when one pick serves it, the
-grant of the spare request passes unused in the same way.
+grant of the spare request passes unused in the same way. A slot that the
+buffer's space leaves undecided moves the round robin by nothing. The
+directed case ``merge_round_robin`` (section 9.2) checks this order at the
+egress port.
 
 The merge keeps a four-cell buffer and offers a slot only when the buffer can
 take every cell of the slots in flight even if ``egress_ready`` falls. The

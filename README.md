@@ -38,11 +38,15 @@ utilisation checks miss on these layouts (section 4), so release 1.0 is
 not made.
 
 - RTL: commit 3a044a4 (the rules of the Specification, sections 3.5 to
-  3.8, and Interface, section 5.3). All 31 directed cases pass (`make
-  cases`), the six of run 035 among them, each of which fails on the RTL
-  before the repairs (tx_credit_write_start, egress_stall_wait,
+  3.8, and Interface, section 5.3). All 32 directed cases pass (`make
+  cases`, run 039), the six of run 035 among them, each of which fails on
+  the RTL before the repairs (tx_credit_write_start, egress_stall_wait,
   egress_slow_wait, duplicate_strands_slot) or shows that the rule still
-  acts (egress_stall_short, wait_limit_full_banks). `make lockstep` runs
+  acts (egress_stall_short, wait_limit_full_banks). The case of run 039,
+  merge_round_robin, checks the egress merge's round robin (Specification,
+  section 3.9) at the egress port, which no other run fixes; it fails on a
+  merge that moves its round robin in the slots that it does not decide
+  (`make cases-bad`). `make lockstep` runs
   the slice side by side with the RTL before the pending record (commit
   492d8f1) carrying the same rules as a patch: 2,139,736 slice cycles, the
   same outputs in every cycle (17,524 mismatches without the patch).
@@ -50,7 +54,10 @@ not made.
   99.8% and 99.0%, mutants 93.3% and 75%), and `rsq_slice` at commit
   9a095c7 (coverage 99.7% and 98.3%, mutants 96.7% and 95%), in run 035's
   function runs; run 038's whole sign-offs pass the same five with the
-  same figures.
+  same figures, and so do run 039's function runs at commit c8a98e5,
+  whose bench holds the case merge_round_robin. The whole sign-offs of
+  run 038 ran the bench before that case, so the sign-off's gatesim check
+  has not run it on the netlists.
 - Layouts of this RTL (run 038, from run 036's routed databases): the
   slice's second ECO pass gives each of 145 contexts' lowest-sequence
   gates a clock delay buffer and adds 115 hold buffers, routed again with
@@ -78,9 +85,10 @@ not made.
   hold stages run on the new layout as they are.
 
 Open: section 4. Every figure of this README comes from the run and
-commit that its row names (runs 026 to 038); the figures of run 038 come
+commit that its row names (runs 026 to 039); the figures of run 038 come
 from commit 27f4aaa's flow (sign-off runs at a323dd6, whose only change
-is the pending list).
+is the pending list), and those of run 039 from commit c8a98e5 (bench and
+function checks alone).
 
 ## 3 Targets and results
 
@@ -107,7 +115,7 @@ of run 035 (commit 43922d3); those of run 038 are of the repaired RTL
 | Scan chains | every chain flushes | this RTL: slice 4 x 2,988 or 2,989; top 16 x the slice's chain plus its retiming flop, 4 x 1,955 or 1,956 with the retiming flop (`make scan-flush` on run 038's final netlists) | 038 | 27f4aaa |
 | Coverage (lines, branches) | 90% | this RTL: slice 99.7%, 98.3%, top 99.8%, 99.0% (run 038's sign-offs, as in run 035's function runs); before the repairs: slice 100%, 98.6% (run 032), top 100%, 99.2% (run 033) | 038, 032, 033 | 27f4aaa, 0909521, 5e4d0ba |
 | Mutants (all, control) | 85% and 70% | this RTL: slice 96.7%, 95%, top 93.3%, 75% (run 038's sign-offs, as in run 035's function runs); before the repairs: slice 96.7%, 95% with its directed bench, 96.7%, 90% by the top bench alone (run 032's sign-off), top 93.3%, 75% (run 033's sign-off) | 038, 032, 033 | 27f4aaa, 0909521, 5e4d0ba |
-| Bench time, twelve runs | < 40 s | a miss: 61.6 s in the slice's sign-off and 66.8 s in the top's of run 038, each beside other runs; 74.6 s with run 035's cases at a load of about 20 (run 035's function run); before them 54.7 s (run 033) and 56.9 s (run 032), 46.1 s at a load of about 9 (run 026) | 038, 035, 033, 032, 026 | 27f4aaa, 4ef7019, 5e4d0ba, 0909521, c892963 |
+| Bench time, twelve runs | < 40 s | a miss: 74.4 s in the slice's and 69.5 s in the top's function run of run 039 (with merge_round_robin, side by side in `make ci`); 61.6 s in the slice's sign-off and 66.8 s in the top's of run 038, each beside other runs; 74.6 s with run 035's cases at a load of about 20 (run 035's function run); before them 54.7 s (run 033) and 56.9 s (run 032), 46.1 s at a load of about 9 (run 026) | 039, 038, 035, 033, 032, 026 | c8a98e5, 27f4aaa, 4ef7019, 5e4d0ba, 0909521, c892963 |
 | Partition utilisation | 54% at RTL freeze | a miss: this RTL 59.46% at global placement, 59.79% placed (run 035), 62.97% routed with repair, hold and clock delay buffers (run 038, `make check-layout-figures`); before the repairs 59.00% and 59.31% (run 029), 62.2% routed (run 030) | 035, 038, 029, 030 | 3a044a4, 27f4aaa, 43922d3, 27b16b4 |
 | Channels between partitions | <= 12 um | 9.90 um (middle), 8.06 um (south), 5.00 um (west and east margins), `make check-layout-figures` | 038 | 27f4aaa |
 | SLVT share | <= 32% | 16.76% slice, 5.75% top, 15.33% chip with four slices (`make check-layout-figures`, run 038); before the repairs 16.24%, 5.70%, 14.83% (run 033) | 038, 033 | 27f4aaa, 5e4d0ba |
@@ -147,8 +155,12 @@ items of this commit are:
   their detailed routes;
 - the slice's Liberty views hold scalar arcs written at zero input slew,
   while the top drives some slice pins at up to 173 ps (run 038's record);
-- the bench time (40 s: 61.6 and 66.8 s in run 038's sign-offs, each
-  beside other runs), and the Murphi models, whose release pipeline model
+- the sign-off's gatesim check has not run the bench's case
+  merge_round_robin (run 039) on the netlists, since no layout was built
+  after it was added;
+- the bench time (40 s: 74.4 and 69.5 s in run 039's function runs, 61.6
+  and 66.8 s in run 038's sign-offs, each beside other runs), and the
+  Murphi models, whose release pipeline model
   holds the pending record but at its size never meets a writer of the
   decided context in the record's cycles, nor holds the popped queue's
   mark, and whose message model counts every tick toward WAIT_LIMIT
@@ -210,7 +222,7 @@ The project needs, on PATH:
 | `make slice-place`, `make top-place` | synthesis to placement of each level |
 | `make early` | `signoff run --early` on the slice's placed database and the top's netlist |
 | `make floorplan-check` | the floorplan and scan target checks of both levels |
-| `make model`, `make cases` | the Murphi models and the directed resynchronisation cases (outside CI) |
+| `make model`, `make cases`, `make cases-bad` | the Murphi models and the directed cases, one simulation each (outside CI); the case merge_round_robin on a merge with a seeded fault, which must fail |
 | `make lockstep`, `make lockstep-bad` | the slice RTL against a reference commit (`LOCKSTEP_REF`, 492d8f1 by default) with a patch of rules (`LOCKSTEP_REF_PATCH`, `tests/cases/rsq_lockstep_reference_rules.patch`), cycle for cycle at its outputs over every bench run and directed case of the reference's benches (`LOCKSTEP_BENCH` names another commit's); the check on a seeded fault (outside CI) |
 
 `build/` holds every output; make it a link to a cache folder if wanted.
