@@ -85,3 +85,15 @@ and final netlists) has not run the case. Both levels' figures are those of
 run 035's function runs, and the sign-off's draw of mutants does not hold
 the merge's fault. The bench time
 stays a miss (40 s).
+
+A simulator fault met on the way
+================================
+
+Verilator 5.046 gave the elements of an automatic task's unpacked array of
+96 queues one growing content: after one push to each element in
+a loop, element n held n + 1 cells. A probe of a few lines, outside the
+repository, shows it for arrays of 33, 65 and 96 queues and not for 8, 32
+or 64. The case therefore keeps its cells in one queue. The bench's other
+such arrays in tasks hold 4, 8 and 32 queues, sizes at which the probe
+shows no fault; the reference model's arrays are class members, which the
+probe did not try.
