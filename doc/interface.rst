@@ -189,6 +189,8 @@ both high, and ``egress_first`` marks beat 0. Once ``egress_valid`` is high it
 stays high with stable data until the beat moves, and the two beats of a cell
 always leave in order. Data cells and configuration replies share the stream.
 The sustained rate is one cell every two cycles while ``egress_ready`` is high.
+Under a backlog, each configuration reply can also leave one slot unused
+(Haguenau-RSQ Specification, section 3.9).
 ``egress_ready`` may stay low for any number of cycles, or rise only now
 and then. While egress holds the block back, no wait of a slice ends on
 WAIT_LIMIT, so no cell that can leave is counted lost for the time that it

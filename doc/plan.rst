@@ -781,6 +781,10 @@ buffer's space leaves undecided moves the round robin by nothing. The
 directed case ``merge_round_robin`` (section 9.2) checks this order at the
 egress port.
 
+A reply's slot moves no context to the other phase, so under a backlog the
+contexts can gather in one phase, and a slot of the other phase then passes
+unused.
+
 The merge keeps a four-cell buffer and offers a slot only when the buffer can
 take every cell of the slots in flight even if ``egress_ready`` falls. The
 buffer feeds a two-entry skid stage at the egress port, made of the output
