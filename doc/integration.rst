@@ -600,7 +600,10 @@ Table 13 gives the views and their files.
    LEF abstract              ``rsq_slice.lef``                ``rsq_top.lef``                final layout
    Liberty, slow corner      ``rsq_slice_slow.lib``           ``rsq_top_slow.lib``           timing model of the final layout with its
                                                                                              extraction, one corner a session, without
-                                                                                             port drivers and with ``scan_en`` free
+                                                                                             port drivers and with ``scan_en`` free;
+                                                                                             setup and hold arcs as tables over the
+                                                                                             input transition (0, 60, 160, 320 ps),
+                                                                                             derated as the level's sign-off derates
    Liberty, typical corner   ``rsq_slice_typical.lib``        ``rsq_top_typical.lib``        as above
    Liberty, fast corner      ``rsq_slice_fast.lib``           ``rsq_top_fast.lib``           as above
    netlist                   ``rsq_slice.v``                  ``rsq_top.v``                  final layout
@@ -614,12 +617,22 @@ Table 13 gives the views and their files.
    clock insertion           ``rsq_slice_insertion_ps.txt``   ``rsq_top_insertion_ps.txt``   earliest, mean and latest register
                                                                                              insertion at the slow corner, in ps,
                                                                                              from the level's clock pin without a
-                                                                                             port driver
+                                                                                             port driver, and the register count
    ========================= ================================ ============================== ==========================================
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same extraction; the corners differ in the cells' Liberty only. The
 sign-off's own extraction reads the same rules.
+
+OpenROAD's timing model writer sets the level's timing derates aside and
+reads every input at zero transition. The views session therefore reads
+each input's setup and hold margin itself, with the level's derates, for a
+rising and a falling input at 0, 60, 160 and 320 ps of transition (the
+flow's slew limit), and writes them into the Liberty view as tables over
+the constrained pin's transition; the clock-to-output and the other arcs
+stand as the model writer gives them, and the top derates those as cell
+delays. The placed views, which only the early checks read, keep the
+model writer's scalar arcs.
 
 The top is timed on the slice's final views. Sign-off of the top reads the
 slice's LEF and its three Liberty views from ``build/rsq_slice/views/`` and

@@ -994,10 +994,12 @@ chain, so that the chain moved a third of the gated registers and grew to
 
 Clock gates are ``ICGx5_ASAP7_75t_SL`` after the tree's first build step,
 and each gate's registers are split in halves across the longer side until a
-group has at most 24 registers in the partition and 20 at the top within
-30 um (half perimeter), one gate for
+group has at most 24 registers within 60 um (half perimeter) in the
+partition and 20 within 30 um at the top, one gate for
 each group at its centre, so that every gated register sits one strong gate
-below the tree. A weak gate under a tree of its own stood about 150 ps
+below the tree. In the partition 60 um gives 279 clones of its 747 gates
+against 688 at 30 um (run 040), so that the decision logic drives fewer
+gate enables. A weak gate under a tree of its own stood about 150 ps
 ahead of its registers, and that came off every enable path (run 010).
 Groups taken in bands of rows ran the width of a level behind one gate, with
 a clock slew of 180 ps against 60 (run 013), and the compact split brought
@@ -1005,6 +1007,18 @@ the worst clock pin slew at the tree stage to 54 ps (run 015). Each SRAM's
 clock pin gets a buffer of its own, fed from the nearest branch one level
 above the register leaves, so the SRAM is clocked about one tree level
 ahead of the registers, which gives its inputs their 50 ps of hold.
+
+A gate's clock pin stands a gate stage ahead of its registers, so a path
+from a free register to a gate's enable loses that stage. In the
+partition the registers that launch the append's and the decision's paths
+to the contexts' gate enables (``append_plane_bit``, the receive units'
+``append_valid`` and append gates, ``decide_select``) may take a clock
+buffer of their own, fed from an earlier branch of the free registers'
+tree within 60 um, once the two trees are balanced
+(``early_clock_registers`` in ``flow/common/early_clock.tcl``). A register
+moves only where it then comes at least 5 ps earlier and no earlier than
+the partition's latest register less 80 ps, its share of the skew limit of
+section 5.3, and no branch takes more than three such loads.
 
 Once the tree is built, the scan chains are stitched again along it
 (``restitch_scan_chains`` in ``flow/common/scan.tcl``): flops are taken by
@@ -1077,7 +1091,12 @@ register's own inputs have room: its clock pin moves to a nearby leaf of
 the same tree that is earlier by the miss and a margin of 10 ps, never
 earlier than the level's earliest register, so that the spread of the
 level's register clock arrivals does not grow (``eco_useful_skew`` in
-``flow/common/eco_skew.tcl``). In the partition every setup path that
+``flow/common/eco_skew.tcl``). The partition's registers keep within 80 ps
+of spread, its share of the limit beside the partition clock pins' own
+spread at the top (about 9 ps): there a moved register comes no earlier
+than the latest register less 80 ps, and a clock delay buffer, which makes
+a capturing register or gate later, brings none later than the earliest
+register plus 80 ps (``eco_clock_delay``). In the partition every setup path that
 failed after the swaps of run 030 started at ``append_plane_bit[3]`` or
 ``[2]``, the append stage's plane select, which reaches every context's
 clock gate enables through the sequence compares; both moved from a leaf
@@ -1094,6 +1113,14 @@ and holds every endpoint that a data input port reaches to 30 ps on those
 paths at the slow corner: the 22.0 ps, the stage's 2 ps and 6 ps for the
 reference's move between layouts (``flow/rsq_top/hold.tcl``). The flat run
 is the check (section 9.4).
+
+When the partitions' registers bring the whole block's mean later than the
+top's own, the top's flow closes its ports against the later reference
+(``flow/rsq_top/interface.sdc``): the difference at the slow corner, from
+the partition clock pins' arrival and the register count and mean
+insertion of the slice's views, is added to every input's latest arrival
+and taken from every output's earliest required time. The top's sign-off
+times its own registers' reference; the flat run reads the whole block's.
 
 6  Power
 ========

@@ -119,7 +119,7 @@ SLICE_FINAL := $(SLICE_BUILD)/results
 # Global route settings (below)
 SLICE_GRT_SETTINGS := ENABLE_RESISTANCE_AWARE=1
 
-$(eval $(call slice_stamp,cts,flow/common/layer_rc.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/eco_hold.tcl flow/common/repair.tcl flow/common/cts_pre.tcl flow/common/cts_post.tcl $(SLICE_BACKEND) $(SLICE_SDC),layer parasitics flow/common/layer_rc.tcl))
+$(eval $(call slice_stamp,cts,flow/common/layer_rc.tcl flow/common/clock.tcl flow/common/early_clock.tcl flow/common/trunk.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/eco_hold.tcl flow/common/repair.tcl flow/common/cts_pre.tcl flow/common/cts_post.tcl $(SLICE_BACKEND) $(SLICE_SDC),layer parasitics flow/common/layer_rc.tcl))
 $(eval $(call slice_stamp,route,flow/common/layer_rc.tcl flow/common/grt_pre.tcl flow/common/repair.tcl $(SLICE_BACKEND),layer parasitics flow/common/layer_rc.tcl $(SLICE_GRT_SETTINGS)))
 $(eval $(call slice_stamp,finish,$(SLICE_BACKEND)))
 $(eval $(call slice_stamp,extract,flow/common/9_extract.tcl flow/common/eco.tcl flow/common/session.tcl))
@@ -259,7 +259,7 @@ SLICE_SPEF := $(SLICE_RESULTS)/6_final.spef
 slice_view = $(call slice_run,flow/rsq_slice/views.tcl,_$(1)) VIEW_FOLDER=$(abspath $(SLICE_VIEWS)) \
   VIEW_DATABASE=$(abspath $(SLICE_RESULTS)/6_final.odb) VIEW_SPEF=$(abspath $(SLICE_SPEF))
 slice_placed_view = $(call slice_run,flow/rsq_slice/views.tcl,_placed_$(1)) VIEW_FOLDER=$(abspath $(SLICE_PLACED_VIEWS)) \
-  VIEW_DATABASE=$(abspath $(SLICE_STAGES)/7_place.odb) VIEW_CORNER=$(1)
+  VIEW_DATABASE=$(abspath $(SLICE_STAGES)/7_place.odb) VIEW_CORNER=$(1) VIEW_CHECK_SLEWS=
 
 $(SLICE_VIEWS)/rsq_slice.lef $(SLICE_VIEWS)/rsq_slice_slow.lib $(SLICE_VIEWS)/rsq_slice.v $(SLICE_VIEWS)/rsq_slice_insertion_ps.txt &: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/views.md5 $(SLICE_STAMPS)/synth.md5
 	$(call slice_view,slow) VIEW_CORNER=slow

@@ -100,7 +100,8 @@ if {[llength $short] || [dict size $marked] || [llength $lost] || [llength $skew
   # delayed clocks
   set added {}
   if {$delaying} {
-    set added [eco_clock_delay $clock_delay_cells $clock_delay_margin $clock_delay_rounds $clock_delay_most]
+    set added [eco_clock_delay $clock_delay_cells $clock_delay_margin $clock_delay_rounds $clock_delay_most \
+      $useful_skew_spread]
     puts "eco: [llength $added] clock delay buffers"
     eco_slack "after the clock delay buffers (their nets estimated)"
     set short [eco_short_hold_pins $hold_buffer_margin]

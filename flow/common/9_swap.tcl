@@ -89,25 +89,7 @@ proc eco_hold_launch_swaps {margin_ps guard_ps rounds} {
   return $swaps
 }
 
-# The routed level, as eco_open opens it but with the parasitics read for
-# each corner: read once, they leave the fast corner's wires out, and the
-# second pass's hold round read +3.15 ps at the fast corner on the path
-# that sign-off and this session read at -0.1 ps (run 038)
-proc swap_open {database} {
-  stage_open $database {} 0
-  set ::clock_tree_built 1
-  read_sdc $::env(RSQ_SDC)
-  set_propagated_clock [all_clocks]
-  set spef [eco_spef_file $::env(DESIGN_NAME)]
-  if {![file exists $spef]} {
-    error "swap_open: no parasitics at $spef"
-  }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-swap_open [eco_routed_database $level]
+eco_open [eco_routed_database $level]
 eco_slack "routed, extracted"
 set cells [eco_cell_snapshot]
 # As in 9_eco.tcl: the router follows every swap, and the session is never

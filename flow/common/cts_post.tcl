@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(RSQ_ROOT)/flow/common/clock.tcl
+source $::env(RSQ_ROOT)/flow/common/early_clock.tcl
 source $::env(RSQ_ROOT)/flow/common/trunk.tcl
 source $::env(RSQ_ROOT)/flow/common/place.tcl
 source $::env(RSQ_ROOT)/flow/common/scan.tcl
@@ -10,11 +11,6 @@ source $::env(RSQ_ROOT)/flow/common/repair.tcl
 
 set attached [attach_macro_clocks $::env(RSQ_MACRO_CLOCK_BUFFER)]
 puts "cts_post: $attached macro clock pins on the register tree"
-if {[info exists ::env(RSQ_EARLY_CLOCK_REGISTERS)]} {
-  set early [early_clock_registers $::env(RSQ_EARLY_CLOCK_REGISTERS) $::env(RSQ_EARLY_CLOCK_BUFFER)]
-  puts "cts_post: $early registers clocked a tree level early"
-}
-
 # Clock pins that the tree builder left without a net join their nearest
 # leaf here, so that every register is timed from the tree stage on and
 # the tree stage's database can be measured (runs 024 and 025: two clock
@@ -46,6 +42,19 @@ estimate_parasitics -placement
 balance_gate_root clk_root $::env(RSQ_DELAY_BUFFER)
 detailed_placement
 estimate_parasitics -placement
+
+# Early clocks for the listed launchers, once the two roots are balanced,
+# within the level's share of the skew target
+if {[info exists ::env(RSQ_DEBUG_EARLY_DB)]} {
+  write_db $::env(RSQ_DEBUG_EARLY_DB)
+}
+if {[info exists ::env(RSQ_EARLY_CLOCK_REGISTERS)]} {
+  set early [early_clock_registers $::env(RSQ_EARLY_CLOCK_REGISTERS) $::env(RSQ_EARLY_CLOCK_BUFFER) \
+    $::env(RSQ_EARLY_CLOCK_SPREAD_PS) $::env(RSQ_EARLY_CLOCK_REACH_UM)]
+  puts "cts_post: $early registers clocked early"
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 repair_design_helper
 repair_timing_helper

@@ -316,7 +316,11 @@ proc eco_open {database} {
   if {![file exists $spef]} {
     error "eco_open: no parasitics at $spef"
   }
-  read_spef $spef
+  # For each corner: read once, the parasitics leave the fast corner's
+  # wires out, and hold at the fast corner reads better than sign-off's
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Worst slack and total negative setup slack from the paths themselves.

@@ -328,9 +328,11 @@ proc eco_useful_skew {margin_ps reach_um rounds branches spread_ps} {
 # buffer is the first cell of the list (slowest first) with which the
 # registers that the delayed clock reaches (the register itself, or every
 # register behind the gate) keep the margin on the setup paths that they
-# launch, and none of them comes later than the level's latest register
-# clock arrival before the round, so the spread of the level's register
-# arrivals does not grow. The leaf keeps one load for the one that it
+# launch, and none of them comes later than the ceiling: the level's
+# earliest register clock arrival before the round plus spread_ps, or,
+# with no spread given, the level's latest, so that the spread of the
+# level's register arrivals stays within the level's share of the skew
+# target, or does not grow. The leaf keeps one load for the one that it
 # loses, and no branch of the tree takes a load, so no other clock pin
 # moves (the moves of eco_useful_skew onto the gates' tree's level-1 nets
 # delayed every clock gate below them in run 036). Each round takes the end
@@ -340,9 +342,10 @@ proc eco_useful_skew {margin_ps reach_um rounds branches spread_ps} {
 # pins, most the buffers in front of one pin. Returns the names of the
 # buffers, which the hold round places and routes with its own; hold at
 # the delayed registers' inputs is the buffer round's.
-proc eco_clock_delay {cells margin_ps rounds most} {
+proc eco_clock_delay {cells margin_ps rounds most {spread_ps ""}} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
+  set earliest ""
   set latest ""
   foreach pin [sta::all_registers -clock_pins] {
     set master [[[$pin instance] cell] name]
@@ -350,9 +353,15 @@ proc eco_clock_delay {cells margin_ps rounds most} {
       continue
     }
     set arrival [eco_clock_arrival_ps $pin]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
     if {$latest eq "" || $arrival > $latest} {
       set latest $arrival
     }
+  }
+  if {$spread_ps ne ""} {
+    set latest [expr {$earliest + $spread_ps}]
   }
   puts [format "eco: clock delay, registers clocked up to %.1f ps (ceiling)" $latest]
   set added {}

@@ -29,16 +29,13 @@ set useful_skew_margin   10
 set useful_skew_reach    40
 set useful_skew_rounds   40
 set useful_skew_branches 1
-# The spread in ps from the level's latest register clock arrival within
-# which moved registers stay, or empty for the level's earliest register
-# before the round. The skew target across both levels (100 ps) leaves the
-# slice about 83 ps; on the routed slice of run 036 that closed only to
-# -42.4 ps (the plane bits into the lowest-sequence gates' enables), against
-# -2.9 ps without it, and its registers already spread from 142.2 to
-# 272.5 ps, since the tree stage's early clocks (decide_select), so the
-# round keeps the earliest register as its floor and the skew target is a
-# listed miss
-set useful_skew_spread ""
+# The spread in ps within which the level's register clock arrivals stay:
+# moved registers come no earlier than the latest less it, and delayed ones
+# no later than the earliest plus it (eco_clock_delay). The skew target
+# across both levels (100 ps) leaves the slice about 83 ps beside the
+# spread of the partition clock pins (about 9 ps); the tree stage
+# keeps its early clocks within 80 ps on its estimates.
+set useful_skew_spread 80
 # Clock delay buffers (eco_clock_delay): none in the first pass
 set clock_delay_cells  {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set clock_delay_margin 5

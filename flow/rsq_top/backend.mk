@@ -50,7 +50,10 @@ export SETUP_SLACK_MARGIN     = 10
 
 # The partition's register insertion from its clock pin, RSQ_SLICE_INSERTION_PS,
 # comes on the tree stage's command line from the slice's clock-tree views
-# (mk/top.mk)
+# (mk/top.mk). The flow's constraints (flow/rsq_top/interface.sdc) read
+# the insertion and register count of the slice views that the stage
+# times with.
+export RSQ_SLICE_INSERTION_FILE = $(SLICE_VIEWS)/rsq_slice_insertion_ps.txt
 
 # The tree's upper nets (trunk, H and the spine's own upper levels) on M6
 # and M7; leaf nets take the signal layers
