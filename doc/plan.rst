@@ -994,12 +994,10 @@ chain, so that the chain moved a third of the gated registers and grew to
 
 Clock gates are ``ICGx5_ASAP7_75t_SL`` after the tree's first build step,
 and each gate's registers are split in halves across the longer side until a
-group has at most 24 registers within 60 um (half perimeter) in the
-partition and 20 within 30 um at the top, one gate for
+group has at most 24 registers in the partition and 20 at the top within
+30 um (half perimeter), one gate for
 each group at its centre, so that every gated register sits one strong gate
-below the tree. In the partition 60 um gives 279 clones of its 747 gates
-against 688 at 30 um (run 040), so that the decision logic drives fewer
-gate enables. A weak gate under a tree of its own stood about 150 ps
+below the tree. A weak gate under a tree of its own stood about 150 ps
 ahead of its registers, and that came off every enable path (run 010).
 Groups taken in bands of rows ran the width of a level behind one gate, with
 a clock slew of 180 ps against 60 (run 013), and the compact split brought
@@ -1013,12 +1011,15 @@ from a free register to a gate's enable loses that stage. In the
 partition the registers that launch the append's and the decision's paths
 to the contexts' gate enables (``append_plane_bit``, the receive units'
 ``append_valid`` and append gates, ``decide_select``) may take a clock
-buffer of their own, fed from an earlier branch of the free registers'
-tree within 60 um, once the two trees are balanced
-(``early_clock_registers`` in ``flow/common/early_clock.tcl``). A register
-moves only where it then comes at least 5 ps earlier and no earlier than
-the partition's latest register less 80 ps, its share of the skew limit of
-section 5.3, and no branch takes more than three such loads.
+buffer of their own beside the nearest pin of an earlier branch of either
+ungated tree within 40 um, once the two trees are balanced
+(``early_clock_registers`` in ``flow/common/early_clock.tcl``); the gates'
+tree runs a gate's delay ahead of the free one, so its lower branches
+serve. A register moves only where it then comes at least 3 ps earlier and
+no earlier than the partition's latest register less 80 ps, its share of
+the skew limit of section 5.3, and no branch takes more than three such
+loads. A farther branch gains nothing, since its wire costs more than the
+levels that it skips.
 
 Once the tree is built, the scan chains are stitched again along it
 (``restitch_scan_chains`` in ``flow/common/scan.tcl``): flops are taken by

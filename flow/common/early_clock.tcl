@@ -6,19 +6,21 @@
 
 # Registers whose paths end at clock gate enables launch early. A gate's
 # clock pin stands a gate stage ahead of the registers that the tree
-# balances it with, so every enable path loses that stage (60 to 90 ps at
-# the slice's tree stage, run 035). Each register that matches a pattern
-# and sits on the free tree takes a buffer of its own beside it, fed from
-# a branch of the free tree within reach_um: the earliest branch with which
-# the register is clocked no earlier than the level's latest register less
-# spread_ps, so that the level's register clock arrivals stay within the
-# skew target's share (Haguenau-RSQ Specification, section 5.3). A clock
-# gate that matches moves its registers the same way, and its earliest
-# register counts. Each move is measured once made, and taken back when it
-# lands below that floor or gains nothing; hold repair covers the moved
-# registers' short paths. A branch or leaf under a clock gate is never
-# used, so no register changes its gating. The caller sets propagated
-# clocks and placement parasitics. Returns the cells moved.
+# balances it with, so every enable path loses that stage. Each register
+# that matches a pattern and sits on an ungated tree takes a buffer of its
+# own, beside the nearest pin of a branch of either ungated tree (the free
+# registers' or the gates') within reach_um: the earliest branch with which
+# the register comes at least 5 ps earlier, by the estimate, and no
+# earlier than the level's latest register less spread_ps, so that the
+# level's register clock arrivals stay within the skew target's share
+# (Haguenau-RSQ Specification, section 5.3). No branch takes more than
+# most_loads such buffers. A clock gate that matches moves its registers
+# the same way, and its earliest register counts. The moves are measured
+# once made: one below the floor takes a later branch, and one still below
+# it, or not 3 ps earlier than on its leaf, goes back to its leaf. Hold
+# repair covers the moved registers' short paths. A branch or leaf under a
+# clock gate is never used, so no register changes its gating. The caller
+# sets propagated clocks and placement parasitics. Returns the cells moved.
 proc clock_net_free {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} {
@@ -116,13 +118,14 @@ proc early_clock_registers {patterns buffer_name spread_ps reach_um {most_loads 
   lassign [register_arrival_range_ps] low high
   set floor [expr {$high - $spread_ps}]
   puts [format "early_clock_registers: registers clocked from %.1f to %.1f ps, floor %.1f ps" $low $high $floor]
-  # Each branch net of the free registers' root, with its mean arrival at
-  # its loads. The gates' root is left alone: its nets clock the gates
-  # themselves, and loads on them move every gate below.
+  # Each branch net of the two ungated roots (the free registers' and the
+  # gates'), with its mean arrival at its loads. The gates' tree runs a
+  # gate's delay ahead of the free one, so its lower branches lie within
+  # the spread.
   set branches {}
   foreach branch [branch_drivers] {
     lassign $branch driver net
-    if {![string match *clk_root_free* [$net getName]] || ![clock_net_free $net]} {
+    if {![clock_net_free $net]} {
       continue
     }
     set total 0.0
@@ -156,18 +159,31 @@ proc early_clock_registers {patterns buffer_name spread_ps reach_um {most_loads 
       }
       set now [clocked_registers_arrival_ps $inst]
       lassign [$inst getLocation] x y
+      # Each branch within reach, measured to its nearest pin, where the
+      # buffer then stands
       set near {}
       foreach branch $branches {
         lassign $branch driver net mean
-        lassign [$driver getLocation] bx by
-        if {$net ne [$iterm getNet] && $mean < $now - 10.0 \
-            && (abs($bx - $x) + abs($by - $y)) / double($unit) <= $reach_um} {
-          lappend near [list $net $mean]
+        if {$net eq [$iterm getNet] || $mean >= $now - 10.0} {
+          continue
+        }
+        set best ""
+        foreach pin_iterm [$net getITerms] {
+          lassign [[$pin_iterm getInst] getLocation] px py
+          set d [expr {(abs($px - $x) + abs($py - $y)) / double($unit)}]
+          if {$best eq "" || $d < [lindex $best 0]} {
+            set best [list $d $px $py]
+          }
+        }
+        if {$best ne "" && [lindex $best 0] <= $reach_um} {
+          lappend near [list $net $mean [lindex $best 1] [lindex $best 2]]
         }
       }
       lappend movers [list $inst [$iterm getNet] $now $near]
     }
   }
+  # Each buffer stands beside the branch's pin nearest the moved cell, so
+  # that the branch takes a short stub only.
   # The buffer's own delay and wire come on top of the branch's arrival:
   # 25 ps to start with, then what the moves measure. No branch takes more
   # than most_loads new loads, so that no branch slows the registers that
@@ -190,7 +206,7 @@ proc early_clock_registers {patterns buffer_name spread_ps reach_um {most_loads 
       # one than that
       set target ""
       foreach candidate $near {
-        lassign $candidate net mean
+        lassign $candidate net mean bx by
         if {$mean + $own < $floor + 3.0 || $mean + $own >= $now - 5.0} {
           continue
         }
@@ -201,6 +217,8 @@ proc early_clock_registers {patterns buffer_name spread_ps reach_um {most_loads 
           continue
         }
         set target $net
+        set target_x $bx
+        set target_y $by
         break
       }
       if {[dict exists $placed $name]} {
@@ -217,6 +235,7 @@ proc early_clock_registers {patterns buffer_name spread_ps reach_um {most_loads 
           dict unset placed $name
         } else {
           [$buffer findITerm A] connect $target
+          $buffer setLocation $target_x $target_y
           dict incr loads $target
           dict set placed $name low ""
         }
@@ -228,8 +247,7 @@ proc early_clock_registers {patterns buffer_name spread_ps reach_um {most_loads 
       }
       set buffer_name clkbuf_early_[incr serial]
       set buffer [odb::dbInst_create $block $master $buffer_name]
-      lassign [$inst getLocation] x y
-      $buffer setLocation $x $y
+      $buffer setLocation $target_x $target_y
       $buffer setPlacementStatus PLACED
       set net [odb::dbNet_create $block ${buffer_name}_clk]
       $net setSigType CLOCK

@@ -37,17 +37,15 @@ export SKIP_REPORT_METRICS    = 1
 # this
 export RSQ_GATE_MASTER        = ICGx5_ASAP7_75t_SL
 export RSQ_GATE_SINKS         = 24
-# and spread over no more than this half perimeter (um). At 60 um the
-# slice's 747 gates take 279 clones, against 688 at 30 um, so that the
-# decision logic drives fewer gate enables, each gate's registers within
-# one strong gate's reach.
-export RSQ_GATE_SPAN_UM       = 60
+# and spread over no more than this half perimeter (um)
+export RSQ_GATE_SPAN_UM       = 30
 
 # Registers that launch the append's and the decision's paths to the
 # context clock gates' enables, and the receive units' append gates, whose
-# registers launch them too, clocked early from the earliest free branch
+# registers launch them too, clocked early from the earliest ungated branch
 # within the reach (um) that keeps them within the spread (ps) of the
-# slice's latest register (flow/common/clock.tcl, early_clock_registers).
+# slice's latest register (flow/common/early_clock.tcl). A far branch
+# gains nothing: its long wire costs more than the tree levels it skips.
 # The skew target across both levels (100 ps) leaves the slice about 83 ps
 # beside the spread of the partition clock pins (about 9 ps); the
 # tree stage keeps 80 on its estimates.
@@ -55,7 +53,7 @@ export RSQ_EARLY_CLOCK_REGISTERS = append_plane_bit* g_plane*.u_receive.u_append
                                    g_plane*.u_receive.append_valid* u_release.decide_select*
 export RSQ_EARLY_CLOCK_BUFFER    = BUFx4_ASAP7_75t_SL
 export RSQ_EARLY_CLOCK_SPREAD_PS = 80
-export RSQ_EARLY_CLOCK_REACH_UM  = 60
+export RSQ_EARLY_CLOCK_REACH_UM  = 40
 
 # Delay chains that even the gated and free registers' arrival, in steps
 # of about 10 ps
